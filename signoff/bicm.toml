@@ -1,0 +1,24 @@
+include = "signoff/bicm.limits.toml"
+design = "design.json"
+
+[files]
+synth = "build/flow/synth/bicm.v"
+def = "build/flow/results/final.def"
+gds = "build/flow/results/final.gds"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/shift.sdc"]
+
+[[macro]]
+name = "RM_IHPSG13_1P_1024x64_c2_bm_bist"
+
+[[macro]]
+name = "RM_IHPSG13_1P_1024x32_c2_bm_bist"
+
+[decks]
+extra_rules = false
