@@ -1,9 +1,19 @@
 """Bit-exact reference model of the BICM engine."""
 
+FRAME_WORDS = 1024
+TABLE_WORDS = 5120
+DIRECTORY_WORDS = 144
+RING_NODE = 1
+POINT_ENTRIES = (1, 4, 16, 64, 8, 16)
+
+WORD_MASK = (1 << 64) - 1
+
 
 def ceil_div(a, b):
     return -(-a // b)
 
+
+# Frame parameters
 
 def params(len16k, rate, cons):
     len16k = int(len16k)
@@ -55,3 +65,513 @@ def all_modes():
         for rate in range(12):
             for cons in range(6):
                 yield len16k, rate, cons
+
+
+def mode_fields(mode):
+    return mode // 72, (mode % 72) // 6, mode % 6
+
+
+def point_entries(p):
+    return POINT_ENTRIES[p["eta"] // 2 - 1]
+
+
+# Interleavers
+
+def parity_interleave(bits, p):
+    if not p["type_b"]:
+        return list(bits)
+    k = p["K"]
+    q = p["q"]
+    parity = bits[k:]
+    u = list(bits[:k])
+    for t in range(q):
+        u.extend(parity[t::q])
+    return u
+
+
+def group_interleave(u, p, order):
+    y = []
+    for j in range(p["ngroup"]):
+        start = 360 * order[j]
+        y.extend(u[start:start + 360])
+    return y
+
+
+def column_groups(p, c):
+    """Indices into Y of the groups that column c reads in part 1."""
+    eta = p["eta"]
+    g1 = p["g1"]
+    if p["bil_b"]:
+        return [c + eta * i for i in range(g1)]
+    return [c * g1 + i for i in range(g1)]
+
+
+def tail_groups(p):
+    return list(range(p["eta"] * p["g1"], p["ngroup"]))
+
+
+def cell_bits(bits, p, order):
+    y = group_interleave(parity_interleave(bits, p), p, order)
+    eta = p["eta"]
+    tail = y[360 * eta * p["g1"]:]
+    columns = []
+    for c in range(eta):
+        column = []
+        for g in column_groups(p, c):
+            column.extend(y[360 * g:360 * g + 360])
+        column.extend(tail[c::eta])
+        columns.append(column)
+    return columns
+
+
+# Mapper
+
+def to_signed12(value):
+    value &= 0xFFF
+    return value - 4096 if value & 0x800 else value
+
+
+def negate12(value):
+    return to_signed12(-value)
+
+
+def cell_word(i_value, q_value):
+    return ((i_value & 0xFFF) << 12) | (q_value & 0xFFF)
+
+
+def level(points, index):
+    entry = points[index >> 1]
+    return (entry >> 12) & 0xFFF if index % 2 == 0 else entry & 0xFFF
+
+
+def map_cell(y, p, points):
+    eta = p["eta"]
+    if eta <= 8:
+        index = 0
+        for bit in y[:eta - 2]:
+            index = (index << 1) | bit
+        entry = points[index]
+        a = to_signed12(entry >> 12)
+        b = to_signed12(entry)
+        i_value = negate12(a) if y[eta - 2] else a
+        q_value = negate12(b) if y[eta - 1] else b
+        return i_value, q_value
+
+    axes = []
+    for axis in (y[0::2], y[1::2]):
+        index = 0
+        for bit in axis[:-1]:
+            index = (index << 1) | bit
+        magnitude = to_signed12(level(points, index))
+        axes.append(negate12(magnitude) if axis[-1] else magnitude)
+    return axes[0], axes[1]
+
+
+def map_columns(columns, p, points):
+    """Map every cell of the frame; columns as returned by cell_bits."""
+    eta = p["eta"]
+    if eta <= 8:
+        lookup = []
+        for entry in points[:point_entries(p)]:
+            a = to_signed12(entry >> 12)
+            b = to_signed12(entry)
+            lookup.append(((a, b), (a, negate12(b)),
+                           (negate12(a), b), (negate12(a), negate12(b))))
+        index = [0] * p["ncells"]
+        for column in columns[:eta - 2]:
+            index = [(x << 1) | bit for x, bit in zip(index, column)]
+        signs = [(si << 1) | sq for si, sq in zip(columns[eta - 2], columns[eta - 1])]
+        return [lookup[x][s] for x, s in zip(index, signs)]
+
+    levels = [to_signed12(level(points, i)) for i in range(1 << (eta // 2 - 1))]
+    signed = [(v, negate12(v)) for v in levels]
+    axes = []
+    for first in (0, 1):
+        axis_columns = columns[first::2]
+        index = [0] * p["ncells"]
+        for column in axis_columns[:-1]:
+            index = [(x << 1) | bit for x, bit in zip(index, column)]
+        axes.append([signed[x][s] for x, s in zip(index, axis_columns[-1])])
+    return list(zip(axes[0], axes[1]))
+
+
+def bicm(bits, len16k, rate, cons, order, points):
+    p = params(len16k, rate, cons)
+    return map_columns(cell_bits(bits, p, order), p, points)
+
+
+# Frame buffer layout
+
+def band_base(p, k):
+    return p["p0"] + k * p["wband"]
+
+
+def half_base(p):
+    return p["p0"] + 22 * p["wband"]
+
+
+def layout_words(p):
+    if not p["type_b"]:
+        return p["nbeats"]
+    return p["p0"] + 22 * p["wband"] + p["whalf"]
+
+
+def bits_to_int(bits):
+    if not bits:
+        return 0
+    return int("".join("1" if b else "0" for b in reversed(bits)), 2)
+
+
+def int_to_bits(value, count):
+    text = format(value & ((1 << count) - 1), "0%db" % count)
+    return [1 if ch == "1" else 0 for ch in reversed(text)]
+
+
+class Image:
+    def __init__(self):
+        self.words = [0] * FRAME_WORDS
+        self.masks = [0] * FRAME_WORDS
+
+    def put(self, word, offset, value, length):
+        field = ((1 << length) - 1) << offset
+        if word >= FRAME_WORDS:
+            raise ValueError("frame layout passes word %d" % word)
+        if self.masks[word] & field:
+            raise ValueError("layout overlap at word %d" % word)
+        self.words[word] |= (value << offset) & field
+        self.masks[word] |= field
+
+    def put_region(self, word, value, length):
+        """Store length bits of value from bit 0 of word upwards."""
+        while length > 0:
+            part = min(64, length)
+            self.put(word, 0, value & WORD_MASK, part)
+            value >>= 64
+            length -= part
+            word += 1
+
+    def result(self):
+        return self.words, self.masks
+
+
+def put_arrival(image, bits, count):
+    value = bits_to_int(bits[:count])
+    image.put_region(0, value, count)
+
+
+def buffer_image(bits, p):
+    image = Image()
+    if not p["type_b"]:
+        put_arrival(image, bits, p["N"])
+        return image.result()
+
+    k = p["K"]
+    q = p["q"]
+    put_arrival(image, bits, k)
+    u = parity_interleave(bits, p)
+    half = half_base(p)
+    for t in range(q):
+        group = bits_to_int(u[k + 360 * t:k + 360 * t + 360])
+        for band in range(22):
+            chunk = (group >> (16 * band)) & 0xFFFF
+            image.put(band_base(p, band) + t // 4, 16 * (t % 4), chunk, 16)
+        image.put(half + t // 8, 8 * (t % 8), group >> 352, 8)
+    return image.result()
+
+
+def pass1_image(bits, p):
+    image = Image()
+    if not p["type_b"]:
+        put_arrival(image, bits, p["N"])
+        return image.result()
+
+    k = p["K"]
+    q = p["q"]
+    qa = p["qa"]
+    qb = p["qb"]
+    put_arrival(image, bits, k)
+    blocks = [(band_base(p, band), 16 * band, 16) for band in range(22)]
+    blocks.append((half_base(p), 352, 8))
+    for base, first_row, rows in blocks:
+        region = 0
+        for r in range(rows):
+            start = k + q * (first_row + r)
+            row = bits_to_int(bits[start:start + q])
+            if qa:
+                image.put(base + r, 0, row & WORD_MASK, 64)
+            region |= (row >> (64 * qa)) << (qb * r)
+        image.put_region(base + rows * qa, region, qb * rows)
+    return image.result()
+
+
+def pass2_blocks(p):
+    """Pass 2 blocks as (first word, words, rows, first column, whole-row words)."""
+    qa = p["qa"]
+    remainder = ceil_div(p["qb"], 4)
+    blocks = []
+    for band in range(22):
+        base = band_base(p, band)
+        if qa:
+            blocks.append((base, 16, 16, 0, 16))
+        if remainder:
+            blocks.append((base + 16 * qa, remainder, 16, 64 * qa, 0))
+    blocks.append((half_base(p), p["whalf"], 8, 0, 8 * qa))
+    return blocks
+
+
+def transpose_block(words, p, rows, first_column, whole_words):
+    """Rows of a pass 1 block in, tile words of the same block out."""
+    q = p["q"]
+    qb = p["qb"]
+    lanes = 64 // rows
+    whole = words[:whole_words]
+    packed = 0
+    for i, word in enumerate(words[whole_words:]):
+        packed |= word << (64 * i)
+    shift = 64 if whole_words else 0
+    field = (1 << qb) - 1
+
+    row_values = []
+    for r in range(rows):
+        value = whole[r] if whole_words else 0
+        if len(words) > whole_words:
+            value |= ((packed >> (qb * r)) & field) << shift
+        row_values.append(value)
+
+    tiles = []
+    for i in range(len(words)):
+        tile = 0
+        for lane in range(lanes):
+            t = first_column + lanes * i + lane
+            if t >= q:
+                continue
+            column = t - first_column
+            for r in range(rows):
+                tile |= ((row_values[r] >> column) & 1) << (rows * lane + r)
+        tiles.append(tile)
+    return tiles
+
+
+def pass2_apply(words, p):
+    """Run pass 2 on a pass 1 image, block by block, as the write side does."""
+    out = list(words)
+    if not p["type_b"]:
+        return out
+    for first, count, rows, first_column, whole_words in pass2_blocks(p):
+        block = out[first:first + count]
+        out[first:first + count] = transpose_block(block, p, rows, first_column, whole_words)
+    return out
+
+
+# Read chunks
+
+def group_chunks(p, j):
+    if not p["type_b"] or j < p["ginfo"]:
+        first = 360 * j
+        chunk = first // 16
+        chunks = []
+        if first % 16:
+            chunks.append((chunk // 4, 16 * (chunk % 4) + 8, 8))
+            chunk += 1
+        for i in range(22):
+            c = chunk + i
+            chunks.append((c // 4, 16 * (c % 4), 16))
+        if not first % 16:
+            c = chunk + 22
+            chunks.append((c // 4, 16 * (c % 4), 8))
+        return chunks
+
+    t = j - p["ginfo"]
+    chunks = [(band_base(p, band) + t // 4, 16 * (t % 4), 16) for band in range(22)]
+    chunks.append((half_base(p) + t // 8, 8 * (t % 8), 8))
+    return chunks
+
+
+def column_chunks(p, order, c):
+    chunks = []
+    for g in column_groups(p, c):
+        chunks.extend(group_chunks(p, order[g]))
+    return chunks
+
+
+def tail_chunks(p, order):
+    chunks = []
+    for g in tail_groups(p):
+        chunks.extend(group_chunks(p, order[g]))
+    return chunks
+
+
+def gather(words, masks, chunks):
+    parts = []
+    for word, offset, length in chunks:
+        field = (1 << length) - 1
+        if (masks[word] >> offset) & field != field:
+            raise ValueError("chunk at word %d bit %d reads undefined bits" % (word, offset))
+        value = (words[word] >> offset) & field
+        parts.append(format(value, "0%db" % length)[::-1])
+    return "".join(parts)
+
+
+def bit_text(bits):
+    return "".join("1" if b else "0" for b in bits)
+
+
+def check_chunks(bits, p, order, words=None, masks=None):
+    """Chunks gathered from the buffer image must give the cell bits."""
+    if words is None:
+        words, masks = buffer_image(bits, p)
+    columns = cell_bits(bits, p, order)
+    part1 = 360 * p["g1"]
+    for c in range(p["eta"]):
+        got = gather(words, masks, column_chunks(p, order, c))
+        if got != bit_text(columns[c][:part1]):
+            raise AssertionError("column %d differs from the cell bits" % c)
+    stream = gather(words, masks, tail_chunks(p, order))
+    expect = []
+    for m in range(p["ncells"] - part1):
+        for c in range(p["eta"]):
+            expect.append(columns[c][part1 + m])
+    if stream != bit_text(expect):
+        raise AssertionError("tail stream differs from the cell bits")
+    return columns
+
+
+# Table memory
+
+def order_words(order):
+    words = [0] * ceil_div(len(order), 4)
+    for e, entry in enumerate(order):
+        words[e // 4] |= (entry & 0xFF) << (8 * (e % 4))
+    return words
+
+
+def points_words(points):
+    n = len(points)
+    packed = 0
+    for e, entry in enumerate(points):
+        packed |= (entry & 0xFFFFFF) << (24 * e)
+    return [(packed >> (32 * i)) & 0xFFFFFFFF for i in range(ceil_div(3 * n, 4))]
+
+
+def table_image(tables):
+    """Pack tables {mode: (order, points)} into global table words."""
+    image = {}
+    bases = {}
+    next_word = [DIRECTORY_WORDS]
+
+    def place(words):
+        key = tuple(words)
+        if key not in bases:
+            base = next_word[0]
+            if base + len(words) > TABLE_WORDS:
+                raise ValueError("tables need more than %d words" % TABLE_WORDS)
+            for i, value in enumerate(words):
+                image[base + i] = value
+            bases[key] = base
+            next_word[0] = base + len(words)
+        return bases[key]
+
+    for mode in range(DIRECTORY_WORDS):
+        image[mode] = 0
+    for mode in sorted(tables):
+        order, points = tables[mode]
+        p = params(*mode_fields(mode))
+        if len(order) != p["ngroup"] or len(points) != point_entries(p):
+            raise ValueError("mode %d tables have the wrong length" % mode)
+        order_base = place(order_words(order))
+        points_base = place(points_words(points))
+        image[mode] = (1 << 31) | (points_base << 13) | order_base
+    return image
+
+
+def table_words_used(image):
+    return max(image) + 1
+
+
+def read_tables(image, mode):
+    """Decode one mode's tables from a table image, as the frame-start copy does."""
+    entry = image.get(mode, 0)
+    if not entry >> 31:
+        return None
+    p = params(*mode_fields(mode))
+    order_base = entry & 0x1FFF
+    points_base = (entry >> 13) & 0x1FFF
+    order = []
+    for e in range(p["ngroup"]):
+        order.append((image[order_base + e // 4] >> (8 * (e % 4))) & 0xFF)
+    n = point_entries(p)
+    packed = 0
+    for i in range(ceil_div(3 * n, 4)):
+        packed |= image[points_base + i] << (32 * i)
+    points = [(packed >> (24 * e)) & 0xFFFFFF for e in range(n)]
+    return order, points
+
+
+def table_ram_contents(image):
+    """Split global words over the five table SRAMs (word g at SRAM g%5, address g/5)."""
+    rams = [dict() for _ in range(5)]
+    for g, value in image.items():
+        rams[g % 5][g // 5] = value
+    return rams
+
+
+def standard_fit_words(seed=1):
+    """Storage of the standard's 120 modes with distinct group orders.
+
+    Constellation points depend on code rate and constellation only, so the
+    16,200-bit modes share the 64,800-bit point tables."""
+    import random
+    rng = random.Random(seed)
+    points_by_rate = {}
+    tables = {}
+    for len16k, rate, cons in all_modes():
+        p = params(len16k, rate, cons)
+        if not p["legal"]:
+            continue
+        key = (rate, cons)
+        if key not in points_by_rate:
+            points_by_rate[key] = random_points(p, rng)
+        tables[p["mode"]] = (random_order(p, rng), points_by_rate[key])
+
+    orders = set(tuple(order) for order, _ in tables.values())
+    assert len(orders) == len(tables), "random orders collided"
+    used = table_words_used(table_image(tables))
+    assert used == 3240 + 576 + 984 + 144, used
+    assert used <= TABLE_WORDS, used
+    return used
+
+
+# Register ring
+
+def ring_packet(node, cmd, addr, data):
+    return [((node & 0xF) << 4) | (cmd & 0xF), (addr >> 8) & 0xFF, addr & 0xFF,
+            (data >> 24) & 0xFF, (data >> 16) & 0xFF, (data >> 8) & 0xFF, data & 0xFF]
+
+
+def ring_write_packet(addr, data):
+    return ring_packet(RING_NODE, 1, addr, data)
+
+
+def ring_read_packet(addr):
+    return ring_packet(RING_NODE, 2, addr, 0)
+
+
+def ring_fields(packet):
+    data = (packet[3] << 24) | (packet[4] << 16) | (packet[5] << 8) | packet[6]
+    return packet[0] >> 4, packet[0] & 0xF, (packet[1] << 8) | packet[2], data
+
+
+# Random stimulus
+
+def random_order(p, rng):
+    order = list(range(p["ngroup"]))
+    rng.shuffle(order)
+    return order
+
+
+def random_points(p, rng):
+    return [(rng.randrange(2048) << 12) | rng.randrange(2048) for _ in range(point_entries(p))]
+
+
+def random_codeword(p, rng):
+    return int_to_bits(rng.getrandbits(p["N"]), p["N"])
