@@ -1,5 +1,7 @@
 """Bit-exact reference model of the BICM engine."""
 
+import random
+
 FRAME_WORDS = 1024
 TABLE_WORDS = 5120
 DIRECTORY_WORDS = 144
@@ -515,13 +517,12 @@ def table_ram_contents(image):
     return rams
 
 
-def standard_fit_words(seed=1):
-    """Storage of the standard's 120 modes with distinct group orders.
+def standard_tables(rng):
+    """Random tables for the standard's 120 modes, shared as the standard allows.
 
     Constellation points depend on code rate and constellation only, so the
-    16,200-bit modes share the 64,800-bit point tables."""
-    import random
-    rng = random.Random(seed)
+    16,200-bit modes share the 64,800-bit point tables. Every group order is
+    distinct."""
     points_by_rate = {}
     tables = {}
     for len16k, rate, cons in all_modes():
@@ -532,10 +533,13 @@ def standard_fit_words(seed=1):
         if key not in points_by_rate:
             points_by_rate[key] = random_points(p, rng)
         tables[p["mode"]] = (random_order(p, rng), points_by_rate[key])
-
     orders = set(tuple(order) for order, _ in tables.values())
     assert len(orders) == len(tables), "random orders collided"
-    used = table_words_used(table_image(tables))
+    return tables
+
+
+def standard_fit_words(seed=1):
+    used = table_words_used(table_image(standard_tables(random.Random(seed))))
     assert used == 3240 + 576 + 984 + 144, used
     assert used <= TABLE_WORDS, used
     return used

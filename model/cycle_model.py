@@ -1,0 +1,479 @@
+"""Cycle model of the engine's write side, read scheduler and four-engine throughput."""
+
+import argparse
+import heapq
+import random
+import sys
+
+import bicm_model as bm
+
+CLOCK_NS = 8.772
+QUEUE_DEPTH = 4
+READ_LATENCY = 5
+PASS2_TURNAROUND = 3
+COPY_CYCLES = 30
+MAP_HANDOFF = 1
+ENGINES = 4
+
+PASS1_BOUND = 1013
+PASS2_BOUND = 1215
+WRITE_BOUND = 2230
+MCELLS_TARGET = 440.0
+
+
+# Write side, pass 1
+
+def pass1_completions(p):
+    """Beat index at which each pass 1 word receives its last bit."""
+    done = {}
+    limit = p["K"] if p["type_b"] else p["N"]
+    for word in range(bm.ceil_div(limit, 64)):
+        done[word] = (min(64 * word + 63, limit - 1)) // 64
+    if not p["type_b"]:
+        return done
+
+    k = p["K"]
+    q = p["q"]
+    qa = p["qa"]
+    qb = p["qb"]
+    blocks = [(bm.band_base(p, band), 16 * band, 16) for band in range(22)]
+    blocks.append((bm.half_base(p), 352, 8))
+    for base, first_row, rows in blocks:
+        if qa:
+            for r in range(rows):
+                done[base + r] = (k + q * (first_row + r) + 63) // 64
+        region_bits = qb * rows
+        for i in range(bm.ceil_div(region_bits, 64)):
+            last = min(64 * i + 64, region_bits) - 1
+            row = first_row + last // qb
+            done[base + rows * qa + i] = (k + q * row + 64 * qa + last % qb) // 64
+    return done
+
+
+def pass1_starts(p):
+    """Beat index at which each pass 1 word receives its first bit."""
+    start = {}
+    limit = p["K"] if p["type_b"] else p["N"]
+    for word in range(bm.ceil_div(limit, 64)):
+        start[word] = word
+    if not p["type_b"]:
+        return start
+
+    k = p["K"]
+    q = p["q"]
+    qa = p["qa"]
+    qb = p["qb"]
+    blocks = [(bm.band_base(p, band), 16 * band, 16) for band in range(22)]
+    blocks.append((bm.half_base(p), 352, 8))
+    for base, first_row, rows in blocks:
+        if qa:
+            for r in range(rows):
+                start[base + r] = (k + q * (first_row + r)) // 64
+        for i in range(bm.ceil_div(qb * rows, 64)):
+            first = 64 * i
+            row = first_row + first // qb
+            start[base + rows * qa + i] = (k + q * row + 64 * qa + first % qb) // 64
+    return start
+
+
+def open_words(p):
+    """Most words that are partly filled between two beats."""
+    done = pass1_completions(p)
+    start = pass1_starts(p)
+    crossing = [0] * (p["nbeats"] + 1)
+    for word, last in done.items():
+        for beat in range(start[word] + 1, last + 1):
+            crossing[beat] += 1
+    return max(crossing)
+
+
+def simulate_pass1(p, queue_depth=QUEUE_DEPTH):
+    pushes = [0] * p["nbeats"]
+    for beat in pass1_completions(p).values():
+        pushes[beat] += 1
+    if max(pushes) > queue_depth:
+        raise ValueError("a beat completes more words than the queue holds")
+
+    occupancy = 0
+    cycle = 0
+    beat = 0
+    last_accept = 0
+    last_write = -1
+    while beat < p["nbeats"] or occupancy:
+        if occupancy:
+            occupancy -= 1
+            last_write = cycle
+        if beat < p["nbeats"] and occupancy + pushes[beat] <= queue_depth:
+            occupancy += pushes[beat]
+            last_accept = cycle
+            beat += 1
+        cycle += 1
+
+    bus = last_accept + 1
+    return {"bus": bus, "stall": bus - p["nbeats"], "end": last_write + 1,
+            "writes": sum(pushes), "open": open_words(p)}
+
+
+# Write side, pass 2
+
+def simulate_pass2(p, schedule="blocks"):
+    """Port cycles of pass 2.
+
+    blocks: each block is read, waits out the read latency, and is written back.
+    prefetch: the first reads of the next block go out during that wait and
+    their data waits in holding registers until the transpose array is free."""
+    if not p["type_b"]:
+        return {"cycles": 0, "accesses": 0, "blocks": 0}
+    counts = [count for _, count, _, _, _ in bm.pass2_blocks(p)]
+    accesses = 2 * sum(counts)
+    if schedule == "blocks":
+        idle = PASS2_TURNAROUND * len(counts)
+    else:
+        idle = PASS2_TURNAROUND
+        for count in counts[1:]:
+            idle += PASS2_TURNAROUND - min(PASS2_TURNAROUND, count)
+    return {"cycles": accesses + idle, "accesses": accesses, "blocks": len(counts)}
+
+
+# Read scheduler
+
+def simulate_read(p, order, staging=3, latency=READ_LATENCY):
+    eta = p["eta"]
+    columns = [[length for _, _, length in bm.column_chunks(p, order, c)] for c in range(eta)]
+    tail = [length for _, _, length in bm.tail_chunks(p, order)]
+    part1_cells = 360 * p["g1"]
+    ncells = p["ncells"]
+
+    issued = [0] * eta
+    slots = [0] * eta
+    staged = [0] * eta
+    flight = [0] * eta
+    heads = [[] for _ in range(eta)]
+    head_used = [0] * eta
+
+    tail_issued = 0
+    tail_staged = 0
+    tail_heads = []
+    tail_head_used = 0
+    tail_target = []
+
+    arrivals = {}
+    cycle = 0
+    cells = 0
+    first_cell = None
+    underrun = 0
+    last_arrival = 0
+    part1_pending = sum(len(chunks) for chunks in columns)
+
+    while cells < ncells:
+        # Chunks landing in the staging
+        for kind, c, length in arrivals.pop(cycle, ()):
+            last_arrival = cycle
+            if kind == 0:
+                staged[c] += length
+                flight[c] -= length
+                heads[c].append(length)
+            else:
+                tail_staged += length
+                tail_heads.append(length)
+
+        # Prefetch one chunk
+        best = -1
+        if part1_pending:
+            best_bits = None
+            for c in range(eta):
+                if slots[c] < staging and issued[c] < len(columns[c]):
+                    bits = staged[c] + flight[c]
+                    if best_bits is None or bits < best_bits:
+                        best = c
+                        best_bits = bits
+            if best >= 0:
+                length = columns[best][issued[best]]
+                issued[best] += 1
+                slots[best] += 1
+                flight[best] += length
+                part1_pending -= 1
+                arrivals.setdefault(cycle + latency, []).append((0, best, length))
+        elif tail_issued < len(tail):
+            c = tail_issued % eta
+            if slots[c] < staging:
+                length = tail[tail_issued]
+                tail_issued += 1
+                slots[c] += 1
+                tail_target.append(c)
+                arrivals.setdefault(cycle + latency, []).append((1, c, length))
+
+        # Cell
+        if cells < part1_cells:
+            ready = min(staged) >= 1
+            if ready:
+                for c in range(eta):
+                    staged[c] -= 1
+                    head_used[c] += 1
+                    if head_used[c] == heads[c][0]:
+                        heads[c].pop(0)
+                        head_used[c] = 0
+                        slots[c] -= 1
+        else:
+            ready = tail_staged >= eta
+            if ready:
+                tail_staged -= eta
+                need = eta
+                while need:
+                    take = min(need, tail_heads[0] - tail_head_used)
+                    tail_head_used += take
+                    need -= take
+                    if tail_head_used == tail_heads[0]:
+                        tail_heads.pop(0)
+                        tail_head_used = 0
+                        slots[tail_target.pop(0)] -= 1
+
+        if ready:
+            cells += 1
+            if first_cell is None:
+                first_cell = cycle
+        elif first_cell is not None:
+            underrun += 1
+        cycle += 1
+
+    if part1_pending or tail_issued < len(tail) or any(staged) or tail_staged or any(slots):
+        raise AssertionError("read model ended with chunks left over")
+    return {"cycles": cycle, "first_cell": first_cell, "underrun": underrun,
+            "release": last_arrival + 1}
+
+
+def stress_order(p):
+    """Group order that alternates even and odd stored groups down each column.
+
+    Every even arrival-order group ends in a half chunk and every odd one starts
+    with one, so this order puts two half chunks back to back at the group
+    boundaries of every column at once."""
+    stored = p["ginfo"] if p["type_b"] else p["ngroup"]
+    evens = list(range(0, stored, 2))
+    odds = list(range(1, stored, 2))
+    sequence = []
+    while evens or odds:
+        if evens:
+            sequence.append(evens.pop(0))
+        if odds:
+            sequence.append(odds.pop(0))
+    sequence.extend(range(stored, p["ngroup"]))
+
+    positions = []
+    for c in range(p["eta"]):
+        positions.extend(bm.column_groups(p, c))
+    positions.extend(bm.tail_groups(p))
+    order = [0] * p["ngroup"]
+    for position, group in zip(positions, sequence):
+        order[position] = group
+    return order
+
+
+# Four engines on one encoder stream
+
+def simulate_engines(p, pass1, write_cycles, read, frames=96, engines=ENGINES,
+                     copy_cycles=COPY_CYCLES):
+    """Event model at frame level. Returns cells per cycle over the steady window."""
+    period_read = read["cycles"]
+    events = []
+    sequence = [0]
+
+    def post(time, kind, engine):
+        sequence[0] += 1
+        heapq.heappush(events, (time, sequence[0], kind, engine))
+
+    free_buffers = [2] * engines
+    writing = [False] * engines
+    complete = [0] * engines
+    read_busy = [False] * engines
+    read_ready_at = [0] * engines
+    copy_waiting = []
+    copy_busy = [False]
+    bus_free = [0]
+    dispatched = [0]
+    finishes = [[] for _ in range(engines)]
+
+    def try_dispatch(now):
+        if dispatched[0] >= frames or bus_free[0] > now:
+            return
+        for e in range(engines):
+            if not writing[e] and free_buffers[e]:
+                writing[e] = True
+                free_buffers[e] -= 1
+                dispatched[0] += 1
+                bus_free[0] = now + pass1["bus"]
+                post(now + pass1["bus"], "bus", e)
+                post(now + write_cycles, "commit", e)
+                return
+
+    def try_read(now):
+        for e in range(engines):
+            if not read_busy[e] and complete[e] and read_ready_at[e] <= now:
+                read_busy[e] = True
+                complete[e] -= 1
+                copy_waiting.append(e)
+        if not copy_busy[0] and copy_waiting:
+            e = min(copy_waiting)
+            copy_waiting.remove(e)
+            copy_busy[0] = True
+            post(now + copy_cycles, "copied", e)
+
+    post(0, "bus", 0)
+    while events:
+        now, _, kind, e = heapq.heappop(events)
+        if kind == "commit":
+            writing[e] = False
+            complete[e] += 1
+        elif kind == "copied":
+            copy_busy[0] = False
+            post(now + read["release"], "release", e)
+            post(now + period_read - 1, "last", e)
+        elif kind == "release":
+            free_buffers[e] += 1
+        elif kind == "last":
+            finishes[e].append(now)
+            read_busy[e] = False
+            read_ready_at[e] = now + MAP_HANDOFF
+            post(now + MAP_HANDOFF, "wake", e)
+        try_dispatch(now)
+        try_read(now)
+
+    total = 0.0
+    for e in range(engines):
+        times = sorted(finishes[e])[2:-2]
+        if len(times) < 3:
+            raise ValueError("too few frames per engine for a steady window")
+        total += (len(times) - 1) * p["ncells"] / (times[-1] - times[0])
+    return total
+
+
+def mcells(cells_per_cycle):
+    return cells_per_cycle / (CLOCK_NS * 1e-3)
+
+
+# Report
+
+def run(staging=3, latency=READ_LATENCY, queue=QUEUE_DEPTH, schedule="blocks", seed=1):
+    rng = random.Random(seed)
+    failures = []
+    rows = []
+    pass_cache = {}
+
+    for len16k, rate, cons in bm.all_modes():
+        p = bm.params(len16k, rate, cons)
+        mode = p["mode"]
+        words = bm.layout_words(p)
+        if words > bm.FRAME_WORDS:
+            failures.append("mode %d layout uses %d words" % (mode, words))
+
+        key = (len16k, rate)
+        if key not in pass_cache:
+            pass_cache[key] = (simulate_pass1(p, queue), simulate_pass2(p, schedule),
+                               simulate_pass2(p, "prefetch"))
+        pass1, pass2, pass2_prefetch = pass_cache[key]
+        write_cycles = pass1["end"] + pass2["cycles"]
+        if pass1["writes"] != words:
+            failures.append("mode %d pass 1 writes %d of %d words" % (mode, pass1["writes"], words))
+        if pass1["open"] > 2:
+            failures.append("mode %d keeps %d words open in pass 1" % (mode, pass1["open"]))
+
+        reads = []
+        for order in (list(range(p["ngroup"])), bm.random_order(p, rng), stress_order(p)):
+            reads.append(simulate_read(p, order, staging=staging, latency=latency))
+        read = max(reads, key=lambda r: (r["underrun"], r["cycles"]))
+        if read["underrun"]:
+            failures.append("mode %d underruns %d cycles after the first cell" % (mode, read["underrun"]))
+
+        # A buffer must be complete before the other one is read out.
+        if write_cycles >= read["cycles"]:
+            failures.append("mode %d write side %d cycles outlasts the read %d" % (
+                mode, write_cycles, read["cycles"]))
+
+        rate_cells = mcells(simulate_engines(p, pass1, write_cycles, read))
+        if p["legal"] and rate_cells < MCELLS_TARGET:
+            failures.append("mode %d gives %.1f Mcells/s" % (mode, rate_cells))
+
+        if not len16k and pass1["bus"] > PASS1_BOUND:
+            failures.append("mode %d pass 1 holds the stream %d cycles" % (mode, pass1["bus"]))
+        if pass2["cycles"] > PASS2_BOUND:
+            failures.append("mode %d pass 2 takes %d cycles" % (mode, pass2["cycles"]))
+        if write_cycles > WRITE_BOUND:
+            failures.append("mode %d write side takes %d cycles" % (mode, write_cycles))
+
+        rows.append({
+            "mode": mode, "len16k": len16k, "rate": rate, "cons": cons,
+            "legal": p["legal"], "words": words,
+            "pass1": pass1["bus"], "stall": pass1["stall"], "pass1_end": pass1["end"],
+            "pass2": pass2["cycles"], "pass2_prefetch": pass2_prefetch["cycles"],
+            "pass2_accesses": pass2["accesses"], "write": write_cycles,
+            "read": read["cycles"], "first_cell": read["first_cell"],
+            "underrun": read["underrun"], "mcells": rate_cells,
+        })
+    return rows, failures
+
+
+def mode_name(row):
+    return "%s r%-2d c%d" % ("16k" if row["len16k"] else "64k", row["rate"], row["cons"])
+
+
+def print_table(rows):
+    print("mode name          words pass1 stall p1end pass2 write  read first under Mcells/s")
+    for row in rows:
+        print("%4d %-11s %s %5d %5d %5d %5d %5d %5d %5d %5d %5d %8.1f" % (
+            row["mode"], mode_name(row), " " if row["legal"] else "*", row["words"],
+            row["pass1"], row["stall"], row["pass1_end"], row["pass2"], row["write"],
+            row["read"], row["first_cell"], row["underrun"], row["mcells"]))
+    print("(* outside the standard)")
+
+
+def print_summary(rows):
+    labels = (("words", "frame buffer words"), ("pass1", "pass 1 stream cycles"),
+              ("stall", "pass 1 stall cycles"), ("pass1_end", "pass 1 last write"),
+              ("pass2", "pass 2 cycles"), ("pass2_prefetch", "pass 2 with prefetch"),
+              ("write", "write side cycles"), ("first_cell", "first cell after start"),
+              ("underrun", "underrun cycles"))
+    for field, label in labels:
+        row = max(rows, key=lambda r: r[field])
+        print("worst %-24s %6d  mode %3d (%s)" % (label, row[field], row["mode"], mode_name(row)))
+    for legal, label in ((True, "standard modes"), (False, "other modes")):
+        group = [row for row in rows if row["legal"] == legal]
+        low = min(group, key=lambda r: r["mcells"])
+        high = max(group, key=lambda r: r["mcells"])
+        print("four engines, %-15s %.1f (mode %d, %s) to %.1f (mode %d, %s) Mcells/s" % (
+            label, low["mcells"], low["mode"], mode_name(low),
+            high["mcells"], high["mode"], mode_name(high)))
+
+
+def report_failures(failures, limit=20):
+    for failure in failures[:limit]:
+        print("FAIL", failure)
+    if len(failures) > limit:
+        print("FAIL ... %d more" % (len(failures) - limit))
+
+
+def options(argv=None):
+    parser = argparse.ArgumentParser(description=__doc__)
+    parser.add_argument("--staging", type=int, default=3, help="chunks staged per column")
+    parser.add_argument("--latency", type=int, default=READ_LATENCY, help="read address to staging")
+    parser.add_argument("--queue", type=int, default=QUEUE_DEPTH, help="pass 1 write queue entries")
+    parser.add_argument("--pass2", choices=("blocks", "prefetch"), default="blocks")
+    parser.add_argument("--seed", type=int, default=1)
+    parser.add_argument("--table", action="store_true", help="print every mode")
+    return parser.parse_args(argv)
+
+
+def main(argv=None):
+    args = options(argv)
+    rows, failures = run(staging=args.staging, latency=args.latency, queue=args.queue,
+                         schedule=args.pass2, seed=args.seed)
+    if args.table:
+        print_table(rows)
+        print()
+    print_summary(rows)
+    report_failures(failures)
+    print("cycle model: %s" % ("FAIL" if failures else "pass"))
+    return 1 if failures else 0
+
+
+if __name__ == "__main__":
+    sys.exit(main())

@@ -1,0 +1,137 @@
+"""Reference self-checks over every mode, then the cycle model."""
+
+import argparse
+import os
+import random
+import sys
+import time
+
+sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
+
+import bicm_model as bm
+import cycle_model as cm
+
+
+def check_mode(p, rng):
+    order = bm.random_order(p, rng)
+    points = bm.random_points(p, rng)
+    bits = bm.random_codeword(p, rng)
+
+    words, masks = bm.buffer_image(bits, p)
+    columns = bm.check_chunks(bits, p, order, words, masks)
+
+    first, _ = bm.pass1_image(bits, p)
+    second = bm.pass2_apply(first, p)
+    for address, (got, expect, mask) in enumerate(zip(second, words, masks)):
+        if (got ^ expect) & mask:
+            raise AssertionError("pass 2 of the pass 1 image differs at word %d" % address)
+
+    cells = bm.map_columns(columns, p, points)
+    if len(cells) != p["ncells"]:
+        raise AssertionError("%d cells instead of %d" % (len(cells), p["ncells"]))
+    for i_value, q_value in cells:
+        if not (-2047 <= i_value <= 2047 and -2047 <= q_value <= 2047):
+            raise AssertionError("cell (%d, %d) outside the table range" % (i_value, q_value))
+    for index in range(0, p["ncells"], 101):
+        y = [column[index] for column in columns]
+        if bm.map_cell(y, p, points) != cells[index]:
+            raise AssertionError("cell %d maps differently one at a time" % index)
+    return order, points, bits, words, masks
+
+
+def check_detects(p, order, bits, words, masks):
+    """Flip one stored bit that a chunk reads and make sure the check sees it."""
+    corrupt = list(words)
+    word, offset, _ = bm.column_chunks(p, order, p["eta"] - 1)[-1]
+    corrupt[word] ^= 1 << offset
+    try:
+        bm.check_chunks(bits, p, order, corrupt, masks)
+    except AssertionError:
+        return
+    raise AssertionError("a flipped buffer bit went unnoticed")
+
+
+def check_tables(tables):
+    image = bm.table_image(tables)
+    for mode in range(bm.DIRECTORY_WORDS):
+        got = bm.read_tables(image, mode)
+        expect = tables.get(mode)
+        if expect is None:
+            if got is not None:
+                raise AssertionError("mode %d has a valid directory entry" % mode)
+        elif got != (list(expect[0]), list(expect[1])):
+            raise AssertionError("mode %d tables do not read back" % mode)
+    return bm.table_words_used(image)
+
+
+def check_packing():
+    if bm.order_words([1, 2, 3, 4, 5]) != [0x04030201, 0x05]:
+        raise AssertionError("order packing")
+    points = [0x111111, 0x222222, 0x333333, 0x444444, 0x555555]
+    if bm.points_words(points) != [0x22111111, 0x33332222, 0x44444433, 0x555555]:
+        raise AssertionError("points packing")
+
+
+def check_ring():
+    for addr, data in ((0x0000, 0x80001234), (0x13FF, 0xFFFFFFFF), (0x8001, 0x5A)):
+        if bm.ring_fields(bm.ring_write_packet(addr, data)) != (1, 1, addr, data):
+            raise AssertionError("write packet fields")
+        if bm.ring_fields(bm.ring_read_packet(addr)) != (1, 2, addr, 0):
+            raise AssertionError("read packet fields")
+
+
+def reference(seed):
+    rng = random.Random(seed)
+    failures = []
+    for mode_fields in bm.all_modes():
+        p = bm.params(*mode_fields)
+        try:
+            order, points, bits, words, masks = check_mode(p, rng)
+            if p["mode"] % 12 == 0:
+                check_detects(p, order, bits, words, masks)
+        except (AssertionError, ValueError) as error:
+            failures.append("mode %d: %s" % (p["mode"], error))
+
+    used = None
+    try:
+        used = check_tables(bm.standard_tables(rng))
+        fit = bm.standard_fit_words()
+        if used != fit:
+            raise AssertionError("%d words loaded, %d expected" % (used, fit))
+        check_packing()
+        check_ring()
+    except (AssertionError, ValueError) as error:
+        failures.append("tables: %s" % error)
+    return failures, used
+
+
+def main(argv=None):
+    parser = argparse.ArgumentParser(description=__doc__)
+    parser.add_argument("--seed", type=int, default=1)
+    parser.add_argument("--table", action="store_true", help="print the cycle model for every mode")
+    parser.add_argument("--staging", type=int, default=3, help="chunks staged per column")
+    parser.add_argument("--pass2", choices=("blocks", "prefetch"), default="blocks")
+    args = parser.parse_args(argv)
+
+    start = time.time()
+    failures, table_words = reference(args.seed)
+    print("reference: 144 modes, %d failures (%.1f s)" % (len(failures), time.time() - start))
+    print("tables: the standard's 120 modes use %s of %d words" % (table_words, bm.TABLE_WORDS))
+    for failure in failures:
+        print("FAIL", failure)
+
+    start = time.time()
+    rows, cycle_failures = cm.run(staging=args.staging, schedule=args.pass2, seed=args.seed)
+    if args.table:
+        cm.print_table(rows)
+    cm.print_summary(rows)
+    cm.report_failures(cycle_failures)
+    print("cycle model: %d failures (%.1f s)" % (len(cycle_failures), time.time() - start))
+
+    failed = failures or cycle_failures
+    print("model: %s" % ("FAIL" if failed else "pass"))
+    return 1 if failed else 0
+
+
+if __name__ == "__main__":
+    sys.exit(main())
