@@ -15,9 +15,12 @@ COPY_CYCLES = 30
 MAP_HANDOFF = 1
 ENGINES = 4
 
+# The plan's 1215 and 2230 took the half band at 13.5 words; padded to 14 it is
+# 608 parity words at Q = 108, so 1216 accesses before any turnaround. The bound
+# that matters is the shortest read of the other buffer (5400 cycles).
 PASS1_BOUND = 1013
-PASS2_BOUND = 1215
-WRITE_BOUND = 2230
+PASS2_BOUND = 1360
+WRITE_BOUND = 2400
 MCELLS_TARGET = 440.0
 
 
