@@ -1,0 +1,198 @@
+Design review
+=============
+
+The plan was reviewed by engineers who had no part in it and had only the
+statement of work and the plan. They worked concrete cases through it and
+reported faults that they could show. A second review of the plan gave four
+more cases. Every fault below was fixed in the specification before the RTL.
+
+Bench runs are named by the ``test`` argument of the testbench
+(``test=review`` and so on), and model checks are part of ``make model``.
+Runs marked planned do not exist yet.
+
+First review
+------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 8 40 32 25
+
+   * - id
+     - severity
+     - failing case
+     - fix
+     - covered by
+   * - R1
+     - high
+     - 64,800 bits at 2/15. The plan parity-interleaved all 56,160 parity
+       bits, but 2/15 is a Type A code whose encoder already permutes its
+       parity. Parity bit 1 went to bit 0 of group 25 instead of bit 1 of
+       group 24, and 9 of the 24 (length, rate) pairs were wrong.
+     - Only Type B codes get the parity interleave. Type A codewords are
+       stored in arrival order, read like information groups and skip
+       pass 2.
+     - ``make model`` over all 144 modes. ``test=review`` at 2/15 and 7/15
+       (Type A) and 6/15 and 8/15 (Type B).
+   * - R2
+     - high
+     - 64,800 bits at 8/15 with 256 points, and 16,200 bits at 6/15 with 16
+       points, use the Type B block interleaver, which the plan lacked. Cell
+       0 was built from X0, X22, ... instead of X0 to X7, and the last
+       groups were not sent as consecutive bits.
+     - The read side has both block interleaver types and the tail, where
+       cells take consecutive bits and the bit pointer advances by the cell
+       width.
+     - ``make model`` (chunks against the interleaver definition in every
+       mode, and one cell a cycle in the tail in the cycle model).
+       ``test=review`` at both examples.
+   * - R3
+     - high
+     - 64,800 bits at 10/15 (Q = 60). A beat covers three rows, and a single
+       wrap at Q left 62. At 16,200 bits and 6/15 (Q = 27) a band is 6.75
+       words, so writing pass 2 back in place damaged the next band.
+     - The (row, column) position takes as many wraps as the beat crosses.
+       Bands are padded to ceil(Q/4) words and half bands to ceil(Q/8).
+       Pass 1 may hold the stream, at most the mode's words over beats.
+     - ``make model`` (every layout fits 1024 words, pass 2 of the pass 1
+       image gives the buffer image). ``test=review`` at Q = 60, 24, 27, 9
+       and 6.
+   * - R4
+     - medium
+     - Four 16,200-bit codewords of channel 5. Engine 0 takes the first
+       while still busy for 30,000 cycles, engines 1 to 3 send the other
+       three first, and the time interleaver cannot restore the order.
+     - ``cellN_tuser`` carries the channel's codeword count modulo 16, and
+       the interface gives the order rule.
+     - ``test=burst``, one channel's burst over engines of unequal load.
+   * - R5
+     - high
+     - After a completed write, ``ring_rst_n`` alone cleared the request
+       toggle, which the core took as a new request and ran with reset
+       values. ``core_rst_n`` alone made the core run the last command
+       again, and every later read returned the previous result.
+     - Either reset clears both halves of the CDC through a synchronizer
+       into the other domain. Both resets last at least 200 ns.
+     - ``test=core_reset``, ``test=ring_reset`` and ``test=min_reset`` (each
+       reset alone and both, at the minimum length, swept over every core
+       cycle of a ring write, and an access in the first cycle after the
+       reset).
+   * - R6
+     - medium
+     - A codeword in the first cycle after power-up read its directory valid
+       bit from an SRAM that is never reset, X in four-state simulation and
+       random in silicon.
+     - The valid bits are flops that ``core_rst_n`` clears. The host sets
+       them again after a core reset.
+     - ``test=errors`` (the codeword is dropped and counted). Planned: the
+       four-state reset check on ``enc_tready`` and every ``cellN_tvalid``.
+   * - R7
+     - medium
+     - In ``shift`` both trees run from ``scan_clk``. The ring tree arrived
+       1.5 to 1.9 ns before the core tree, beyond the 1.2 ns that the
+       ``scan_en`` port path allows, and ring-to-core paths became
+       same-clock hold paths near -1.2 ns.
+     - In ``shift`` the ring tree is balanced to the core mean within 0.3 ns,
+       and no scheduled flop group is more than 0.9 ns from the mean.
+     - Planned: sign-off timing in ``shift`` on the first routed database.
+   * - R8
+     - medium
+     - The crossings were bounded by one core period, 8.772 ns, above the
+       limit of 8.77 ns, which the constraint check fails.
+     - ``set_max_delay 8.0`` on both crossings.
+     - ``signoff run --early`` in CI.
+   * - R9
+     - high
+     - 5,800 scan flops at 63.5 um2 are 0.37 mm2 an engine before any logic.
+       An engine is then about 0.56 mm2, and a stripe of 445 um would be
+       filled to 85 to 96%.
+     - Area planned from flop area, 0.50 to 0.56 mm2 an engine, stripes of
+       about 485 um with a 500 um gap, under the 7 mm2 cap. Regions are
+       sized again from the first synthesis.
+     - Planned: area by unit from the first synthesis, the floorplan check
+       script and placed utilization by region.
+   * - R10
+     - medium
+     - A 64,800-bit group order is 45 words in one table SRAM, so the copy
+       took about 50 cycles against its 40-cycle budget, and a second
+       engine waited 45 more.
+     - Every table is striped over the five SRAMs and read in parallel, about
+       30 cycles a copy. Points are packed four to three words, because one
+       a word needed 5,124 of the 5,120 words.
+     - ``make model`` (table fit and the throughput of four engines).
+       ``test=workload`` gives ``mcells_per_s``, at least 440.
+   * - R11
+     - medium
+     - An SRAM offset of -1.0 ns at slow, made of buffer delay, is about
+       -0.5 ns at fast, 500 ps away from a single written figure against the
+       150 ps window.
+     - Each schedule entry has a slow and a fast offset, each held within
+       150 ps, and SRAM hold is planned on the fast figure.
+     - Planned: the schedule check script at both corners on the routed
+       database.
+
+The first review also checked and found sound the SRAM read timing with the
+capture flop at the pin and an early SRAM clock, SRAM input hold at both
+corners, the port budgets, the pin counts, channel tracks, IR drop with
+TopMetal1 straps about 75 um apart, the encoder bus use, the staging of two
+spare chunks with a five-cycle latency, and the throughput at a saturated
+stream. The clock insertion closes near 2.8 ns at slow only with the trunk on
+Metal4 and Metal5. The locked cell ceiling (220,000) is above the sign-off
+capacity of about 150,000 cells, so we report the synthesized count against
+the planned 110,000 ourselves.
+
+Second review
+-------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 8 40 32 25
+
+   * - id
+     - severity
+     - failing case
+     - outcome
+     - covered by
+   * - S1
+     - high
+     - A ring write is waiting in the core for the table arbiter when
+       ``ring_rst_n`` clears the held address and data and the request
+       toggle. The core could write a cleared word to a wrong address, and
+       the falling toggle looked like a new request. The directory stays
+       valid, so later frames used the damaged table.
+     - Fixed. The command and read data flops have no reset, and the core
+       half takes the ring reset through a two-flop synchronizer as a
+       synchronous clear, one flop shorter than the request path. A pending
+       write completes or has no effect, and a toggle change is a replay
+       with the payload intact.
+     - ``test=ring_reset`` (write pending at the reset, word holds the old
+       or the new value, directory intact). ``test=min_reset`` (sweep over
+       every core cycle of a write).
+   * - S2
+     - medium
+     - A codeword of channel 5 gets count 3 and ends at beat 500. If dropped
+       codewords used a count, the next good one would carry 4 and the time
+       interleaver would wait for a 3 that never comes.
+     - Fixed. A count is assigned only at a good end, and the interface
+       states that dropped codewords use none and counts have no gaps.
+     - ``test=errors`` (dropped codewords between good ones of the same
+       channels).
+   * - S3
+     - high
+     - With word i of each table in SRAM i mod 5, every table starts in SRAM
+       0, which then needs 1044 of its 1024 words for the standard's modes.
+     - Fixed. Words are numbered globally over the five SRAMs, a table may
+       start in any of them, and the copy rotates the words. The standard's
+       120 modes take 4944 of the 5120 words.
+     - ``make model`` (loads the 120 modes and reads each back through the
+       directory). ``test=review`` reads a table from the far end of the
+       striping.
+   * - S4
+     - medium
+     - Engine 0 reads a 64,800-bit QPSK frame of channel 1 for 32,400 cycles
+       and holds codeword 0 of a channel 2 burst. Engines 1 to 3 send 48
+       later codewords meanwhile, and codeword 16 also carries count 0 and
+       leaves first.
+     - Fixed. The dispatcher holds a codeword whose channel's next count
+       equals the count of a codeword of that channel still in flight. The
+       count stays 4 bits, so the port stays as planned.
+     - ``test=burst`` (at least 14 codewords overtake the long frame).

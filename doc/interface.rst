@@ -1,0 +1,318 @@
+BICM block interface
+====================
+
+This is what the block shows at its ports and registers. The design behind it
+is in ``specification.rst``, and the figures of each mode are in
+``modes.rst``.
+
+Ports
+-----
+
+==================  ===  ====  ======  ===============================================
+port                dir  bits  clock   function
+==================  ===  ====  ======  ===============================================
+``core_clk``        in   1             core clock, 8.772 ns
+``core_rst_n``      in   1     async   core reset, active low
+``enc_tvalid``      in   1     core    encoder stream valid
+``enc_tready``      out  1     core    encoder stream ready, from a register
+``enc_tdata``       in   64    core    codeword bits
+``enc_tlast``       in   1     core    last beat of the codeword
+``enc_tuser``       in   14    core    sideband, read on the first beat
+``cellN_tvalid``    out  1     core    cell valid, engine N (0 to 3)
+``cellN_tready``    in   1     core    cell ready
+``cellN_tdata``     out  24    core    I in 23:12, Q in 11:0
+``cellN_tuser``     out  10    core    count in 9:6, channel in 5:0
+``cellN_tlast``     out  1     core    last cell of the frame
+``ring_clk``        in   1             ring clock, 50 ns, asynchronous to ``core_clk``
+``ring_rst_n``      in   1     async   ring reset, active low
+``ring_in_valid``   in   1     ring    byte valid
+``ring_in_data``    in   8     ring    byte
+``ring_out_valid``  out  1     ring    byte valid, from a register
+``ring_out_data``   out  8     ring    byte, from a register
+``scan_clk``        in   1             scan clock, 40 ns, used in ``shift``
+``test_mode``       in   1     static  0 in ``func``, 1 in ``shift``
+``scan_en``         in   1     scan    1 shifts the chains, forces the clock gates on
+``scan_in``         in   32    scan    chain inputs
+``scan_out``        out  32    scan    chain outputs, tied low in the RTL
+==================  ===  ====  ======  ===============================================
+
+The encoder pins are on the west edge, each engine's cell pins on the east
+edge at its own stripe, the ring and clock pins on the south edge and the scan
+pins on the north edge. Port timing budgets are given in the specification.
+
+``core_clk`` and ``ring_clk`` are asynchronous to each other. ``scan_clk``
+replaces both in ``shift`` mode. In ``func`` mode ``test_mode`` and ``scan_en``
+are 0 and ``scan_clk`` may be stopped.
+
+Encoder stream
+--------------
+
+A beat is transferred on a rising edge of ``core_clk`` where ``enc_tvalid`` and
+``enc_tready`` are both high, with the usual AXI4-Stream rules. A codeword is
+the beats up to and including the one with ``enc_tlast`` high. The first beat
+after a reset and every beat after a ``enc_tlast`` beat start a codeword, and
+the sideband is read on that first beat only.
+
+=====  =======  ================================================
+bits   field    values
+=====  =======  ================================================
+5:0    channel  0 to 47
+9:6    rate     0 to 11, code rate (rate + 2)/15
+12:10  cons     0 QPSK, 1 16, 2 64, 3 256, 4 1024, 5 4096 points
+13     len16k   1 for 16,200 bits, 0 for 64,800 bits
+=====  =======  ================================================
+
+Codeword bit i is bit i mod 64 of beat i/64. A codeword has nbeats beats
+(1013 at 64,800 bits, 254 at 16,200 bits), and its last beat carries 32 or 8
+bits in its low bits. The other bits of the last beat are ignored.
+
+``enc_tready`` can go low at any beat, for example while no enabled engine is
+free, while the count backstop holds a codeword (see below), or for up to the
+"words over beats" figure of ``modes.rst`` in pass 1 of a 16,200-bit
+codeword. Every codeword that fails a check is taken in full and dropped, as
+described under errors.
+
+Cell streams
+------------
+
+Each engine N sends its frames on its own stream ``cellN``, one cell a
+transfer, with the same AXI4-Stream rules on ``core_clk``.
+
+==========================  ===================================================
+signal                      contents
+==========================  ===================================================
+``cellN_tdata[23:12]``      I, 12-bit two's complement
+``cellN_tdata[11:0]``       Q, 12-bit two's complement
+``cellN_tuser[5:0]``        channel of the codeword
+``cellN_tuser[9:6]``        count of the codeword, modulo 16
+``cellN_tlast``             high on cell ncells - 1 of the frame
+==========================  ===================================================
+
+A frame is the ncells cells of one codeword, cell 0 first, and every cell of a
+frame carries the same ``cellN_tuser``. Frames do not interleave on one
+stream, and an engine sends its frames in the order their codewords arrived.
+``cellN_tvalid`` can go low inside a frame. Cell bit c (y_c) is the bit that
+the block interleaver gives column c, and the mapping of the cell bits to I
+and Q is given in the specification.
+
+The cells of different engines interleave freely. A frame goes to the engine
+that the dispatcher picks at its first beat, the lowest-numbered engine that
+is enabled in ``ENGINE_ENABLE`` and whose write side is free. Which engine
+that is depends on the engines' internal timing, so a testbench must accept
+each frame on any stream whose engine was enabled at that time. With one
+engine enabled every frame leaves on its stream.
+
+Codeword counts
+---------------
+
+The good codewords of a channel are numbered in the order of their first
+beats, from 0 after a core reset, and each frame carries its number modulo 16.
+A dropped codeword uses no count, so a channel's counts have no gaps.
+
+A channel's frames can leave out of order because they run on different
+engines. The block guarantees that a codeword is never dispatched while a
+codeword of the same channel with the same count is still in the block (from
+its good end until its last cell is accepted). The frames of one channel that
+are in the block at any time therefore span at most 16 consecutive counts,
+and a receiver that knows the next count it expects can place every frame.
+While a codeword waits for this, the encoder stream is held, which stalls
+every channel.
+
+The receiver must take each stream's cells without waiting for another stream,
+because a frame can sit behind frames of other channels in its engine. It
+restores each channel's order from the counts in its own memory.
+
+Register ring
+-------------
+
+The ring carries packets of seven bytes, one byte a ``ring_clk`` cycle with
+``ring_in_valid`` high for each. Cycles with ``ring_in_valid`` low can come
+between the bytes of a packet.
+
+====  ===========================
+byte  contents
+====  ===========================
+0     node in 7:4, command in 3:0
+1     address 15:8
+2     address 7:0
+3     data 31:24
+4     data 23:16
+5     data 15:8
+6     data 7:0
+====  ===========================
+
+Addresses are word addresses. This block's node number is 1 (parameter
+``RING_NODE``). A packet for another node passes through unchanged, each byte
+leaving on ``ring_out_data`` with ``ring_out_valid`` one ring cycle after it
+arrived. A packet for this node is taken off the ring, and once the access is
+done the node sends a response of seven bytes in consecutive ring cycles. The
+response has the same layout, with this node's number, the response code, the
+address of the request and the response data.
+
+=======  =======  ========  ================
+command  meaning  response  response data
+=======  =======  ========  ================
+1        write    9         the data written
+2        read     10        the value read
+other    unknown  15        0
+=======  =======  ========  ================
+
+An unknown command is answered at once. Reads and writes wait for the core,
+and a read or write of the table words can also wait for a frame-start copy
+under way (about 30 core cycles).
+
+The host keeps one transaction on the ring at a time. It waits for the
+response or, for a packet to another node, for the packet to come back,
+before it sends the next. Forwarded bytes and responses therefore never meet
+on ``ring_out``. If the host sends a packet for this node before the response
+to the previous one has left, the packet is taken off the ring and dropped
+without a response, and a byte for another node that arrives while a
+response is being sent is lost.
+
+Registers and tables
+--------------------
+
+================  =============  ========  ======================  ===========  ======================================
+address           name           bits      access                  reset        function
+================  =============  ========  ======================  ===========  ======================================
+0x0000 to 0x008F  directory      31, 25:0  read, write             bit 31 is 0  entry of mode m at address m
+0x0090 to 0x13FF  table words    31:0      read, write             not reset    group orders and points
+0x8000            ENGINE_ENABLE  3:0       read, write             0xF          bit N lets engine N take new codewords
+0x8001            ERROR_STATUS   2:0       read, write 1 to clear  0            sticky error bits
+0x8002            ERROR_COUNT    15:0      read, any write clears  0            dropped codewords, saturating
+0x8003            ID             31:0      read only               0x42490001   block identifier
+other                                      read 0, writes ignored
+================  =============  ========  ======================  ===========  ======================================
+
+The table words are 5120 words of 32 bits. Words 0 to 143 are the directory,
+word m for mode m (72 len16k + 6 rate + cons). A directory word holds the
+order base in bits 12:0, the points base in bits 25:13 and the valid bit in
+bit 31. Bits 30:26 are stored but not used. Writing a directory word also
+sets the mode's valid flop from bit 31, and reading one returns bit 31 from
+that flop, so a read after a core reset shows the entry not valid. The bases
+are word addresses between 144 and 5119, and a table must end by word 5119.
+The layout of the group order and point tables is given in the
+specification. Group order entries must be a permutation of 0 to ngroup - 1,
+and both halves of a point entry must lie between 0 and 2047. Neither is
+checked.
+
+The host loads a mode's tables before its directory word, because a codeword
+of the mode is taken as soon as the valid bit is set. The tables are read
+when the engine starts the frame (its copy), which can be some time after the
+codeword arrived. To change the tables of a mode that is running, the host
+writes the new tables at free words, then writes the directory word with the
+new bases. Frames whose copy starts after that write use the new tables. The
+old tables can be reused once every codeword taken before the write has been
+sent, which takes at most about 0.6 ms (two of the longest frame reads,
+32,400 cycles each, and a write side) while the cell streams keep taking
+cells.
+
+``ENGINE_ENABLE`` applies to codewords whose first beat reaches the
+dispatcher after the write. A codeword already on an engine finishes there.
+With all four bits 0 the encoder stream stops until an engine is enabled.
+
+Errors
+------
+
+A codeword that fails a check is taken in full at the encoder stream, never
+reaches an engine's output, adds 1 to ``ERROR_COUNT`` and sets exactly one bit
+of ``ERROR_STATUS``. The checks are made in the order of the table, and the
+first that fails is recorded.
+
+===  =========  ===============================================
+bit  check      failing codeword
+===  =========  ===============================================
+0    sideband   channel above 47, rate above 11 or cons above 5
+2    directory  valid bit of the mode is 0 at the first beat
+1    length     tlast on another beat than beat nbeats
+===  =========  ===============================================
+
+A codeword that is too long is taken up to its ``enc_tlast`` beat. The error
+is recorded by the time its last beat has been taken plus a few core cycles,
+well before a ring read sent after that beat can reach the register. The
+count stops at 0xFFFF. An error in the same cycle as a write that clears its
+status bit leaves the bit set, and a drop in the same cycle as a write to
+``ERROR_COUNT`` leaves the count at 1.
+
+After a core reset every directory entry is invalid, so every codeword is
+dropped with bit 2 until the host writes the directory words again.
+
+Requests that meet
+------------------
+
+================================================  =================================================
+case                                              outcome
+================================================  =================================================
+ring write to a table that an engine is copying   Copies and ring accesses are atomic against each
+                                                  other. Which goes first is free, so the frame
+                                                  sees the table wholly before or wholly after the
+                                                  write.
+two engines request a copy at once                One copy runs at a time, lowest engine first.
+several engines free at a first beat              The lowest-numbered enabled engine whose write
+                                                  side is free takes the codeword.
+one channel's codewords on several engines        Their cells interleave freely across streams, and
+                                                  the count rule above gives the order.
+a codeword whose count is still in flight         It waits at its first beat until the codeword of
+                                                  its channel with that count has left.
+``ENGINE_ENABLE`` write at a first beat           The codeword sees the old or the new enables.
+                                                  Which is free.
+directory write at a first beat of its mode       The codeword sees the valid bit before or after
+                                                  the write. Which is free.
+ring command while the core is in reset           It waits in the node and is done when the core
+                                                  reset has ended.
+error and clear of the same status bit            The bit stays set.
+drop and write of ``ERROR_COUNT``                 The count is 1.
+================================================  =================================================
+
+Resets
+------
+
+``core_rst_n`` and ``ring_rst_n`` are asserted asynchronously and each must
+stay low for at least 200 ns. Either may come at any time, including inside a
+transfer between the clocks.
+
+==================  =========================================  ====================
+port                ``core_rst_n`` alone                       ``ring_rst_n`` alone
+==================  =========================================  ====================
+``enc_tready``      low                                        unaffected
+``cellN_tvalid``    low, a frame under way ends without tlast  unaffected
+``ring_out_valid``  unaffected, forwarding goes on             low
+``ring_in_*``       packets for this node wait in the node     ignored
+==================  =========================================  ====================
+
+While a domain is in reset no port behind it takes a transfer. ``enc_tready``
+and every ``cellN_tvalid`` are low from the assertion of ``core_rst_n`` until
+at least two ``core_clk`` edges after its release. ``ring_out_valid`` is low
+from the assertion of ``ring_rst_n``, and bytes on ``ring_in`` are ignored
+until two ``ring_clk`` edges after its release. The host waits three ring
+cycles after the release before the first byte. All three controls are known
+(0) during a reset, also in four-state simulation.
+
+A core reset alone loses every codeword and frame in the block. Beats
+already taken are dropped, a frame under way on a cell stream stops without
+``tlast``, and the next frame on each stream starts at cell 0. Every channel
+count restarts at 0, ``ENGINE_ENABLE`` returns to 0xF, ``ERROR_STATUS`` and
+``ERROR_COUNT`` to 0, and every directory entry becomes invalid. The table
+words keep their values. After the reset the encoder must start with the
+first beat of a codeword, because the first beat taken is read as one. A ring
+command for this node that was under way is done again once the core reset
+has ended, and its response is sent then, so every packet for this node still
+gets exactly one response. A write may thus be performed twice with the same
+data, and a read returns the value after the reset.
+
+A ring reset alone loses the packet being received, forwarded or answered. A
+command that had reached the core is either performed or has no effect, and
+no response is sent. The encoder and cell streams, the tables and the
+registers are not affected.
+
+Both resets together clear both domains. A pending write is either performed
+or has no effect, and there is no response.
+
+Test ports
+----------
+
+In ``shift`` mode (``test_mode`` = 1) every flop is clocked by ``scan_clk``,
+the resets come straight from their ports, and ``scan_en`` = 1 shifts 32
+chains of equal length from ``scan_in[i]`` to ``scan_out[i]``. The chains are
+stitched in the layout, so in the RTL ``scan_out`` is tied low and
+``scan_in`` is unused.

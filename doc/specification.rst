@@ -1,0 +1,587 @@
+BICM block specification
+========================
+
+The block ``bicm`` takes LDPC codewords from the modulator's encoder, applies
+the bit interleaver of ATSC A/322, Physical Layer Protocol (the bit interleaver
+section, with its parity interleaver, group-wise interleaver and block
+interleaver), and maps the cells to the non-uniform constellations of the same
+standard (the constellation mapping section). It serves 48 channels of up to
+6.9 Mcells/s. It is one flat block in IHP SG13G2 at 114 MHz with four frame
+engines, eight 1024 x 64 frame SRAMs and five 1024 x 32 table SRAMs.
+
+We keep it flat because about 110,000 cells and 13 macros fit one sign-off run
+at 130 nm, and a hardened engine would add abstract, antenna and IR-sharing
+work at its edge without saving layout run time. What is seen at the ports and
+registers is in ``interface.rst``. The figures of every mode are in
+``modes.rst``, which ``gen_modes.py`` writes from the reference model.
+
+Data flow
+---------
+
+A codeword arrives on the encoder stream, 64 bits a beat, with its sideband on
+the first beat. ``bicm_enc_rx`` decodes the sideband, checks it together with
+the mode's directory valid bit and the beat count, and passes good beats to
+``bicm_dispatch``. The dispatcher gives the codeword to the lowest-numbered
+enabled engine whose write side is free, and holds the stream while none is.
+It also numbers each channel's good codewords modulo 16, and the count travels
+with the frame so that the time interleaver can restore each channel's order
+across engines.
+
+The engine's write side stores the codeword in one of its two frame SRAMs.
+Information bits, and every bit of a Type A codeword, are stored in arrival
+order. Type B parity bits arrive as 360 rows of Q bits and must leave as
+360-bit groups, one for each column of that matrix. Because that corner turn
+cannot be done one word at a time, the write side makes two passes. Pass 1
+writes the rows as they arrive into bands of 16 rows. Pass 2 reads each band
+back, transposes it in a 16 x 64 flop array and writes it to the same
+addresses as tiles. The buffer is then complete, and it is handed to the read
+side.
+
+The read side applies the group permutation and the block interleaver. At
+frame start the engine copies its frame's group order and constellation points
+from the table SRAMs into clock-gated flop banks. The column address
+generators fetch each group in chunks of at most 16 bits, a bit pointer picks
+out the bits of one cell a cycle, and the mapper turns the cell into 12-bit I
+and Q. The cell leaves on the engine's own cell stream with the channel, the
+count and a last flag.
+
+The address generators keep running sums in place of the products of their
+counters, as in the first example of Damiani and De Micheli, Recurrence
+Equations and the Optimization of Synchronous Logic Circuits (section 1). Band
+bases advance by the padded band length, column bases by the column length,
+and the (row, group) position of an arriving bit by 64 a beat.
+
+Frame parameters
+----------------
+
+The sideband ``enc_tuser`` gives the channel, the rate index ``rate`` (code
+rate (rate + 2)/15), the constellation ``cons`` (QPSK to 4096 points) and
+``len16k``. Fixed logic derives the rest, and the same rules are coded in the
+reference model.
+
+=============================  ===============================================
+quantity                       rule
+=============================  ===============================================
+N, ngroup                      64,800 or 16,200 bits, N/360 groups (180 or 45)
+K, ginfo                       N (rate + 2)/15 information bits, K/360 groups
+eta                            2 (cons + 1) bits a cell, which is also the
+                               number of block interleaver columns
+ncells                         N/eta
+nbeats                         ceil(N/64), 1013 or 254. The last beat carries
+                               32 or 8 bits in its low bits.
+code type                      Type B for code rates 6/15 and 8/15 to 13/15 at
+                               64,800 bits, and 6/15 to 13/15 at 16,200 bits.
+                               Every other code is Type A.
+Q                              12 (13 - rate) at 64,800 bits (108 to 24) and
+                               3 (13 - rate) at 16,200 bits (27 to 6). The
+                               parity has 360 Q bits. Used by Type B only.
+g1, rtail                      floor(ngroup/eta) groups a column in part 1,
+                               ngroup - eta g1 groups in the tail
+block interleaver type         Type B for a Type B code with a tail
+                               (rtail not 0), otherwise Type A
+mode                           72 len16k + 6 rate + cons, the directory index
+=============================  ===============================================
+
+At 64,800 bits only 256 points leaves a tail (4 groups), so the Type B block
+interleaver serves Type B codes with 256 points. At 16,200 bits every
+constellation leaves a tail, and every Type B code uses it. The standard
+defines 1024 and 4096 points at 64,800 bits only. The hardware accepts them at
+16,200 bits as well, and the directory decides whether such a mode runs.
+
+Bit interleaver
+---------------
+
+Codeword bit i (lambda_i) arrives in beat i/64 at bit i mod 64. For a Type B
+code the parity interleave gives u_i = lambda_i for i < K and
+u_(K + 360 t + s) = lambda_(K + Q s + t) for 0 <= s < 360 and 0 <= t < Q. In
+other words parity row s and column t become bit s of parity group t. A Type
+A code has u = lambda, because its encoder already permutes its parity.
+
+Group X_j holds u_(360 j) to u_(360 j + 359). The group order table of the mode
+gives Y_j = X_order[j].
+
+The block interleaver has eta columns. Part 1 covers the first eta g1 groups of
+Y and gives cells 0 to 360 g1 - 1. Column c is a stream of g1 groups, and bit c
+of cell i is bit i of column c:
+
+- Type A, column c is Y_(c g1), Y_(c g1 + 1), ... Y_(c g1 + g1 - 1).
+- Type B, column c is Y_c, Y_(c + eta), Y_(c + 2 eta), ... (g1 groups).
+
+The tail groups Y_(eta g1) to Y_(ngroup - 1) are taken as one stream T, and
+cell 360 g1 + m has bit c equal to T[m eta + c]. These cells therefore take
+consecutive bits.
+
+For example, at 64,800 bits, 8/15 and 256 points (Type B code, Type B block
+interleaver) cell 0 is built from bit 0 of Y_0 to Y_7, and the last 180 cells
+take Y_176 to Y_179 eight bits at a time.
+
+Frame buffer
+------------
+
+The frame buffer is 1024 words of 64 bits. Codeword bit p of the arrival-order
+region is word p/64, bit p mod 64. A Type A codeword fills words 0 to
+nbeats - 1 this way. A Type B codeword stores its K information bits so and
+starts its parity region at word p0 = ceil(K/64).
+
+The parity region has 22 bands of 16 rows and a half band of the last 8 rows,
+because 360 is not a multiple of 16. With qa = 1 where Q >= 64 (else 0) and
+qb = Q - 64 qa, a band takes wband = 16 qa + ceil(qb/4) words and a half band
+whalf = 8 qa + ceil(qb/8) words. Band k starts at B_k = p0 + k wband and the
+half band at H = p0 + 22 wband. Bands are padded to whole words, so that pass
+2 can write a band back in place without touching the next one.
+
+After pass 1, row r of band k has its columns 0 to 63 (only if qa = 1) in word
+B_k + r, and its remaining qb columns packed at bit offset qb r of the region
+that starts at word B_k + 16 qa. The half band is laid out the same way with 8
+rows, its remainder region starting at H + 8 qa.
+
+After pass 2, band k holds tiles of 16 rows by 4 columns. Word B_k + i for
+i < 16 qa holds columns t = 4i to 4i + 3, with row 16k + r of column t at bit
+16 (t mod 4) + r. The remainder tiles follow at B_k + 16 qa + i for columns
+64 qa + 4i + l (l = 0 to 3) at bits 16 l + r. The half band holds tiles of 8
+rows by 8 columns in the same way, with bit 8 l + (s - 352) for row s.
+Padding bits and tile lanes of columns t >= Q are don't-care.
+
+Two examples show the padding:
+
+- 64,800 bits, 6/15 (Q = 108, qa = 1, qb = 44). A band is 16 whole words
+  plus 704 remainder bits in 11 words, 27 words in all. The half band is 8
+  plus 6 words (352 bits in 5.5 words). With p0 = 405 the codeword uses
+  405 + 22 x 27 + 14 = 1013 words.
+- 16,200 bits, 6/15 (Q = 27, qa = 0). A band has 432 bits in 7 words, 16 of
+  them padding, and the half band 216 bits in 4 words. With p0 = 102 the
+  codeword uses 260 words.
+
+The worst mode uses 1013 of the 1024 words. Every mode's count is in
+``modes.rst``.
+
+Write side
+----------
+
+In pass 1 the (row, column) position of an arriving bit advances by 64 a beat
+with as many wraps at Q as the beat crosses, so that one beat can cover
+several rows where Q is below 64. Two combining registers gather the bits, one
+for whole 64-column words of a row and one for the packed remainder, and a
+write queue of four words evens out beats that finish two words.
+
+Pass 1 writes every buffer word once, one word a cycle. At 64,800 bits the
+buffer never has more words than the codeword has beats, and pass 1 never
+holds the stream. At 16,200 bits the padding adds up to 17 words over the 254
+beats, so the stream can be held for at most that many cycles a codeword (14
+with the four-word queue in the cycle model). The "words over beats" column of
+``modes.rst`` gives the bound for every mode.
+
+Pass 2 reads each band back in blocks of at most 16 words, transposes the
+block and writes it back. Type A codes skip it. At Q = 108 it reads and writes
+608 words, 1,216 port cycles, and waits out the three-cycle read latency at
+each of its 45 blocks, 1,351 cycles in all. The write side is done within
+2,366 cycles of the first beat, and the cycle model holds it under 2,400.
+Reading the next block during the wait would save about 130 cycles, which the
+throughput does not need.
+
+Read side
+---------
+
+A chunk is at most 16 bits of one group, read with one SRAM access, and its
+bits are used LSB first.
+
+- A group stored in arrival order (every group of a Type A code, and groups
+  j < ginfo of a Type B code) covers bits 360j to 360j + 359. Chunk q is word
+  q/4, bits 16 (q mod 4) to 16 (q mod 4) + 15. An even group is 22 whole
+  chunks and then the low 8 bits of the next chunk. An odd group starts with
+  the high 8 bits of chunk floor(22.5 j) and then has 22 whole chunks.
+- Parity group t = j - ginfo of a Type B code is 22 chunks of 16 bits, one
+  tile lane of each band, and then one 8-bit lane of the half band.
+
+The read scheduler keeps a staging of three chunks for every column (the
+current one and two spare) and fetches for the column whose staging will run
+out first. A chunk can be used five cycles after its read address is chosen:
+address register, SRAM, capture register at the SRAM pins, repeater register,
+staging. At 4096 points the port carries 12 columns at one 16-bit chunk per
+16 cycles, 75% of cycles, and up to 90% where a group's 8-bit chunk meets the
+next group. The cycle model shows that a sixth cycle of latency or a staging
+of two chunks causes gaps in the cells.
+
+In part 1 every column gives one bit a cycle. In the tail a cell takes eta
+consecutive bits of the stream T, and the bit pointer advances by eta a cycle,
+wrapping from one chunk into the next. At 12 bits a cell a single column's
+three chunks would not cover the five-cycle latency, so the tail spreads its
+chunks over the staging of all columns in turn (chunk m goes to column
+m mod eta). The read side gives one cell a cycle in both parts.
+
+Table memory
+------------
+
+The five table SRAMs form one memory of 5120 words. Global word g is in SRAM
+g mod 5 at address g/5, and the ring addresses the words directly. A table may
+start at any word. A frame-start copy reads five consecutive words of a table
+each cycle, one from each SRAM, and rotates them into order by the base modulo
+5.
+
+=================  ==========================================================
+content            layout
+=================  ==========================================================
+directory          words 0 to 143, word m for mode m. Bits 12:0 are the
+                   order base, bits 25:13 the points base and bit 31 the
+                   valid bit.
+group order        entry e in word base + e/4 at bits 8 (e mod 4) + 7 to
+                   8 (e mod 4). 45 words at 64,800 bits, 12 at 16,200.
+points             four 24-bit entries in three words. Entry p is at bits
+                   24 (p mod 4) + 23 to 24 (p mod 4) of the 96-bit group made
+                   of words base + 3 (p/4) to base + 3 (p/4) + 2, low word
+                   first. ceil(3n/4) words for n entries.
+=================  ==========================================================
+
+The valid bits are also kept in 144 flops, which ``core_rst_n`` clears because
+the SRAMs are never reset. A ring write of directory word m sets flop m from
+data bit 31, and ``bicm_enc_rx`` checks the flop when a codeword arrives.
+
+Equal tables may share words. The constellation points depend on code rate and
+constellation only, so both frame lengths use one point table. The standard's
+120 modes then need 72 x 45 + 48 x 12 = 3816 words of group orders,
+12 x 82 = 984 words of points and 144 directory words, 4944 of the 5120 words.
+The 24 modes of 1024 or 4096 points at 16,200 bits are accepted by the
+hardware, but there is no room for their own orders. The host points such a
+mode at tables that are already stored, or leaves it invalid.
+
+At frame start ``eng_tables`` raises ``copy_req``. ``bicm_tables`` reads the
+directory word, then sends the order (9 groups of five words at 64,800 bits, 3
+at 16,200) and the points (ceil(words/5) groups) on a broadcast bus that the
+engines load from. A copy takes about 30 cycles. One copy runs at a time,
+lowest engine first, and copies and ring accesses never overlap.
+
+Mapper
+------
+
+The mapper reads the point bank that the copy filled. Entries hold a
+first-quadrant point as {I[11:0], Q[11:0]}, non-negative two's complement.
+
+- QPSK to 256 points (2D). The bits y_0 to y_(eta-3), y_0 the MSB, index the
+  point (index 0 for QPSK). y_(eta-2) negates I and y_(eta-1) negates Q.
+- 1024 and 4096 points (one table for each axis). I takes y_0, y_2, ... and Q
+  takes y_1, y_3, ... For each axis the first eta/2 - 1 bits, MSB first, are
+  the level index L and the last bit is the sign. The levels are stored two to
+  an entry, level L in bits 23:12 of entry L/2 when L is even and in bits 11:0
+  when odd. Both axes use the same levels.
+
+For example, a 16-point cell y = (1, 0, 0, 1) uses entry 2 and negates Q. The
+tables hold 1, 4, 16 and 64 entries for QPSK to 256 points and 8 and 16
+entries for 1024 and 4096 points.
+
+Dispatcher and codeword counts
+------------------------------
+
+The dispatcher keeps a 4-bit next count for each of the 48 channels. A
+codeword's count is assigned only when it ends without error, and the
+channel's next count then advances, so a dropped codeword uses no count. Each
+engine keeps the (channel, count) tags of its codewords in flight, two at most
+(one in each buffer), from the good end of the codeword until its last cell is
+accepted. As a backstop against wrap, a codeword whose channel's next count
+equals the count of a codeword of that channel still in flight waits at its
+first beat until that codeword has left. Without it a channel's codeword could
+be overtaken by 16 later ones and share its count with one of them.
+
+Beats go to the engines through two register stages on a shared data bus with
+a valid for each engine. Each engine's input FIFO holds 8 beats and the
+dispatcher sends only against credit.
+
+Units
+-----
+
+==================  ===========  ================================================
+unit                clock        contents
+==================  ===========  ================================================
+``bicm``            all          instances only, ``ENGINES`` (2 to 4, set to 4)
+``bicm_enc_rx``     core         input skid buffer, sideband decode and checks
+``bicm_dispatch``   core         engine choice, channel counts, beat fan-out
+``bicm_engine``     core         one frame engine (``g_eng[N].u_eng``)
+``eng_write``       core         pass 1 combining registers and write queue,
+                                 pass 2 with the transpose array
+``eng_buffer``      core         two ``frame_ram`` wrappers, ping-pong ownership
+``eng_read``        core         column address generators, chunk prefetch,
+                                 staging, bit pointer
+``eng_tables``      core         frame-start copy into the order and point banks
+``eng_map``         core         mapping, output register and skid buffer
+``bicm_tables``     core         five ``table_ram`` wrappers, valid bits,
+                                 registers, arbiter for ring and copies
+``bicm_ring``       ring         ring node, packet decode and forwarding
+``bicm_ring_cdc``   ring, core   request and acknowledge toggles, held data
+wrappers                         ``frame_ram``, ``table_ram``,
+                                 ``bicm_clock_gate``, ``bicm_clock_mux``,
+                                 ``bicm_sync``, ``bicm_reset_sync``
+==================  ===========  ================================================
+
+Throughput
+----------
+
+Each engine gives one cell a cycle while it has a frame, so four engines give
+456 Mcells/s against the 331 Mcells/s of 48 channels at 6.9 Mcells/s. The
+shortest frame read is 5400 cycles (64,800 bits at 4096 points). Pass 1 holds
+the encoder stream about 1013 cycles a codeword, so four engines use 4052 of
+every 5400 bus cycles. The write side is done within 2,400 cycles, well
+before the other buffer is read out, and the frame-start copy costs about 30
+cycles of output a frame. The cycle model gives 447 to 456 Mcells/s over the
+standard's modes with a saturated stream. The workload run (encoder stream
+always valid, cell streams always ready) must give ``mcells_per_s`` of at
+least 440, from total cells over the window at the 8.772 ns clock.
+
+Clocks and modes
+----------------
+
+=============  ============================  =================================
+clock          period                        sinks
+=============  ============================  =================================
+``core_clk``   8.772 ns                      dispatcher, engines, tables, core
+                                             half of the CDC
+``ring_clk``   50 ns, asynchronous to core   ring node, ring half of the CDC
+``scan_clk``   40 ns                         every flop in ``shift``
+=============  ============================  =================================
+
+In ``func`` mode ``test_mode`` is 0. In ``shift`` mode ``test_mode`` is 1 and
+both ``bicm_clock_mux`` instances (``u_core_clk_mux``, ``u_ring_clk_mux``)
+select ``scan_clk``. ``scan_en`` is timed as an input there, so capture at
+25 MHz is timed as well. The reset synchronizers are bypassed in ``shift`` so
+that the resets come straight from the ports.
+
+Each engine has a clock gate (``sg13g2_slgcp_1``) that stops it while idle,
+and the order and point banks load through their own gates. Every gate is
+forced on by ``scan_en``.
+
+Resets
+------
+
+``core_rst_n`` and ``ring_rst_n`` are asserted asynchronously and released
+through a two-flop synchronizer in their own domain (``u_core_rst_sync``,
+``u_ring_rst_sync``). Either one also clears the other domain's half of
+``bicm_ring_cdc``, through a two-flop ``bicm_sync`` into that domain that
+clears the half synchronously. A synchronous clear keeps the table SRAM
+controls behind the core half from changing near a clock edge on a ring
+reset.
+
+``core_rst_n`` alone clears every core register: skid buffer, dispatcher and
+channel counts, engines with their frames, table sequencer, registers and
+directory valid bits. The table SRAM contents stay. The ring node keeps
+forwarding, and a command for this node waits in the node until the core half
+runs again.
+
+``ring_rst_n`` alone clears the ring node and the ring half of the CDC. The
+core goes on with its traffic, and the tables and registers keep their values.
+A packet that was partly received is lost.
+
+Both together clear both domains, and nothing is replayed.
+
+The CDC is built so that a reset of either side can at most replay the last
+command with its payload intact:
+
+- The command, address, data and read data are held in flops without reset.
+  The ring half loads the command in one cycle and only then flips
+  ``req_toggle``.
+- The request passes one flop more into the core than the ring reset does, and
+  the acknowledge one flop more into the ring than the core reset does. A
+  reset therefore clears the far half before the toggle change that it causes
+  can be taken as a request or a completion.
+- The ring node holds its command until it is done. A command cut off by a
+  core reset is started again when the ring half runs again, which replays it.
+  Writes and reads are idempotent, and no register clears on read.
+
+A ring write therefore either completes or has no effect, and a started table
+access always ends in ``bicm_tables``. After any reset both toggles, both
+change detectors and every synchronizer stage of the CDC are 0, and the held
+data keeps its last value.
+
+Each reset must be low for at least 200 ns (four ring cycles). The count:
+
+==============  =======================  ======================================  =============
+reset           reaches                  path                                    time
+==============  =======================  ======================================  =============
+``core_rst_n``  core registers           asynchronous                            at once
+``core_rst_n``  ring half of the CDC     two ring flops, first edge can be lost  100 ns
+``core_rst_n``  core registers, release  two core flops                          17.5 ns after
+``ring_rst_n``  ring node and ring half  asynchronous                            at once
+``ring_rst_n``  core half of the CDC     two core flops, first edge can be lost  17.5 ns
+``ring_rst_n``  ring side, release       two ring flops                          100 ns after
+==============  =======================  ======================================  =============
+
+A ``core_rst_n`` pulse must be seen by the ring-side synchronizer and must hold
+the core half until the ring half is cleared, so it needs more than
+100 - 17.5 = 82.5 ns. A ``ring_rst_n`` pulse needs little more than one core
+cycle. We ask for 200 ns on both, more than twice the longer figure, so that one rule
+covers both and a host can make it from four ring cycles. No clock gate or
+pipeline needs a clock to clear, because every control register has an
+asynchronous reset.
+
+Clock-domain crossings
+----------------------
+
+Ring commands cross to the core as a request toggle through a two-flop
+synchronizer, with the command held in ring flops until the acknowledge
+returns. Read data returns in core flops, held from before the acknowledge
+flips. The crossings are listed as a synchronizer and a qualified crossing,
+each bounded with ``set_max_delay 8.0`` ns, under the limit of 8.77 ns.
+
+Memories
+--------
+
+========  =====================================  =====  ===================  ==================
+memory    macro                                  count  size                 placement
+========  =====================================  =====  ===================  ==================
+frame     ``RM_IHPSG13_1P_1024x64_c2_bm_bist``   8      784.48 x 336.46 um   two a stripe, pins
+                                                                             down
+table     ``RM_IHPSG13_1P_1024x32_c2_bm_bist``   5      416.64 x 336.46 um   south row, pins up
+========  =====================================  =====  ===================  ==================
+
+Both kinds have their pins on one long edge and block Metal1 to Metal4.
+``A_DLY`` is tied to 1 and the BIST port is tied off. Read data appears after
+the clock edge of the access and is captured in a flop at the pin on the next
+edge. The SRAM address, data and mask registers have no reset, so that a
+core reset can cut an access short but never send it to another address.
+
+Area and outline
+----------------
+
+The figures in this section are estimates until the first synthesis, which
+sizes the regions again by unit. Flop area is taken at 63.5 um2, the area of
+``sg13g2_sdfbbp_1``.
+
+==================  ============================================  ======  =======
+unit, per engine    main storage                                  flops   mm2
+==================  ============================================  ======  =======
+``eng_tables``      order bank 180 x 8, point bank 64 x 24        2,980   0.22
+``eng_write``       transpose array 16 x 64, combining registers  1,250   0.12
+                    and write queue
+``eng_read``        staging 12 x 3 x 16, address generators       800     0.08
+input FIFO          8 beats                                       540     0.045
+``eng_buffer``      capture and repeater registers                250     0.025
+``eng_map``         point select, output register, skid buffer    110     0.04
+engine                                                            5,930   0.53
+==================  ============================================  ======  =======
+
+We plan 0.50 to 0.56 mm2 an engine and 0.20 mm2 shared (``bicm_enc_rx``,
+``bicm_dispatch`` with its beat pipelines, ``bicm_tables``, the ring node and
+the CDC), about 110,000 cells in all. The outline then follows:
+
+==========================================  ==================
+item                                        mm2
+==========================================  ==================
+standard cells, 4 engines and shared        2.20 to 2.44
+at 62% utilization                          3.55 to 3.94
+frame SRAMs, 8 x 0.2639                     2.11
+table SRAMs, 5 x 0.1402                     0.70
+outline                                     6.36 to 6.75
+die plan cap                                7.00
+==========================================  ==================
+
+The rest up to 7 mm2 goes to macro halos and the channels under the SRAMs. At
+1.3:1, east-west, the cap is about 3.01 x 2.32 mm. The outline is fixed at RTL
+freeze and never grows, and a design that would need more is slimmed, not
+packed tighter.
+
+Floorplan
+---------
+
+=============  ===================================  ==============================================
+region         place                                contents
+=============  ===================================  ==============================================
+south row      y below about 380 um                 clock and ring pins and the ring node at the
+                                                    west end, the five table SRAMs with pins up,
+                                                    the arbiter beside and above them
+engine         four stripes of about 485 um above   write side at the west, SRAM A and SRAM B side
+stripes        the south row, engine 0 lowest       by side with pins down and a gap of about
+                                                    500 um, a channel of about 110 um under both,
+                                                    pass 2 and the read side in the gap, banks and
+                                                    mapper at the east
+west edge      x below about 200 um                 encoder pins at mid-height, ``bicm_enc_rx``,
+                                                    ``bicm_dispatch``, beat pipelines
+east edge                                           each engine's cell pins at its stripe
+north edge                                          scan pins across the width
+=============  ===================================  ==============================================
+
+A stripe is 336.46 um of SRAM, the 110 um channel and some 40 um of rows. Its
+width is the 200 um west band, two SRAMs (1,569 um), the 500 um gap and about
+750 um for the write side and the east end. Data registers sit at the SRAM
+pins, bit-sliced along the channel. Pass 2 and the staging sit in the gap, so
+no read or write bus is longer than one SRAM width (784 um). Macros keep
+halos wide enough for the placer and router, and the placer is kept out of
+channels that carry nothing.
+
+The grid uses Metal5 stripes and TopMetal1 straps about 75 um apart, with
+Metal5 crossing the Metal4 supply pins of every SRAM. The block's supply pins
+are its TopMetal1 straps, and IR drop (3% a rail) is judged with feed points
+where the chip's TopMetal2 straps cross them, at the pitch given in the
+integration notes. Signals route on Metal1 to Metal5, and TopMetal2 belongs to
+the chip.
+
+Timing budgets
+--------------
+
+The SRAM clock-to-output and hold figures come from the macros' slow and fast
+Liberty models. Wire and flop figures are estimates until placed timing.
+
+============================================  ===========
+SRAM read at slow                             ns
+============================================  ===========
+clock period                                  8.772
+clock-to-output, 7.27 with 5% derate          -7.63
+setup uncertainty                             -0.26
+capture flop setup and wire (estimate)        -0.4
+left without an offset                        about 0.5
+with the SRAM clock about 1 ns early          about 1.4
+============================================  ===========
+
+Every read data bit is captured in a flop at its pin, and every SRAM clock
+pin is scheduled early, about 1 ns at slow. Offsets are made of buffer delay
+and shrink to roughly half at fast, so each has a slow and a fast figure. The
+same offset covers the 1.05 ns hold of the data, mask and address pins at
+slow, and the half that remains at fast covers their 0.41 ns hold. The
+SRAM input paths give up the offset and still have several nanoseconds.
+
+Port budgets are 4.4 ns on the encoder interface, 3.9 ns on the cell interface
+and 20 ns on the ring, in both directions, against the mean clock arrival,
+with 0 ns as the hold bound. Inputs are registered and outputs launched from
+registers at the edge, and those registers carry no offset.
+
+Hold repair from offsets, SRAM inputs and scan must stay under 2% of the
+standard-cell area. At 2.2 mm2 that is 0.044 mm2, about 2,700 delay cells of
+16.3 um2 (``sg13g2_dlygate4sd3_1``). The count scales with the area of the
+first synthesis.
+
+Clock tree and schedule
+-----------------------
+
+``core_clk`` enters at the southwest corner, where ``bicm_clock_mux`` and the
+root buffer are placed. A trunk runs north along the west edge on Metal4 and
+Metal5 and branches east along each engine stripe, and at most eight loads
+hang on a buffer at the leaves. Insertion is at most 3.0 ns with offsets, and
+unscheduled skew at most 0.6 ns. The farthest sinks (engine 3, northeast) are
+near 2.8 ns at slow (estimate, with the trunk on Metal4 and Metal5), so
+offsets there can only be early.
+
+The schedule lists each SRAM clock pin, each capture group and the bit
+pointer registers of each engine, with the offset at slow and at fast, the
+reason, and the arrivals in the routed database, each within 150 ps of its
+corner's figure.
+
+In ``shift`` every scan flop lies on the ``scan_en`` port path, so the ring
+tree is balanced to the core tree's mean within 0.3 ns, and no scheduled flop
+group sits more than 0.9 ns from the mean. SRAM clock pins are not flops and
+may go further.
+
+Scan
+----
+
+Scan has 32 chains of equal length, stitched by location in 32 strips of equal
+flop count that start and end at the north edge. With about 25,000 flops
+(estimate) a chain is some 790 flops, 32 us of shift at 25 MHz. A chain that
+passes between the ring tree and the core tree does so through a lockup
+latch.
+
+Verification
+------------
+
+The reference model in ``model/`` gives every cell, the buffer image after
+each pass, the chunks of every column, the table image and the ring packets,
+and ``make model`` checks it over all 144 modes together with the cycle model.
+The testbench is written from this specification and ``interface.rst`` by
+someone other than the RTL author and checks every cell against the model.
+Its workload run gives ``mcells_per_s`` and the activity for power. The review
+findings and the runs that cover them are in ``design_review.rst``.
