@@ -4,11 +4,13 @@ Design review
 The plan was reviewed by engineers who had no part in it and had only the
 statement of work and the plan. They worked concrete cases through it and
 reported faults that they could show. A second review of the plan gave four
-more cases. Every fault below was fixed in the specification before the RTL.
+more cases. Every fault below was fixed in the specification, and the last
+column names the run that must show that the fix holds.
 
 Bench runs are named by the ``test`` argument of the testbench
-(``test=review`` and so on), and model checks are part of ``make model``.
-Runs marked planned do not exist yet.
+(``test=review`` and so on), and model checks are part of ``make model``. A
+bench run shows a fix once it passes on the RTL. Runs marked planned do not
+exist yet.
 
 First review
 ------------
@@ -99,7 +101,8 @@ First review
      - The crossings were bounded by one core period, 8.772 ns, above the
        limit of 8.77 ns, which the constraint check fails.
      - ``set_max_delay 8.0`` on both crossings.
-     - ``signoff run --early`` in CI.
+     - Planned: ``signoff run --early`` in CI on the constraints of both
+       modes.
    * - R9
      - high
      - 5,800 scan flops at 63.5 um2 are 0.37 mm2 an engine before any logic.

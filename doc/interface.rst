@@ -224,13 +224,13 @@ bit  check      failing codeword
 ===  =========  ===============================================
 0    sideband   channel above 47, rate above 11 or cons above 5
 2    directory  valid bit of the mode is 0 at the first beat
-1    length     tlast on another beat than beat nbeats
+1    length     tlast on a beat other than beat nbeats
 ===  =========  ===============================================
 
 A codeword that is too long is taken up to its ``enc_tlast`` beat. The error
-is recorded by the time its last beat has been taken plus a few core cycles,
-well before a ring read sent after that beat can reach the register. The
-count stops at 0xFFFF. An error in the same cycle as a write that clears its
+is recorded a few core cycles after the codeword's last beat is taken, long
+before a ring read sent after that beat reaches the register. The count stops
+at 0xFFFF. An error in the same cycle as a write that clears its
 status bit leaves the bit set, and a drop in the same cycle as a write to
 ``ERROR_COUNT`` leaves the count at 1.
 
@@ -248,16 +248,15 @@ ring write to a table that an engine is copying   Copies and ring accesses are a
                                                   sees the table wholly before or wholly after the
                                                   write.
 two engines request a copy at once                One copy runs at a time, lowest engine first.
-several engines free at a first beat              The lowest-numbered enabled engine whose write
-                                                  side is free takes the codeword.
+several engines free at a first beat              The lowest-numbered of them takes the codeword.
 one channel's codewords on several engines        Their cells interleave freely across streams, and
                                                   the count rule above gives the order.
 a codeword whose count is still in flight         It waits at its first beat until the codeword of
                                                   its channel with that count has left.
-``ENGINE_ENABLE`` write at a first beat           The codeword sees the old or the new enables.
-                                                  Which is free.
-directory write at a first beat of its mode       The codeword sees the valid bit before or after
-                                                  the write. Which is free.
+``ENGINE_ENABLE`` write at a first beat           The order is free, and the codeword sees
+                                                  either the old or the new enables.
+directory write at a first beat of its mode       The order is free, and the codeword sees the
+                                                  valid bit either before or after the write.
 ring command while the core is in reset           It waits in the node and is done when the core
                                                   reset has ended.
 error and clear of the same status bit            The bit stays set.
@@ -301,12 +300,14 @@ gets exactly one response. A write may thus be performed twice with the same
 data, and a read returns the value after the reset.
 
 A ring reset alone loses the packet being received, forwarded or answered. A
-command that had reached the core is either performed or has no effect, and
-no response is sent. The encoder and cell streams, the tables and the
-registers are not affected.
+command that had reached the core is either performed or has no effect, and no
+response is sent, so the host sends the packet again after the reset. The
+encoder and cell streams, the tables and the registers are not affected.
 
 Both resets together clear both domains. A pending write is either performed
-or has no effect, and there is no response.
+or has no effect, there is no response, and the host sends the packet again.
+A write that the core reset cuts at the SRAM clock edge itself can leave that
+one table word damaged, which the repeated write mends.
 
 Test ports
 ----------

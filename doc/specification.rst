@@ -42,14 +42,14 @@ frame start the engine copies its frame's group order and constellation points
 from the table SRAMs into clock-gated flop banks. The column address
 generators fetch each group in chunks of at most 16 bits, a bit pointer picks
 out the bits of one cell a cycle, and the mapper turns the cell into 12-bit I
-and Q. The cell leaves on the engine's own cell stream with the channel, the
-count and a last flag.
+and Q. The cell leaves on the engine's cell stream with the channel, the count
+and a last flag.
 
 The address generators keep running sums in place of the products of their
 counters, as in the first example of Damiani and De Micheli, Recurrence
 Equations and the Optimization of Synchronous Logic Circuits (section 1). Band
 bases advance by the padded band length, column bases by the column length,
-and the (row, group) position of an arriving bit by 64 a beat.
+and the (row, column) position of an arriving bit by 64 a beat.
 
 Frame parameters
 ----------------
@@ -120,8 +120,8 @@ Frame buffer
 
 The frame buffer is 1024 words of 64 bits. Codeword bit p of the arrival-order
 region is word p/64, bit p mod 64. A Type A codeword fills words 0 to
-nbeats - 1 this way. A Type B codeword stores its K information bits so and
-starts its parity region at word p0 = ceil(K/64).
+nbeats - 1 this way. A Type B codeword stores its K information bits the same
+way and starts its parity region at word p0 = ceil(K/64).
 
 The parity region has 22 bands of 16 rows and a half band of the last 8 rows,
 because 360 is not a multiple of 16. With qa = 1 where Q >= 64 (else 0) and
@@ -199,8 +199,9 @@ out first. A chunk can be used five cycles after its read address is chosen:
 address register, SRAM, capture register at the SRAM pins, repeater register,
 staging. At 4096 points the port carries 12 columns at one 16-bit chunk per
 16 cycles, 75% of cycles, and up to 90% where a group's 8-bit chunk meets the
-next group. The cycle model shows that a sixth cycle of latency or a staging
-of two chunks causes gaps in the cells.
+next group. In the cycle model the read side keeps one cell a cycle with up
+to seven cycles of latency, so there is room for one more register stage, and
+a staging of two chunks leaves gaps of up to 79 cycles in a frame.
 
 In part 1 every column gives one bit a cycle. In the tail a cell takes eta
 consecutive bits of the stream T, and the bit pointer advances by eta a cycle,
@@ -391,24 +392,30 @@ data keeps its last value.
 
 Each reset must be low for at least 200 ns (four ring cycles). The count:
 
-==============  =======================  ======================================  =============
-reset           reaches                  path                                    time
-==============  =======================  ======================================  =============
-``core_rst_n``  core registers           asynchronous                            at once
-``core_rst_n``  ring half of the CDC     two ring flops, first edge can be lost  100 ns
-``core_rst_n``  core registers, release  two core flops                          17.5 ns after
-``ring_rst_n``  ring node and ring half  asynchronous                            at once
-``ring_rst_n``  core half of the CDC     two core flops, first edge can be lost  17.5 ns
-``ring_rst_n``  ring side, release       two ring flops                          100 ns after
-==============  =======================  ======================================  =============
+==============  =======================  =================================  ==============================
+reset           reaches                  path                               delay
+==============  =======================  =================================  ==============================
+``core_rst_n``  core registers           asynchronous                       at once
+``core_rst_n``  ring half of the CDC     two ring flops, synchronous clear  third ring edge, up to 150 ns
+``core_rst_n``  core release             two core flops                     17.5 ns after the port rises
+``ring_rst_n``  ring node and ring half  asynchronous                       at once
+``ring_rst_n``  core half of the CDC     two core flops, synchronous clear  third core edge, up to 26.3 ns
+``ring_rst_n``  ring release             two ring flops                     100 ns after the port rises
+==============  =======================  =================================  ==============================
 
-A ``core_rst_n`` pulse must be seen by the ring-side synchronizer and must hold
-the core half until the ring half is cleared, so it needs more than
-100 - 17.5 = 82.5 ns. A ``ring_rst_n`` pulse needs little more than one core
-cycle. We ask for 200 ns on both, more than twice the longer figure, so that one rule
-covers both and a host can make it from four ring cycles. No clock gate or
-pipeline needs a clock to clear, because every control register has an
-asynchronous reset.
+A ``core_rst_n`` pulse must hold the core half in reset until the ring half
+has been cleared, so that both halves are in reset together and their toggles
+agree afterwards. That takes more than 150 - 17.5 = 132.5 ns. A ``ring_rst_n``
+pulse only has to be caught by the core-side synchronizer, a little more than
+one core cycle, because the ring side stays in reset for 100 ns after the port
+rises. We ask for 200 ns on both, one ring cycle more than the core reset
+needs, so that one rule covers both. No clock gate or pipeline needs a clock
+to clear, because every control register has an asynchronous reset.
+
+When ``core_rst_n`` cuts a table write at the clock edge itself, the SRAM can be
+left with a damaged word at that address, never at another. A core reset alone
+replays the write. After both resets together the host has no response and
+sends the write again.
 
 Clock-domain crossings
 ----------------------
