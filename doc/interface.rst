@@ -37,21 +37,21 @@ port                dir  bits  clock   function
 ==================  ===  ====  ======  ===============================================
 
 The encoder pins are on the west edge, each engine's cell pins on the east
-edge at its own stripe, the ring and clock pins on the south edge and the scan
+edge at its stripe, the ring and clock pins on the south edge and the scan
 pins on the north edge. Port timing budgets are given in the specification.
 
 ``core_clk`` and ``ring_clk`` are asynchronous to each other. ``scan_clk``
-replaces both in ``shift`` mode. In ``func`` mode ``test_mode`` and ``scan_en``
-are 0 and ``scan_clk`` may be stopped.
+replaces both in ``shift`` mode. In ``func`` mode ``test_mode`` and
+``scan_en`` are 0 and ``scan_clk`` may be stopped.
 
 Encoder stream
 --------------
 
-A beat is transferred on a rising edge of ``core_clk`` where ``enc_tvalid`` and
-``enc_tready`` are both high, with the usual AXI4-Stream rules. A codeword is
-the beats up to and including the one with ``enc_tlast`` high. The first beat
-after a reset and every beat after a ``enc_tlast`` beat start a codeword, and
-the sideband is read on that first beat only.
+A beat is transferred on a rising edge of ``core_clk`` where ``enc_tvalid``
+and ``enc_tready`` are both high, with the usual AXI4-Stream rules. A codeword
+is the beats up to and including the one with ``enc_tlast`` high. The first
+beat after a reset and each beat after an ``enc_tlast`` beat start a codeword,
+and the sideband is read on that first beat only.
 
 =====  =======  ================================================
 bits   field    values
@@ -62,21 +62,21 @@ bits   field    values
 13     len16k   1 for 16,200 bits, 0 for 64,800 bits
 =====  =======  ================================================
 
-Codeword bit i is bit i mod 64 of beat i/64. A codeword has nbeats beats
-(1013 at 64,800 bits, 254 at 16,200 bits), and its last beat carries 32 or 8
-bits in its low bits. The other bits of the last beat are ignored.
+Codeword bit i is bit i mod 64 of beat i/64. A codeword has nbeats beats (1013
+at 64,800 bits, 254 at 16,200 bits), and its last beat carries 32 or 8 bits in
+its low bits. The other bits of the last beat are ignored.
 
 ``enc_tready`` can go low at any beat, for example while no enabled engine is
 free, while the count backstop holds a codeword (see below), or for up to the
-"words over beats" figure of ``modes.rst`` in pass 1 of a 16,200-bit
-codeword. Every codeword that fails a check is taken in full and dropped, as
-described under errors.
+"words over beats" figure of ``modes.rst`` in pass 1 of a 16,200-bit codeword.
+A codeword that fails a check is taken in full and dropped, as described under
+errors.
 
 Cell streams
 ------------
 
-Each engine N sends its frames on its own stream ``cellN``, one cell a
-transfer, with the same AXI4-Stream rules on ``core_clk``.
+Each engine N sends its frames on stream ``cellN``, one cell a transfer, with
+the same AXI4-Stream rules on ``core_clk``.
 
 ==========================  ===================================================
 signal                      contents
@@ -88,9 +88,9 @@ signal                      contents
 ``cellN_tlast``             high on cell ncells - 1 of the frame
 ==========================  ===================================================
 
-A frame is the ncells cells of one codeword, cell 0 first, and every cell of a
-frame carries the same ``cellN_tuser``. Frames do not interleave on one
-stream, and an engine sends its frames in the order their codewords arrived.
+A frame is the ncells cells of one codeword, cell 0 first, and all cells of a
+frame carry the same ``cellN_tuser``. Frames do not interleave on one stream,
+and an engine sends its frames in the order their codewords arrived.
 ``cellN_tvalid`` can go low inside a frame. Cell bit c (y_c) is the bit that
 the block interleaver gives column c, and the mapping of the cell bits to I
 and Q is given in the specification.
@@ -100,7 +100,7 @@ that the dispatcher picks at its first beat, the lowest-numbered engine that
 is enabled in ``ENGINE_ENABLE`` and whose write side is free. Which engine
 that is depends on the engines' internal timing, so a testbench must accept
 each frame on any stream whose engine was enabled at that time. With one
-engine enabled every frame leaves on its stream.
+engine enabled all frames leave on its stream.
 
 Codeword counts
 ---------------
@@ -113,14 +113,14 @@ A channel's frames can leave out of order because they run on different
 engines. The block guarantees that a codeword is never dispatched while a
 codeword of the same channel with the same count is still in the block (from
 its good end until its last cell is accepted). The frames of one channel that
-are in the block at any time therefore span at most 16 consecutive counts,
-and a receiver that knows the next count it expects can place every frame.
-While a codeword waits for this, the encoder stream is held, which stalls
-every channel.
+are in the block at any time therefore span at most 16 consecutive counts, and
+a receiver that knows the next count it expects can place each frame. While a
+codeword waits for this, the encoder stream is held, which stalls all
+channels.
 
 The receiver must take each stream's cells without waiting for another stream,
 because a frame can sit behind frames of other channels in its engine. It
-restores each channel's order from the counts in its own memory.
+restores each channel's order from the counts.
 
 Register ring
 -------------
@@ -162,12 +162,12 @@ and a read or write of the table words can also wait for a frame-start copy
 under way (about 30 core cycles).
 
 The host keeps one transaction on the ring at a time. It waits for the
-response or, for a packet to another node, for the packet to come back,
-before it sends the next. Forwarded bytes and responses therefore never meet
-on ``ring_out``. If the host sends a packet for this node before the response
-to the previous one has left, the packet is taken off the ring and dropped
-without a response, and a byte for another node that arrives while a
-response is being sent is lost.
+response or, for a packet to another node, for the packet to come back, before
+it sends the next. Forwarded bytes and responses therefore do not meet on
+``ring_out``. If the host sends a packet for this node before the response to
+the previous one has left, the packet is taken off the ring and dropped
+without a response, and a byte for another node that arrives while a response
+is being sent is lost.
 
 Registers and tables
 --------------------
@@ -187,35 +187,33 @@ other                                      read 0, writes ignored
 The table words are 5120 words of 32 bits. Words 0 to 143 are the directory,
 word m for mode m (72 len16k + 6 rate + cons). A directory word holds the
 order base in bits 12:0, the points base in bits 25:13 and the valid bit in
-bit 31. Bits 30:26 are stored but not used. Writing a directory word also
-sets the mode's valid flop from bit 31, and reading one returns bit 31 from
-that flop, so a read after a core reset shows the entry not valid. The bases
-are word addresses between 144 and 5119, and a table must end by word 5119.
-The layout of the group order and point tables is given in the
-specification. Group order entries must be a permutation of 0 to ngroup - 1,
-and both halves of a point entry must lie between 0 and 2047. Neither is
-checked.
+bit 31. Bits 30:26 are stored but not used. Writing a directory word also sets
+the mode's valid flop from bit 31, and reading one returns bit 31 from that
+flop, so a read after a core reset shows the entry not valid. The bases are
+word addresses between 144 and 5119, and a table must end by word 5119. The
+layout of the group order and point tables is given in the specification.
+Group order entries must be a permutation of 0 to ngroup - 1, and both halves
+of a point entry must lie between 0 and 2047. Neither is checked.
 
 The host loads a mode's tables before its directory word, because a codeword
-of the mode is taken as soon as the valid bit is set. The tables are read
-when the engine starts the frame (its copy), which can be some time after the
+of the mode is taken as soon as the valid bit is set. The tables are read when
+the engine starts the frame (its copy), which can be some time after the
 codeword arrived. To change the tables of a mode that is running, the host
 writes the new tables at free words, then writes the directory word with the
 new bases. Frames whose copy starts after that write use the new tables. The
 old tables can be reused once every codeword taken before the write has been
-sent, which takes at most about 0.6 ms (two of the longest frame reads,
-32,400 cycles each, and a write side) while the cell streams keep taking
-cells.
+sent, which takes at most about 0.6 ms (two of the longest frame reads, 32,400
+cycles each, and a write side) while the cell streams keep taking cells.
 
-``ENGINE_ENABLE`` applies to codewords whose first beat reaches the
-dispatcher after the write. A codeword already on an engine finishes there.
-With all four bits 0 the encoder stream stops until an engine is enabled.
+``ENGINE_ENABLE`` applies to codewords whose first beat reaches the dispatcher
+after the write. A codeword already on an engine finishes there. With all four
+bits 0 the encoder stream stops until an engine is enabled.
 
 Errors
 ------
 
-A codeword that fails a check is taken in full at the encoder stream, never
-reaches an engine's output, adds 1 to ``ERROR_COUNT`` and sets exactly one bit
+A codeword that fails a check is taken in full at the encoder stream, does not
+reach an engine's output, adds 1 to ``ERROR_COUNT`` and sets exactly one bit
 of ``ERROR_STATUS``. The checks are made in the order of the table, and the
 first that fails is recorded.
 
@@ -230,11 +228,11 @@ bit  check      failing codeword
 A codeword that is too long is taken up to its ``enc_tlast`` beat. The error
 is recorded a few core cycles after the codeword's last beat is taken, long
 before a ring read sent after that beat reaches the register. The count stops
-at 0xFFFF. An error in the same cycle as a write that clears its
-status bit leaves the bit set, and a drop in the same cycle as a write to
-``ERROR_COUNT`` leaves the count at 1.
+at 0xFFFF. An error in the same cycle as a write that clears its status bit
+leaves the bit set, and a drop in the same cycle as a write to ``ERROR_COUNT``
+leaves the count at 1.
 
-After a core reset every directory entry is invalid, so every codeword is
+After a core reset all directory entries are invalid, so each codeword is
 dropped with bit 2 until the host writes the directory words again.
 
 Requests that meet
@@ -287,17 +285,17 @@ until two ``ring_clk`` edges after its release. The host waits three ring
 cycles after the release before the first byte. All three controls are known
 (0) during a reset, also in four-state simulation.
 
-A core reset alone loses every codeword and frame in the block. Beats
-already taken are dropped, a frame under way on a cell stream stops without
-``tlast``, and the next frame on each stream starts at cell 0. Every channel
-count restarts at 0, ``ENGINE_ENABLE`` returns to 0xF, ``ERROR_STATUS`` and
-``ERROR_COUNT`` to 0, and every directory entry becomes invalid. The table
-words keep their values. After the reset the encoder must start with the
-first beat of a codeword, because the first beat taken is read as one. A ring
-command for this node that was under way is done again once the core reset
-has ended, and its response is sent then, so every packet for this node still
-gets exactly one response. A write may thus be performed twice with the same
-data, and a read returns the value after the reset.
+A core reset alone loses all codewords and frames in the block. Beats already
+taken are dropped, a frame under way on a cell stream stops without ``tlast``,
+and the next frame on each stream starts at cell 0. All channel counts restart
+at 0, ``ENGINE_ENABLE`` returns to 0xF, ``ERROR_STATUS`` and ``ERROR_COUNT``
+to 0, and all directory entries become invalid. The table words keep their
+values. After the reset the encoder must start with the first beat of a
+codeword, because the first beat taken is read as one. A ring command for this
+node that was under way is done again once the core reset has ended, and its
+response is sent then, so each packet for this node still gets exactly one
+response. A write may thus be performed twice with the same data, and a read
+returns the value after the reset.
 
 A ring reset alone loses the packet being received, forwarded or answered. A
 command that had reached the core is either performed or has no effect, and no
@@ -305,8 +303,8 @@ response is sent, so the host sends the packet again after the reset. The
 encoder and cell streams, the tables and the registers are not affected.
 
 Both resets together clear both domains. A pending write is either performed
-or has no effect, there is no response, and the host sends the packet again.
-A write that the core reset cuts at the SRAM clock edge itself can leave that
+or has no effect, there is no response, and the host sends the packet again. A
+write that the core reset cuts at the SRAM clock edge itself can leave that
 one table word damaged, which the repeated write mends.
 
 Test ports

@@ -12,7 +12,7 @@ engines, eight 1024 x 64 frame SRAMs and five 1024 x 32 table SRAMs.
 We keep it flat because about 110,000 cells and 13 macros fit one sign-off run
 at 130 nm, and a hardened engine would add abstract, antenna and IR-sharing
 work at its edge without saving layout run time. What is seen at the ports and
-registers is in ``interface.rst``. The figures of every mode are in
+registers is in ``interface.rst``. The figures of each mode are in
 ``modes.rst``, which ``gen_modes.py`` writes from the reference model.
 
 Data flow
@@ -28,7 +28,7 @@ with the frame so that the time interleaver can restore each channel's order
 across engines.
 
 The engine's write side stores the codeword in one of its two frame SRAMs.
-Information bits, and every bit of a Type A codeword, are stored in arrival
+Information bits, and all bits of a Type A codeword, are stored in arrival
 order. Type B parity bits arrive as 360 rows of Q bits and must leave as
 360-bit groups, one for each column of that matrix. Because that corner turn
 cannot be done one word at a time, the write side makes two passes. Pass 1
@@ -71,7 +71,7 @@ nbeats                         ceil(N/64), 1013 or 254. The last beat carries
                                32 or 8 bits in its low bits.
 code type                      Type B for code rates 6/15 and 8/15 to 13/15 at
                                64,800 bits, and 6/15 to 13/15 at 16,200 bits.
-                               Every other code is Type A.
+                               The other codes are Type A.
 Q                              12 (13 - rate) at 64,800 bits (108 to 24) and
                                3 (13 - rate) at 16,200 bits (27 to 6). The
                                parity has 360 Q bits. Used by Type B only.
@@ -83,10 +83,10 @@ mode                           72 len16k + 6 rate + cons, the directory index
 =============================  ===============================================
 
 At 64,800 bits only 256 points leaves a tail (4 groups), so the Type B block
-interleaver serves Type B codes with 256 points. At 16,200 bits every
-constellation leaves a tail, and every Type B code uses it. The standard
-defines 1024 and 4096 points at 64,800 bits only. The hardware accepts them at
-16,200 bits as well, and the directory decides whether such a mode runs.
+interleaver serves Type B codes with 256 points. At 16,200 bits each
+constellation leaves a tail, and all Type B codes use it. The standard defines
+1024 and 4096 points at 64,800 bits only. The hardware accepts them at 16,200
+bits as well, and the directory decides whether such a mode runs.
 
 Bit interleaver
 ---------------
@@ -152,7 +152,7 @@ Two examples show the padding:
   them padding, and the half band 216 bits in 4 words. With p0 = 102 the
   codeword uses 260 words.
 
-The worst mode uses 1013 of the 1024 words. Every mode's count is in
+The worst mode uses 1013 of the 1024 words. The count of each mode is in
 ``modes.rst``.
 
 Write side
@@ -164,12 +164,12 @@ several rows where Q is below 64. Two combining registers gather the bits, one
 for whole 64-column words of a row and one for the packed remainder, and a
 write queue of four words evens out beats that finish two words.
 
-Pass 1 writes every buffer word once, one word a cycle. At 64,800 bits the
-buffer never has more words than the codeword has beats, and pass 1 never
-holds the stream. At 16,200 bits the padding adds up to 17 words over the 254
-beats, so the stream can be held for at most that many cycles a codeword (14
-with the four-word queue in the cycle model). The "words over beats" column of
-``modes.rst`` gives the bound for every mode.
+Pass 1 writes each buffer word once, one word a cycle. At 64,800 bits the
+buffer has no more words than the codeword has beats, and pass 1 does not hold
+the stream. At 16,200 bits the padding adds up to 17 words over the 254 beats,
+so the stream can be held for at most that many cycles a codeword (14 with the
+four-word queue in the cycle model). The "words over beats" column of
+``modes.rst`` gives the bound for each mode.
 
 Pass 2 reads each band back in blocks of at most 16 words, transposes the
 block and writes it back. Type A codes skip it. At Q = 108 it reads and writes
@@ -185,7 +185,7 @@ Read side
 A chunk is at most 16 bits of one group, read with one SRAM access, and its
 bits are used LSB first.
 
-- A group stored in arrival order (every group of a Type A code, and groups
+- A group stored in arrival order (all groups of a Type A code, and groups
   j < ginfo of a Type B code) covers bits 360j to 360j + 359. Chunk q is word
   q/4, bits 16 (q mod 4) to 16 (q mod 4) + 15. An even group is 22 whole
   chunks and then the low 8 bits of the next chunk. An odd group starts with
@@ -193,7 +193,7 @@ bits are used LSB first.
 - Parity group t = j - ginfo of a Type B code is 22 chunks of 16 bits, one
   tile lane of each band, and then one 8-bit lane of the half band.
 
-The read scheduler keeps a staging of three chunks for every column (the
+The read scheduler keeps a staging of three chunks for each column (the
 current one and two spare) and fetches for the column whose staging will run
 out first. A chunk can be used five cycles after its read address is chosen:
 address register, SRAM, capture register at the SRAM pins, repeater register,
@@ -203,7 +203,7 @@ next group. In the cycle model the read side keeps one cell a cycle with up
 to seven cycles of latency, so there is room for one more register stage, and
 a staging of two chunks leaves gaps of up to 79 cycles in a frame.
 
-In part 1 every column gives one bit a cycle. In the tail a cell takes eta
+In part 1 each column gives one bit a cycle. In the tail a cell takes eta
 consecutive bits of the stream T, and the bit pointer advances by eta a cycle,
 wrapping from one chunk into the next. At 12 bits a cell a single column's
 three chunks would not cover the five-cycle latency, so the tail spreads its
@@ -242,14 +242,14 @@ constellation only, so both frame lengths use one point table. The standard's
 120 modes then need 72 x 45 + 48 x 12 = 3816 words of group orders,
 12 x 82 = 984 words of points and 144 directory words, 4944 of the 5120 words.
 The 24 modes of 1024 or 4096 points at 16,200 bits are accepted by the
-hardware, but there is no room for their own orders. The host points such a
+hardware, but there is no room for separate orders. The host points such a
 mode at tables that are already stored, or leaves it invalid.
 
 At frame start ``eng_tables`` raises ``copy_req``. ``bicm_tables`` reads the
 directory word, then sends the order (9 groups of five words at 64,800 bits, 3
 at 16,200) and the points (ceil(words/5) groups) on a broadcast bus that the
 engines load from. A copy takes about 30 cycles. One copy runs at a time,
-lowest engine first, and copies and ring accesses never overlap.
+lowest engine first, and copies and ring accesses do not overlap.
 
 Mapper
 ------
@@ -274,13 +274,14 @@ Dispatcher and codeword counts
 
 The dispatcher keeps a 4-bit next count for each of the 48 channels. A
 codeword's count is assigned only when it ends without error, and the
-channel's next count then advances, so a dropped codeword uses no count. Each
-engine keeps the (channel, count) tags of its codewords in flight, two at most
-(one in each buffer), from the good end of the codeword until its last cell is
-accepted. As a backstop against wrap, a codeword whose channel's next count
-equals the count of a codeword of that channel still in flight waits at its
-first beat until that codeword has left. Without it a channel's codeword could
-be overtaken by 16 later ones and share its count with one of them.
+channel's next count then advances, so a dropped codeword uses no count. For
+each engine the dispatcher keeps the (channel, count) tags of the codewords in
+flight, two at most (one in each buffer), from the good end of the codeword
+until its last cell is accepted. As a backstop against wrap, a codeword whose
+channel's next count equals the count of a codeword of that channel still in
+flight waits at its first beat until that codeword has left. Without it a
+channel's codeword could be overtaken by 16 later ones and share its count
+with one of them.
 
 Beats go to the engines through two register stages on a shared data bus with
 a valid for each engine. Each engine's input FIFO holds 8 beats and the
@@ -345,14 +346,14 @@ select ``scan_clk``. ``scan_en`` is timed as an input there, so capture at
 that the resets come straight from the ports.
 
 Each engine has a clock gate (``sg13g2_slgcp_1``) that stops it while idle,
-and the order and point banks load through their own gates. Every gate is
+and the order and point banks load through separate gates. All gates are
 forced on by ``scan_en``.
 
 Resets
 ------
 
 ``core_rst_n`` and ``ring_rst_n`` are asserted asynchronously and released
-through a two-flop synchronizer in their own domain (``u_core_rst_sync``,
+through a two-flop synchronizer in its domain (``u_core_rst_sync``,
 ``u_ring_rst_sync``). Either one also clears the other domain's half of
 ``bicm_ring_cdc``, through a two-flop ``bicm_sync`` into that domain that
 clears the half synchronously. A synchronous clear keeps the table SRAM
@@ -387,7 +388,7 @@ command with its payload intact:
 
 A ring write therefore either completes or has no effect, and a started table
 access always ends in ``bicm_tables``. After any reset both toggles, both
-change detectors and every synchronizer stage of the CDC are 0, and the held
+change detectors and all synchronizer stages of the CDC are 0, and the held
 data keeps its last value.
 
 Each reset must be low for at least 200 ns (four ring cycles). The count:
@@ -410,12 +411,12 @@ pulse only has to be caught by the core-side synchronizer, a little more than
 one core cycle, because the ring side stays in reset for 100 ns after the port
 rises. We ask for 200 ns on both, one ring cycle more than the core reset
 needs, so that one rule covers both. No clock gate or pipeline needs a clock
-to clear, because every control register has an asynchronous reset.
+to clear, because all control registers have an asynchronous reset.
 
-When ``core_rst_n`` cuts a table write at the clock edge itself, the SRAM can be
-left with a damaged word at that address, never at another. A core reset alone
-replays the write. After both resets together the host has no response and
-sends the write again.
+When ``core_rst_n`` cuts a table write at the clock edge itself, the SRAM can
+be left with a damaged word at that address and not at another. A core reset
+alone replays the write. After both resets together the host has no response
+and sends the write again.
 
 Clock-domain crossings
 ----------------------
@@ -441,7 +442,7 @@ Both kinds have their pins on one long edge and block Metal1 to Metal4.
 ``A_DLY`` is tied to 1 and the BIST port is tied off. Read data appears after
 the clock edge of the access and is captured in a flop at the pin on the next
 edge. The SRAM address, data and mask registers have no reset, so that a
-core reset can cut an access short but never send it to another address.
+core reset can cut an access short but cannot send it to another address.
 
 Area and outline
 ----------------
@@ -512,7 +513,7 @@ halos wide enough for the placer and router, and the placer is kept out of
 channels that carry nothing.
 
 The grid uses Metal5 stripes and TopMetal1 straps about 75 um apart, with
-Metal5 crossing the Metal4 supply pins of every SRAM. The block's supply pins
+Metal5 crossing the Metal4 supply pins of each SRAM. The block's supply pins
 are its TopMetal1 straps, and IR drop (3% a rail) is judged with feed points
 where the chip's TopMetal2 straps cross them, at the pitch given in the
 integration notes. Signals route on Metal1 to Metal5, and TopMetal2 belongs to
@@ -522,7 +523,8 @@ Timing budgets
 --------------
 
 The SRAM clock-to-output and hold figures come from the macros' slow and fast
-Liberty models. Wire and flop figures are estimates until placed timing.
+Liberty models. Wire and flop figures and the offsets are estimates until
+placed timing.
 
 ============================================  ===========
 SRAM read at slow                             ns
@@ -535,7 +537,7 @@ left without an offset                        about 0.5
 with the SRAM clock about 1 ns early          about 1.4
 ============================================  ===========
 
-Every read data bit is captured in a flop at its pin, and every SRAM clock
+Each read data bit is captured in a flop at its pin, and each SRAM clock
 pin is scheduled early, about 1 ns at slow. Offsets are made of buffer delay
 and shrink to roughly half at fast, so each has a slow and a fast figure. The
 same offset covers the 1.05 ns hold of the data, mask and address pins at
@@ -548,9 +550,9 @@ with 0 ns as the hold bound. Inputs are registered and outputs launched from
 registers at the edge, and those registers carry no offset.
 
 Hold repair from offsets, SRAM inputs and scan must stay under 2% of the
-standard-cell area. At 2.2 mm2 that is 0.044 mm2, about 2,700 delay cells of
-16.3 um2 (``sg13g2_dlygate4sd3_1``). The count scales with the area of the
-first synthesis.
+standard-cell area. At 2.2 mm2 (estimate) that is 0.044 mm2, about 2,700 delay
+cells of 16.3 um2 (``sg13g2_dlygate4sd3_1``). The count scales with the area
+of the first synthesis.
 
 Clock tree and schedule
 -----------------------
@@ -585,10 +587,10 @@ latch.
 Verification
 ------------
 
-The reference model in ``model/`` gives every cell, the buffer image after
-each pass, the chunks of every column, the table image and the ring packets,
+The reference model in ``model/`` gives the cells, the buffer image after
+each pass, the chunks of each column, the table image and the ring packets,
 and ``make model`` checks it over all 144 modes together with the cycle model.
 The testbench is written from this specification and ``interface.rst`` by
-someone other than the RTL author and checks every cell against the model.
+someone other than the RTL author and checks each cell against the model.
 Its workload run gives ``mcells_per_s`` and the activity for power. The review
 findings and the runs that cover them are in ``design_review.rst``.
