@@ -1,0 +1,84 @@
+# Synthesis and layout tools behind the flow targets of the Makefile
+
+GATESYN ?= gatesyn
+LAYPNR ?= /usr/local/bin/laypnr
+NUM_CORES ?= 8
+
+PLATFORM_DIR := $(FLOW_HOME)/platforms/ihp-sg13g2
+SRAM_DIR := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
+FLOW_BUILD := $(CURDIR)/build/flow
+SYNTH_DIR := $(FLOW_BUILD)/synth
+RESULTS := $(FLOW_BUILD)/results
+REPORTS := $(FLOW_BUILD)/reports
+STAMPS := $(FLOW_BUILD)/stamps
+RUNTIME := $(FLOW_BUILD)/runtime.txt
+TIMED = /usr/bin/time -a -o $(RUNTIME) -f "$(1) %e s"
+
+SYNTH_NETLIST := $(SYNTH_DIR)/bicm.v
+FLOORPLAN_DEF := $(RESULTS)/2_floorplan.def
+PLACE_DEF := $(RESULTS)/3_place.def
+
+# Stage inputs by content
+# A stamp holds the hashes of a stage's inputs and is rewritten only when
+# they change, so a stage is redone for new content and never for a date.
+define stamp
+	@mkdir -p $(@D)
+	@sha256sum $(1) > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "$(@F): inputs changed"; fi
+endef
+
+SYNTH_INPUTS = $(sort $(wildcard rtl/*.v rtl/*.vh)) tools/synth.tcl constraints/func.sdc
+FLOORPLAN_INPUTS = $(SYNTH_NETLIST) constraints/func.sdc flow/config.mk flow/floorplan.tcl flow/pins.tcl \
+                   flow/tracks.tcl flow/fastroute.tcl flow/macros.tcl flow/pdn.tcl
+PLACE_INPUTS = $(STAMPS)/floorplan.sha256 flow/place.tcl flow/report_place.tcl
+
+$(STAMPS)/synth.sha256: FORCE
+	$(call stamp,$(SYNTH_INPUTS))
+
+$(STAMPS)/floorplan.sha256: $(SYNTH_NETLIST) FORCE
+	$(call stamp,$(FLOORPLAN_INPUTS))
+
+$(STAMPS)/place.sha256: $(STAMPS)/floorplan.sha256 FORCE
+	$(call stamp,$(PLACE_INPUTS))
+
+.PHONY: FORCE
+FORCE:
+
+# Synthesis
+$(SYNTH_NETLIST): $(STAMPS)/synth.sha256
+	@mkdir -p $(SYNTH_DIR)
+	set -o pipefail; PLATFORM_DIR=$(PLATFORM_DIR) SRAM_DIR=$(SRAM_DIR) NUM_CORES=$(NUM_CORES) \
+	    $(call TIMED,synthesis) $(GATESYN) tools/synth.tcl $(SYNTH_DIR) 2>&1 | tee $(SYNTH_DIR)/synth.log
+	@tail -n 2 $(SYNTH_DIR)/cells_by_unit.txt
+
+# One unit alone, to count its cells: make synth-unit UNIT=eng_read
+.PHONY: synth-unit
+synth-unit:
+	@mkdir -p $(SYNTH_DIR)/units
+	PLATFORM_DIR=$(PLATFORM_DIR) SRAM_DIR=$(SRAM_DIR) NUM_CORES=$(NUM_CORES) \
+	    $(GATESYN) tools/synth.tcl $(SYNTH_DIR)/units/$(UNIT) $(UNIT) > $(SYNTH_DIR)/units/$(UNIT).log 2>&1
+	@cat $(SYNTH_DIR)/units/$(UNIT)/cells_by_unit.txt
+
+# Layout on the stock flow
+# The flow's own synthesis step is held back with -o, and the netlist is
+# copied in its place. -o also stops the flow from redoing a stage for the
+# date of a script, which the stamps judge by content instead.
+FLOW_HELD = $(RESULTS)/1_2_yosys.v $(RESULTS)/1_2_yosys.sdc $(abspath $(wildcard flow/*.tcl flow/config.mk constraints/*.sdc))
+ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(CURDIR)/flow/config.mk \
+       OPENROAD_EXE=$(LAYPNR) NUM_CORES=$(NUM_CORES) $(addprefix -o ,$(FLOW_HELD))
+FLOW_ENV = PLATFORM_DIR=$(PLATFORM_DIR) SRAM_DIR=$(SRAM_DIR) RESULTS_DIR=$(RESULTS) REPORTS_DIR=$(REPORTS)
+
+$(FLOORPLAN_DEF): $(STAMPS)/floorplan.sha256
+	rm -f $(RESULTS)/1_* $(RESULTS)/2_* $(RESULTS)/3_*
+	mkdir -p $(RESULTS) $(REPORTS)
+	cp $(SYNTH_NETLIST) $(RESULTS)/1_2_yosys.v
+	cp constraints/func.sdc $(RESULTS)/1_2_yosys.sdc
+	$(call TIMED,floorplan) $(ORFS) floorplan
+	$(FLOW_ENV) STAGE=2_floorplan $(LAYPNR) -exit flow/report_place.tcl > $(REPORTS)/2_floorplan_timing.txt 2>&1
+
+$(PLACE_DEF): $(FLOORPLAN_DEF) $(STAMPS)/place.sha256
+	rm -f $(RESULTS)/3_*
+	$(call TIMED,placement) $(ORFS) place
+	$(FLOW_ENV) STAGE=3_place $(LAYPNR) -exit flow/report_place.tcl > $(REPORTS)/3_place_timing.txt 2>&1
+	$(ORFS) elapsed > $(REPORTS)/elapsed.txt 2>&1 || true
+	@grep -E "^(wns|tns)" $(REPORTS)/3_place_timing.txt
