@@ -18,4 +18,18 @@ model:
 bench:
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench
 
-# Flow targets (synthesis, floorplan, placement) follow below.
+# Synthesis, floorplan and placement (tools/tools.mk names the tools)
+
+include tools/tools.mk
+
+.PHONY: synth floorplan place check-floorplan
+
+synth: $(SYNTH_NETLIST)
+
+floorplan: $(FLOORPLAN_DEF)
+
+place: $(PLACE_DEF)
+
+# Placed design against the floorplan and scan targets
+check-floorplan: $(PLACE_DEF)
+	$(PYTHON) flow/check_floorplan.py --config flow/config.mk --floorplan $(FLOORPLAN_DEF) --placed $(PLACE_DEF)

@@ -1,0 +1,78 @@
+# Layout of bicm on IHP SG13G2
+
+export DESIGN_NAME = bicm
+export DESIGN_NICKNAME = bicm
+export PLATFORM = ihp-sg13g2
+
+BICM_FLOW := $(patsubst %/,%,$(dir $(abspath $(DESIGN_CONFIG))))
+BICM_ROOT := $(patsubst %/,%,$(dir $(BICM_FLOW)))
+BICM_BUILD := $(BICM_ROOT)/build/flow
+
+override export RESULTS_DIR = $(BICM_BUILD)/results
+override export LOG_DIR = $(BICM_BUILD)/logs
+override export REPORTS_DIR = $(BICM_BUILD)/reports
+override export OBJECTS_DIR = $(BICM_BUILD)/objects
+
+# Netlist and constraints
+export SYNTH_NETLIST_FILES = $(BICM_BUILD)/synth/bicm.v
+export VERILOG_FILES = $(SYNTH_NETLIST_FILES)
+export SDC_FILE = $(BICM_ROOT)/constraints/func.sdc
+
+# Memories and corners
+SRAM_DIR = $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
+FRAME_SRAM = RM_IHPSG13_1P_1024x64_c2_bm_bist
+TABLE_SRAM = RM_IHPSG13_1P_1024x32_c2_bm_bist
+export ADDITIONAL_LEFS = $(SRAM_DIR)/lef/$(FRAME_SRAM).lef $(SRAM_DIR)/lef/$(TABLE_SRAM).lef
+export ADDITIONAL_GDS = $(SRAM_DIR)/gds/$(FRAME_SRAM).gds $(SRAM_DIR)/gds/$(TABLE_SRAM).gds
+export CORNERS = slow fast
+export SLOW_LIB_FILES = $(PLATFORM_DIR)/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
+                        $(SRAM_DIR)/lib/$(FRAME_SRAM)_slow_1p08V_125C.lib \
+                        $(SRAM_DIR)/lib/$(TABLE_SRAM)_slow_1p08V_125C.lib
+export FAST_LIB_FILES = $(PLATFORM_DIR)/lib/sg13g2_stdcell_fast_1p32V_m40C.lib \
+                        $(SRAM_DIR)/lib/$(FRAME_SRAM)_fast_1p32V_m55C.lib \
+                        $(SRAM_DIR)/lib/$(TABLE_SRAM)_fast_1p32V_m55C.lib
+export LIB_FILES = $(PLATFORM_DIR)/lib/sg13g2_stdcell_typ_1p20V_25C.lib \
+                   $(SRAM_DIR)/lib/$(FRAME_SRAM)_typ_1p20V_25C.lib \
+                   $(SRAM_DIR)/lib/$(TABLE_SRAM)_typ_1p20V_25C.lib
+
+# Cells
+# The platform bars sg13g2_slgcp_1, the clock gate of the RTL, and appends to
+# this list, so the list is fixed here.
+override export DONT_USE_CELLS = sg13g2_lgcp_1 sg13g2_sighold sg13g2_dfrbp_2
+export FILL_CELLS = sg13g2_fill_1 sg13g2_fill_2 sg13g2_fill_4 sg13g2_fill_8
+
+# Floorplan
+export PRE_FLOORPLAN_TCL = $(BICM_FLOW)/floorplan.tcl
+export IO_CONSTRAINTS = $(BICM_FLOW)/pins.tcl
+export MAKE_TRACKS = $(BICM_FLOW)/tracks.tcl
+export FASTROUTE_TCL = $(BICM_FLOW)/fastroute.tcl
+export REMOVE_ABC_BUFFERS = 1
+export BICM_UTILIZATION = 0.62
+export BICM_ASPECT = 1.3
+export BICM_MAX_AREA_MM2 = 7.0
+export BICM_CORE_MARGIN = 10.08 11.34
+
+# Macros
+export MACRO_PLACEMENT_TCL = $(BICM_FLOW)/macros.tcl
+export MACRO_PLACE_HALO = 20 20
+export BICM_MACRO_HALO = 20
+export BICM_SOUTH_ROW = 380
+export BICM_SRAM_CHANNEL = 110
+export BICM_SRAM_GAP = 500
+export BICM_SRAM_WEST_SHARE = 0.4
+export BICM_TABLE_WEST = 250
+
+# Power grid
+export PDN_TCL = $(BICM_FLOW)/pdn.tcl
+
+# Placement
+export PRE_GLOBAL_PLACE_TCL = $(BICM_FLOW)/place.tcl
+export GPL_TIMING_DRIVEN = 1
+export GPL_ROUTABILITY_DRIVEN = 1
+export PLACE_DENSITY_LB_ADDON = 0.10
+export HOLD_SLACK_MARGIN = 0.1
+export TNS_END_PERCENT = 100
+
+# Routing
+export MIN_ROUTING_LAYER = Metal2
+export MAX_ROUTING_LAYER = Metal5

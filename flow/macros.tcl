@@ -1,0 +1,120 @@
+# SRAM placement: frame SRAMs by engine stripe, table SRAMs along the south edge
+
+set block [ord::get_db_block]
+set core [$block getCoreArea]
+set core_x [ord::dbu_to_microns [$core xMin]]
+set core_y [ord::dbu_to_microns [$core yMin]]
+set core_width [expr {[ord::dbu_to_microns [$core xMax]] - $core_x}]
+set core_height [expr {[ord::dbu_to_microns [$core yMax]] - $core_y}]
+set halo $::env(BICM_MACRO_HALO)
+
+foreach lib [[ord::get_db] getLibs] {
+    set site [$lib findSite $::env(PLACE_SITE)]
+    if {$site ne "NULL"} break
+}
+set site_width [ord::dbu_to_microns [$site getWidth]]
+set row_height [ord::dbu_to_microns [$site getHeight]]
+
+# Macros by instance path
+set frames {}
+set tables {}
+foreach inst [$block getInsts] {
+    if {![[$inst getMaster] isBlock]} continue
+    set name [$inst getName]
+    if {[regexp {^g_eng\\?\[(\d+)\\?\][./]u_eng[./]u_buffer[./]u_ram_([ab])[./]u_sram$} $name -> engine side]} {
+        dict set frames $engine $side $inst
+    } elseif {[regexp {^u_tables[./](?:g_ram\\?\[(\d+)\\?\][./]u_ram|u_ram(\d+))[./]u_sram$} $name -> bank index]} {
+        dict set tables "$bank$index" $inst
+    } else {
+        utl::error FLW 910 "macro $name is neither a frame SRAM nor a table SRAM"
+    }
+}
+set engines [dict size $frames]
+if {$engines != 4 || [dict size $tables] != 5} {
+    utl::error FLW 911 "found $engines engines of frame SRAMs and [dict size $tables] table SRAMs, where 4 and 5 are planned"
+}
+
+# Macros go on whole sites and rows of the core
+set grid [list $core_x $core_y $site_width $row_height]
+proc place_on_grid {inst x y orient grid} {
+    lassign $grid core_x core_y site_width row_height
+    set x [expr {$core_x + round(($x - $core_x) / $site_width) * $site_width}]
+    set y [expr {$core_y + round(($y - $core_y) / $row_height) * $row_height}]
+    place_macro -macro_name [$inst getName] -location [list $x $y] -orientation $orient -exact
+    $inst setPlacementStatus FIRM
+    return [list $x $y]
+}
+
+# Engine stripes
+# Engine 0 is lowest. Both SRAMs of an engine face their pins down to a
+# channel that holds the capture registers, with pass 2 and the read side in
+# the gap between them.
+set south_row $::env(BICM_SOUTH_ROW)
+set stripe [expr {($core_height - $south_row) / $engines}]
+set channel $::env(BICM_SRAM_CHANNEL)
+set gap $::env(BICM_SRAM_GAP)
+set first [dict get $frames 0 a]
+set frame_width [ord::dbu_to_microns [[$first getMaster] getWidth]]
+set frame_height [ord::dbu_to_microns [[$first getMaster] getHeight]]
+set spare [expr {$core_width - 2 * $frame_width - $gap}]
+if {$spare < 2 * $halo || $stripe < $channel + $frame_height + $halo} {
+    utl::error FLW 912 "a stripe of [format %.1f $stripe] x [format %.1f $core_width] um can't hold two frame SRAMs with their channel and gap"
+}
+set west [expr {$core_x + $::env(BICM_SRAM_WEST_SHARE) * $spare}]
+dict for {engine sides} $frames {
+    set y [expr {$core_y + $south_row + $engine * $stripe + $channel}]
+    lassign [place_on_grid [dict get $sides a] $west $y R0 $grid] x_a y_a
+    place_on_grid [dict get $sides b] [expr {$x_a + $frame_width + $gap}] $y R0 $grid
+}
+
+# South row
+# The table SRAMs sit on the core's south edge with their pins up, after room
+# at the west end for the ring node and the clock and ring pins.
+set first [dict get $tables 0]
+set table_width [ord::dbu_to_microns [[$first getMaster] getWidth]]
+set table_height [ord::dbu_to_microns [[$first getMaster] getHeight]]
+set table_gap [expr {2 * $halo}]
+if {$table_height + $halo > $south_row} {
+    utl::error FLW 913 "the south row of $south_row um is lower than a table SRAM with its halo"
+}
+set x [expr {$core_x + $::env(BICM_TABLE_WEST)}]
+foreach index [lsort -integer [dict keys $tables]] {
+    lassign [place_on_grid [dict get $tables $index] $x $core_y MX $grid] x_table y_table
+    set x [expr {$x_table + $table_width + $table_gap}]
+}
+
+# Halos
+# Rows are cut round every SRAM, so that no cell lands in a halo.
+cut_rows -halo_width_x $halo -halo_width_y $halo
+
+# Channels that carry nothing
+# The gaps between table SRAMs and the slivers between an SRAM's halo and the
+# core edge get no cells, since nothing there reaches a pin.
+set sliver [expr {4 * $row_height}]
+foreach index [lrange [lsort -integer [dict keys $tables]] 0 end-1] {
+    set box [[dict get $tables $index] getBBox]
+    set x_max [ord::dbu_to_microns [$box xMax]]
+    set y_max [ord::dbu_to_microns [$box yMax]]
+    create_blockage -region [list $x_max $core_y [expr {$x_max + $table_gap}] $y_max]
+}
+dict for {engine sides} $frames {
+    dict for {side inst} $sides {
+        set box [$inst getBBox]
+        set x_min [ord::dbu_to_microns [$box xMin]]
+        set x_max [ord::dbu_to_microns [$box xMax]]
+        set y_min [ord::dbu_to_microns [$box yMin]]
+        set y_max [ord::dbu_to_microns [$box yMax]]
+        if {$x_min - $core_x - $halo < $sliver} {
+            create_blockage -region [list $core_x $y_min $x_min $y_max]
+        }
+        if {$core_x + $core_width - $x_max - $halo < $sliver} {
+            create_blockage -region [list $x_max $y_min [expr {$core_x + $core_width}] $y_max]
+        }
+    }
+}
+
+foreach inst [concat [dict values $tables] {*}[lmap sides [dict values $frames] {dict values $sides}]] {
+    set box [$inst getBBox]
+    puts [format "Macro %-45s %-3s at (%.2f, %.2f)" [$inst getName] [$inst getOrient] \
+        [ord::dbu_to_microns [$box xMin]] [ord::dbu_to_microns [$box yMin]]]
+}
