@@ -158,8 +158,8 @@ other    unknown  15        0
 =======  =======  ========  ================
 
 An unknown command is answered at once. Reads and writes wait for the core,
-and a read or write of the table words can also wait for a frame-start copy
-under way (about 30 core cycles).
+and any of them can also wait for a frame-start copy under way (about 30 core
+cycles).
 
 The host keeps one transaction on the ring at a time. It waits for the
 response or, for a packet to another node, for the packet to come back, before
