@@ -1,0 +1,333 @@
+#!/usr/bin/env python3
+"""Holds the floorplan and placed DEF and the flow's settings to the floorplan and scan targets."""
+
+import argparse
+import os
+import re
+import sys
+from pathlib import Path
+
+# Targets of the floorplan
+UTILIZATION = 0.62
+UTILIZATION_BAND = 0.015
+ASPECT = 1.3
+ASPECT_BAND = 0.02
+MAX_AREA_MM2 = 7.0
+TOP_SIGNAL_LAYER = "Metal5"
+SIGNAL_LAYERS = ["Metal2", "Metal3", "Metal4", "Metal5"]
+ENGINES = 4
+TABLES = 5
+SCAN_CHAINS = 32
+
+FRAME = re.compile(r"^g_eng\\?\[(\d+)\\?\][./]u_eng[./]u_buffer[./]u_ram_([ab])[./]u_sram$")
+TABLE = re.compile(r"^u_tables[./](?:g_ram\\?\[(\d+)\\?\][./]u_ram|u_ram(\d+))[./]u_sram$")
+SOUTH_PORTS = ["core_clk", "core_rst_n", "scan_clk", "test_mode", "scan_en", "ring_clk", "ring_rst_n",
+               "ring_in_valid", "ring_in_data", "ring_out_valid", "ring_out_data"]
+
+
+def read_config(path):
+    """Variables of a make file given as NAME = VALUE, with or without export or override."""
+    values = {}
+    text = Path(path).read_text().replace("\\\n", " ")
+    for line in text.splitlines():
+        found = re.match(r"\s*(?:override\s+)?(?:export\s+)?([A-Z_][A-Z0-9_]*)\s*[:?]?=\s*(.*?)\s*$", line)
+        if found:
+            values[found[1]] = found[2]
+    return values
+
+
+def read_lef(paths):
+    """{macro: (width, height, class)} in microns."""
+    masters = {}
+    for path in paths:
+        name = None
+        for line in Path(path).read_text(errors="replace").splitlines():
+            words = line.split()
+            if not words:
+                continue
+            if words[0] == "MACRO":
+                name = words[1]
+                masters[name] = [0.0, 0.0, ""]
+            elif name and words[0] == "CLASS" and not masters[name][2]:
+                masters[name][2] = words[1]
+            elif name and words[0] == "SIZE":
+                masters[name][0:2] = float(words[1]), float(words[3])
+            elif name and words[:2] == ["END", name]:
+                name = None
+    return {name: tuple(value) for name, value in masters.items()}
+
+
+def read_def(path):
+    """Die, components, pins and net connections of a DEF, in microns."""
+    design = {"components": {}, "pins": {}, "supply_pins": {}, "nets": {}, "wired": set()}
+    text = Path(path).read_text(errors="replace")
+    units = float(re.search(r"UNITS DISTANCE MICRONS (\d+)", text)[1])
+    die = re.search(r"DIEAREA\s+\(\s*(-?\d+)\s+(-?\d+)\s*\)\s+\(\s*(-?\d+)\s+(-?\d+)\s*\)", text)
+    design["die"] = tuple(int(value) / units for value in die.groups())
+
+    def section(name):
+        found = re.search(rf"^{name} \d+ ;(.*?)^END {name}", text, re.S | re.M)
+        return found[1] if found else ""
+
+    for entry in section("COMPONENTS").split(";"):
+        found = re.match(r"\s*-\s+(\S+)\s+(\S+)(.*)", entry, re.S)
+        if not found:
+            continue
+        place = re.search(r"\+\s+(PLACED|FIXED|COVER)\s+\(\s*(-?\d+)\s+(-?\d+)\s*\)\s+(\S+)", found[3])
+        location = (int(place[2]) / units, int(place[3]) / units, place[4]) if place else None
+        design["components"][found[1]] = (found[2], location)
+
+    for entry in section("PINS").split(";"):
+        found = re.match(r"\s*-\s+(\S+)", entry)
+        if not found:
+            continue
+        layer = re.search(r"\+\s+LAYER\s+(\S+)", entry)
+        place = re.search(r"\+\s+(PLACED|FIXED|COVER)\s+\(\s*(-?\d+)\s+(-?\d+)\s*\)", entry)
+        location = (int(place[2]) / units, int(place[3]) / units) if place else None
+        supply = bool(re.search(r"\+\s+USE\s+(POWER|GROUND)", entry))
+        design["supply_pins" if supply else "pins"][found[1]] = (layer[1] if layer else None, location)
+
+    for entry in section("NETS").split(";"):
+        found = re.match(r"\s*-\s+(\S+)(.*)", entry, re.S)
+        if not found:
+            continue
+        body = found[2]
+        design["nets"][found[1]] = re.findall(r"\(\s*(\S+)\s+(\S+)\s*\)", body.split("+")[0])
+        design["wired"] |= set(re.findall(r"(?:ROUTED|NEW)\s+(\S+)", body))
+    return design
+
+
+def union_area(boxes):
+    """Area covered by a list of (x0, y0, x1, y1) boxes."""
+    xs = sorted({x for box in boxes for x in (box[0], box[2])})
+    area = 0.0
+    for left, right in zip(xs, xs[1:]):
+        spans = sorted((box[1], box[3]) for box in boxes if box[0] <= left and box[2] >= right)
+        covered, top = 0.0, None
+        for low, high in spans:
+            if top is None or low > top:
+                covered += high - low
+                top = high
+            elif high > top:
+                covered += high - top
+                top = high
+        area += covered * (right - left)
+    return area
+
+
+class Report:
+    def __init__(self):
+        self.failed = 0
+
+    def item(self, name, passed, detail):
+        self.failed += not passed
+        print(f"{'PASS' if passed else 'FAIL'} {name}: {detail}")
+
+
+def bus_name(name):
+    return re.sub(r"\\?\[\d+\\?\]$", "", name)
+
+
+def macros_of(design, masters):
+    """{name: (x0, y0, x1, y1, orient)} of the placed block instances."""
+    found = {}
+    for name, (master, location) in design["components"].items():
+        if masters.get(master, (0, 0, ""))[2] == "BLOCK" and location:
+            width, height = masters[master][:2]
+            if location[2] in ("E", "W", "FE", "FW"):
+                width, height = height, width
+            found[name] = (location[0], location[1], location[0] + width, location[1] + height, location[2])
+    return found
+
+
+def check(args):
+    config = read_config(args.config)
+    masters = read_lef(args.lef)
+    floorplan = read_def(args.floorplan)
+    placed = read_def(args.placed)
+    report = Report()
+
+    # Flow settings against the targets
+    utilization = float(config.get("BICM_UTILIZATION", "nan"))
+    aspect = float(config.get("BICM_ASPECT", "nan"))
+    report.item("settings/utilization", abs(utilization - UTILIZATION) < 1e-6, f"{utilization:g} (target {UTILIZATION:g})")
+    report.item("settings/aspect", abs(aspect - ASPECT) < 1e-6, f"{aspect:g} (target {ASPECT:g})")
+    report.item("settings/area", float(config.get("BICM_MAX_AREA_MM2", "inf")) <= MAX_AREA_MM2,
+                f"{config.get('BICM_MAX_AREA_MM2')} mm2 (at most {MAX_AREA_MM2:g})")
+    layers = (config.get("MIN_ROUTING_LAYER"), config.get("MAX_ROUTING_LAYER"))
+    report.item("settings/layers", layers == (SIGNAL_LAYERS[0], TOP_SIGNAL_LAYER), f"{layers[0]} to {layers[1]}")
+
+    # Outline
+    x0, y0, x1, y1 = placed["die"]
+    width, height = x1 - x0, y1 - y0
+    area = width * height / 1e6
+    report.item("outline/area", area <= MAX_AREA_MM2 + 1e-9, f"{width:.2f} x {height:.2f} um, {area:.3f} mm2 (at most {MAX_AREA_MM2:g})")
+    report.item("outline/ratio", abs(width / height - ASPECT) <= ASPECT_BAND, f"{width / height:.3f} east-west (target {ASPECT:g} within {ASPECT_BAND:g})")
+    margin_x, margin_y = (float(value) for value in config["BICM_CORE_MARGIN"].split())
+    core = (x0 + margin_x, y0 + margin_y, x1 - margin_x, y1 - margin_y)
+    core_width, core_height = core[2] - core[0], core[3] - core[1]
+
+    # Macros by engine stripe and south row
+    halo = float(config["BICM_MACRO_HALO"])
+    south_row = float(config["BICM_SOUTH_ROW"])
+    stripe = (core_height - south_row) / ENGINES
+    macros = macros_of(placed, masters)
+    frames, tables, strange = {}, {}, []
+    for name, box in macros.items():
+        if found := FRAME.match(name):
+            frames[int(found[1]), found[2]] = box
+        elif found := TABLE.match(name):
+            tables[int(found[1] or found[2])] = box
+        else:
+            strange.append(name)
+    report.item("macros/names", not strange and len(frames) == 2 * ENGINES and len(tables) == TABLES,
+                f"{len(frames)} frame and {len(tables)} table SRAMs" + (f", unknown {strange}" if strange else ""))
+    for (engine, side), box in sorted(frames.items()):
+        low = core[1] + south_row + engine * stripe
+        inside = low <= box[1] and box[3] + halo <= low + stripe + 1e-6
+        report.item(f"macros/frame/{engine}{side}", box[4] == "N" and inside,
+                    f"orient {box[4]} (pins down is N), y {box[1]:.2f} to {box[3]:.2f} in stripe {low:.2f} to {low + stripe:.2f}")
+    gap = float(config["BICM_SRAM_GAP"])
+    for engine in range(ENGINES):
+        if (engine, "a") in frames and (engine, "b") in frames:
+            a, b = frames[engine, "a"], frames[engine, "b"]
+            apart = b[0] - a[2]
+            report.item(f"macros/gap/{engine}", a[1] == b[1] and abs(apart - gap) <= 0.1 * gap,
+                        f"A and B side by side {apart:.2f} um apart (about {gap:g})")
+    row = [tables[index] for index in sorted(tables)]
+    for index, box in sorted(tables.items()):
+        report.item(f"macros/table/{index}", box[4] == "FS" and abs(box[1] - core[1]) < 1e-6 and box[3] + halo <= core[1] + south_row,
+                    f"orient {box[4]} (pins up is FS), y {box[1]:.2f} to {box[3]:.2f} in the south row below {core[1] + south_row:.2f}")
+    report.item("macros/row", all(left[2] <= right[0] for left, right in zip(row, row[1:])), "table SRAMs in one row, west to east")
+
+    # Utilization at floorplan, beside macros and halos
+    def cell_area(design):
+        total = 0.0
+        for master, location in design["components"].values():
+            size = masters.get(master)
+            if size and size[2] == "CORE" and not master.startswith(("sg13g2_fill", "sg13g2_decap")):
+                total += size[0] * size[1]
+        return total
+
+    def clip(box):
+        return (max(box[0], core[0]), max(box[1], core[1]), min(box[2], core[2]), min(box[3], core[3]))
+
+    kept = [clip((box[0] - halo, box[1] - halo, box[2] + halo, box[3] + halo)) for box in macros.values()]
+    free = core_width * core_height - union_area(kept)
+    at_floorplan = cell_area(floorplan) / free
+    report.item("utilization/floorplan", abs(at_floorplan - UTILIZATION) <= UTILIZATION_BAND,
+                f"{100 * at_floorplan:.1f}% of {free:.0f} um2 outside macros and halos (target {100 * UTILIZATION:g} within {100 * UTILIZATION_BAND:g})")
+    print(f"NOTE utilization/placed: {100 * cell_area(placed) / free:.1f}% after placement and repair")
+
+    # Keep-outs
+    inside = []
+    for name, (master, location) in placed["components"].items():
+        size = masters.get(master)
+        if not size or size[2] != "CORE" or not location:
+            continue
+        x, y = location[0], location[1]
+        for box in kept:
+            if x < box[2] and x + size[0] > box[0] and y < box[3] and y + size[1] > box[1]:
+                inside.append(name)
+                break
+    report.item("keepouts", not inside, f"{len(inside)} cells inside a macro halo of {halo:g} um" + (f", such as {inside[:3]}" if inside else ""))
+
+    # Pins by interface
+    def side(location):
+        x, y = location
+        return min((abs(x - x0), "west"), (abs(x1 - x), "east"), (abs(y - y0), "south"), (abs(y1 - y), "north"))[1]
+
+    wrong, layers_used = [], set()
+    south = []
+    for name, (layer, location) in placed["pins"].items():
+        if not location:
+            wrong.append(f"{name} unplaced")
+            continue
+        layers_used.add(layer)
+        bus, where, y = bus_name(name), side(location), location[1]
+        if bus.startswith("enc_"):
+            good = where == "west" and abs(y - (y0 + height / 2)) < height / 4
+        elif found := re.match(r"cell(\d)_", bus):
+            low = core[1] + south_row + int(found[1]) * stripe
+            good = where == "east" and low <= y <= low + stripe
+        elif bus in SOUTH_PORTS:
+            good = where == "south" and location[0] < x0 + width / 4
+            south.append((location[0], bus))
+        elif bus in ("scan_in", "scan_out"):
+            good = where == "north"
+        else:
+            good = False
+        if not good:
+            wrong.append(f"{name} on the {where} edge at ({location[0]:.1f}, {y:.1f})")
+    report.item("pins/sides", not wrong, f"{len(placed['pins'])} pins" + (f", misplaced {wrong[:4]}" if wrong else " on their interface's edge"))
+    first = min(south)[1] if south else None
+    report.item("pins/core_clk", first == "core_clk", f"westmost pin of the south edge is {first}")
+    supply = sorted({layer for layer, _ in placed["supply_pins"].values()})
+    report.item("pins/supply", supply == ["TopMetal1"], f"supply pins on {supply} (TopMetal1 only)")
+
+    # Routing layers
+    above = sorted((layers_used | placed["wired"]) - set(SIGNAL_LAYERS) - {None, "Metal1"})
+    report.item("layers", not above, f"signal pins and wires on {sorted(layers_used)}" + (f", above {TOP_SIGNAL_LAYER}: {above}" if above else ""))
+
+    # Scan chains
+    chains = trace_chains(placed)
+    if not chains:
+        report.item("scan/chains", False, "not stitched yet: no scan_in port reaches a scan_out port through scan flops")
+    else:
+        lengths = [len(chain) for chain in chains.values()]
+        report.item("scan/chains", len(chains) == SCAN_CHAINS, f"{len(chains)} chains (target {SCAN_CHAINS})")
+        report.item("scan/balance", max(lengths) - min(lengths) <= 1, f"lengths {min(lengths)} to {max(lengths)} flops")
+    return report.failed
+
+
+def trace_chains(design):
+    """{scan_in port: flops} for each scan input whose chain of scan data pins reaches a scan_out port."""
+    outputs = {}
+    for net, connections in design["nets"].items():
+        for component, pin in connections:
+            outputs.setdefault(component, {})[pin] = net
+    entries = (("sg13g2_sdf", "SCD"), ("sg13g2_dl", "D"), ("sg13g2_buf", "A"))
+    chains = {}
+    for net, connections in design["nets"].items():
+        starts = [pin for component, pin in connections if component == "PIN" and bus_name(pin) == "scan_in"]
+        if not starts:
+            continue
+        chain, current, seen, ended = [], net, set(), False
+        while current and current not in seen:
+            seen.add(current)
+            here = design["nets"].get(current, [])
+            if any(component == "PIN" and bus_name(pin) == "scan_out" for component, pin in here):
+                ended = True
+                break
+            step = None
+            for prefix, entry in entries:
+                step = next((component for component, pin in here if pin == entry and
+                             design["components"].get(component, ("",))[0].startswith(prefix)), None)
+                if step:
+                    break
+            if step is None:
+                break
+            if design["components"][step][0].startswith("sg13g2_sdf"):
+                chain.append(step)
+            current = outputs.get(step, {}).get("Q") or outputs.get(step, {}).get("X")
+        if chain and ended:
+            chains[starts[0]] = chain
+    return chains
+
+
+def main():
+    platform = Path(os.environ.get("FLOW_HOME", "/opt/orfs/flow")) / "platforms/ihp-sg13g2/lef"
+    sram = Path(os.environ.get("PDK_ROOT", "/opt/pdk")) / "ihp-sg13g2/libs.ref/sg13g2_sram/lef"
+    parser = argparse.ArgumentParser(description=__doc__)
+    parser.add_argument("--config", default="flow/config.mk")
+    parser.add_argument("--floorplan", required=True, help="DEF written after the power grid")
+    parser.add_argument("--placed", required=True, help="DEF written after detailed placement")
+    parser.add_argument("--lef", action="append", default=[str(platform / "sg13g2_stdcell.lef"),
+                        str(sram / "RM_IHPSG13_1P_1024x64_c2_bm_bist.lef"), str(sram / "RM_IHPSG13_1P_1024x32_c2_bm_bist.lef")])
+    failed = check(parser.parse_args())
+    print(f"{'FAILED' if failed else 'PASSED'}: {failed} items failed")
+    return 1 if failed else 0
+
+
+if __name__ == "__main__":
+    sys.exit(main())
