@@ -214,6 +214,10 @@ module tb_write;
             $error("w_commit and w_abort together");
             errors++;
         end
+        if (u_write.extract && u_write.load_pop == 2'd3) begin
+            $error("pass 2 loader pops three queue words at once");
+            errors++;
+        end
         if (w_en && !w_have) begin
             $error("write-side access without a buffer");
             errors++;
@@ -231,8 +235,10 @@ module tb_write;
     function automatic string mode_name(logic [106:0] d);
         int len16k = d[13];
         int rate = d[9:6];
-        return $sformatf("%s rate %0d/15 %s Q %0d", len16k ? "16200" : "64800", rate + 2,
-                         d[14] ? "type B" : "type A", d[26:20]);
+        string name;
+        name = $sformatf("%s rate %0d/15", len16k ? "16200" : "64800", rate + 2);
+        if (d[14]) return $sformatf("%s type B Q %0d", name, d[26:20]);
+        return $sformatf("%s type A", name);
     endfunction
 
     always @(posedge clk) begin
