@@ -47,6 +47,11 @@ export IO_CONSTRAINTS = $(BICM_FLOW)/pins.tcl
 export MAKE_TRACKS = $(BICM_FLOW)/tracks.tcl
 export FASTROUTE_TCL = $(BICM_FLOW)/fastroute.tcl
 export REMOVE_ABC_BUFFERS = 1
+# Every flop has a reset pin, and the 30,000 or so without a reset tie it
+# high. The floorplan's tie repair would give each such pin a tie cell of
+# its own, which placement's repair merges again, so that is left to
+# placement alone.
+export SKIP_REPAIR_TIE_FANOUT = 1
 export BICM_UTILIZATION = 0.62
 export BICM_ASPECT = 1.3
 export BICM_MAX_AREA_MM2 = 7.0
