@@ -218,6 +218,10 @@ module tb_write;
             $error("pass 2 loader pops three queue words at once");
             errors++;
         end
+        if (u_write.queue_count > u_write.QUEUE_DEPTH) begin
+            $error("write queue holds %0d words", u_write.queue_count);
+            errors++;
+        end
         if (w_en && !w_have) begin
             $error("write-side access without a buffer");
             errors++;
@@ -237,8 +241,10 @@ module tb_write;
         int rate = d[9:6];
         string name;
         name = $sformatf("%s rate %0d/15", len16k ? "16200" : "64800", rate + 2);
-        if (d[14]) return $sformatf("%s type B Q %0d", name, d[26:20]);
-        return $sformatf("%s type A", name);
+        if (d[14]) name = $sformatf("%s type B Q %0d", name, d[26:20]);
+        else name = $sformatf("%s type A", name);
+        while (name.len() < 30) name = {name, " "};
+        return name;
     endfunction
 
     always @(posedge clk) begin
@@ -266,7 +272,7 @@ module tb_write;
             gapped = commits[commits_seen][3:0];
             pass1 = (pass2_cycle < 0 ? cycle : pass2_cycle) - first_cycle;
             pass2 = pass2_cycle < 0 ? 0 : cycle - pass2_cycle;
-            $display("codeword %2d  %-32s  stream %5d  stalls %3d  pass1 %5d  pass2 %5d  total %5d%s",
+            $display("codeword %2d  %s  stream %5d  stalls %3d  pass1 %5d  pass2 %5d  total %5d%s",
                      cw_seen, mode_name(w_commit_desc), last_cycle - first_cycle + 1, stall_cycles,
                      pass1, pass2, cycle - first_cycle, gapped ? "  (gaps)" : "");
             commits_seen++;
