@@ -232,6 +232,7 @@ module tb_write;
     int cycle = 0;
     int first_cycle, last_cycle, pass2_cycle, stall_cycles;
     int commits_seen = 0;
+    int alloc_wait = 0;
     int aborts_seen = 0;
     int cw_seen = -1;
     bit in_pass2_q = 0;
@@ -260,6 +261,7 @@ module tb_write;
         end
         if (in_valid && !in_ready && u_write.phase == 3'd2) stall_cycles++;
         in_pass2_q <= (u_write.phase == 3'd4);
+        if (u_buffer.alloc_pending) alloc_wait++;
         if (u_write.phase == 3'd4 && !in_pass2_q) pass2_cycle = cycle;
         if (w_abort) begin
             $display("codeword %2d  dropped, buffer returned", cw_seen);
@@ -290,6 +292,12 @@ module tb_write;
             $error("%0d aborts, expected %0d", aborts_seen, abort_total);
             errors++;
         end
+        // The late reader must have held the write side without a buffer.
+        if (alloc_wait == 0) begin
+            $error("the write side never waited for a free buffer");
+            errors++;
+        end
+        $display("cycles waiting for a free buffer: %0d", alloc_wait);
         if (!w_idle || !w_free || r_avail || u_buffer.free_q != 2'b11) begin
             $error("not idle at the end: w_idle %b w_free %b r_avail %b", w_idle, w_free, r_avail);
             errors++;
