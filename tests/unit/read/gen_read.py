@@ -62,10 +62,19 @@ def random_modes(count, seed, tail_only):
     return result
 
 
+def every_mode():
+    result = []
+    for len16k, rate, cons in model.all_modes():
+        if model.params(len16k, rate, cons)["legal"]:
+            name = "%d_%d-15_%s" % (16200 if len16k else 64800, rate + 2, POINTS[cons])
+            result.append((name, len16k, rate, cons))
+    return result
+
+
 RUNS = {
     "modes": MODES,
     "pressure": PRESSURE,
-    "random": random_modes(40, 11, False),
+    "every": every_mode(),
     "tails": random_modes(40, 12, True),
 }
 

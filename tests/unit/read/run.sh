@@ -26,7 +26,7 @@ run() {
 }
 
 run modes +dir="$build/modes" +frames="$(wc -l < "$build/modes/names.txt")"
-run random +dir="$build/random" +frames="$(wc -l < "$build/random/names.txt")"
+run every +dir="$build/every" +frames="$(wc -l < "$build/every/names.txt")"
 run tails +dir="$build/tails" +frames="$(wc -l < "$build/tails/names.txt")"
 run pressure +dir="$build/pressure" +frames="$(wc -l < "$build/pressure/names.txt")" +ready=60 +jitter=1 +seed=7
 run pressure_slow +dir="$build/pressure" +frames="$(wc -l < "$build/pressure/names.txt")" +ready=15 +jitter=1 +seed=99
