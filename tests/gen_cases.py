@@ -315,6 +315,8 @@ def main():
     ring.frame(small[6], 32, gap=3000, flags=FLAG_CHECK_ENGINE)
     ring.frame(small[7], 30)
     ring.frame(small[8], 33)
+    # held while every engine is disabled
+    ring.frame(small[9], 34)
     lists.append(ring)
 
     # core reset in mid-traffic
