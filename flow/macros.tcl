@@ -1,4 +1,4 @@
-# SRAM placement: frame SRAMs by engine stripe, table SRAMs along the south edge
+# Frame SRAMs by engine stripe and table SRAMs along the south edge
 
 set block [ord::get_db_block]
 set core [$block getCoreArea]

@@ -1,4 +1,4 @@
-# Pins by interface: encoder west, cell streams east, ring and clocks south, scan north
+# Pins on the edge that faces each interface
 
 set block [ord::get_db_block]
 set die [$block getDieArea]
