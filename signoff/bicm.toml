@@ -22,3 +22,12 @@ name = "RM_IHPSG13_1P_1024x32_c2_bm_bist"
 
 [decks]
 extra_rules = false
+
+# shift mode: scan ports and every other port at 20% of the scan period
+[[timing.port]]
+name = "*"
+modes = ["shift"]
+input_ns = [0.0, 8.0]
+output_ns = [0.0, 8.0]
+driver = "sg13g2_buf_4"
+load_ff = 20
