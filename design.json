@@ -21,30 +21,84 @@
     "rtl/bicm_ring_cdc.v",
     "rtl/bicm.v"
   ],
-  "inc": ["rtl"],
-  "clocks": [
-    {"port": "core_clk", "period_ns": 8.772, "target_ns": 8.772},
-    {"port": "ring_clk", "period_ns": 50.0, "target_ns": 50.0},
-    {"port": "scan_clk", "period_ns": 40.0, "target_ns": 40.0}
+  "inc": [
+    "rtl"
   ],
-  "reset": {"port": "core_rst_n", "active": "low", "sync": false},
-  "more_resets": [{"port": "ring_rst_n", "active": "low", "sync": false}],
+  "clocks": [
+    {
+      "port": "core_clk",
+      "period_ns": 8.772,
+      "target_ns": 8.772
+    },
+    {
+      "port": "ring_clk",
+      "period_ns": 50.0,
+      "target_ns": 50.0
+    },
+    {
+      "port": "scan_clk",
+      "period_ns": 40.0,
+      "target_ns": 40.0
+    }
+  ],
+  "reset": {
+    "port": "core_rst_n",
+    "active": "low",
+    "sync": false
+  },
+  "more_resets": [
+    {
+      "port": "ring_rst_n",
+      "active": "low",
+      "sync": false
+    }
+  ],
   "bench": {
     "top": "bicm_tb",
-    "files": ["tb/bicm_tb.sv"],
-    "inc": ["tb"],
-    "data": ["tests/cases"],
+    "files": [
+      "tb/bicm_tb.sv"
+    ],
+    "inc": [
+      "tb"
+    ],
+    "data": [
+      "tests/cases"
+    ],
     "seconds": 40,
-    "plusargs": ["+test=workload"]
+    "plusargs": [
+      "+test=workload",
+      "+test=stress +seed=7",
+      "+test=errors",
+      "+test=ring",
+      "+test=core_reset",
+      "+test=ring_reset",
+      "+test=min_reset +verilator+rand+reset+2 +verilator+seed+5",
+      "+test=burst",
+      "+test=review"
+    ]
   },
   "spec": "doc/specification.rst",
   "model": "model/bicm_model.py",
-  "macros": ["RM_IHPSG13_1P_1024x64_c2_bm_bist", "RM_IHPSG13_1P_1024x32_c2_bm_bist"],
+  "macros": [
+    "RM_IHPSG13_1P_1024x64_c2_bm_bist",
+    "RM_IHPSG13_1P_1024x32_c2_bm_bist"
+  ],
   "platform": "ihp-sg13g2",
-  "flow": {"config": "flow/config.mk", "sdc": ["constraints/func.sdc"]},
-  "goal": {"figure": "bench_mcells_per_s", "claimed": null},
-  "lineage": {"kind": "own", "documents": [
-    "ATSC A/322, Physical Layer Protocol",
-    "Damiani and De Micheli, Recurrence Equations and the Optimization of Synchronous Logic Circuits"
-  ]}
+  "flow": {
+    "config": "flow/config.mk",
+    "sdc": [
+      "constraints/func.sdc"
+    ]
+  },
+  "goal": {
+    "figure": "bench_mcells_per_s",
+    "claimed": null
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": [
+      "ATSC A/322, Physical Layer Protocol",
+      "Damiani and De Micheli, Recurrence Equations and the Optimization of Synchronous Logic Circuits"
+    ]
+  }
 }
