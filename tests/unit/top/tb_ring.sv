@@ -171,6 +171,10 @@ module tb_ring;
     int          forward_errors = 0;
 
     always @(posedge ring_clk) begin
+        if (expect_forward && ring_reset_n && last_in_valid && !ring_out_valid) begin
+            checks++;
+            fail("a byte for another node was not forwarded");
+        end
         if (!ring_reset_n) begin
             out_count = 0;
         end else if (ring_out_valid) begin
@@ -196,13 +200,6 @@ module tb_ring;
         end
         last_in_valid = ring_in_valid;
         last_in_data = ring_in_data;
-    end
-
-    always @(posedge ring_clk) begin
-        if (expect_forward && ring_reset_n && last_in_valid && !ring_out_valid) begin
-            checks++;
-            fail("a byte for another node was not forwarded");
-        end
     end
 
     // Host
@@ -312,8 +309,10 @@ module tb_ring;
     bit          last_broadcast = 0;
     int          last_broadcast_engine = -1;
 
+    // Checks start once the reset synchronizer has a known value, which in
+    // four-state simulation is the first clock edge.
     always @(posedge core_clk or negedge core_reset_n) begin
-        if (!core_reset_n) begin
+        if (core_reset_n !== 1'b1) begin
             copy_req <= '0;
             for (int e = 0; e < ENGINES; e++)
                 copy_inner[e] = 0;
