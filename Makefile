@@ -4,7 +4,7 @@ SHELL := /bin/bash
 PYTHON ?= python3
 SIGNOFF_CONFIG := signoff/bicm.toml
 
-.PHONY: all model bench early ci signoff
+.PHONY: all model bench ci
 
 all: model bench
 
@@ -17,6 +17,24 @@ model:
 
 bench:
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench
+
+# Continuous integration: the sources' checks, the model, the flow as far as
+# it goes, the constraints on the placed design and the project's own checks
+
+CI_OUT := build/ci
+
+ci:
+	@mkdir -p $(CI_OUT)
+	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants --out build/signoff/ci-function
+	$(MAKE) model
+	$(MAKE) place
+	signoff run $(SIGNOFF_CONFIG) --early $(PLACE_DEF) --out build/signoff/ci-early
+	$(PYTHON) flow/check_floorplan.py --config flow/config.mk --floorplan $(FLOORPLAN_DEF) --placed $(PLACE_DEF) \
+	    > $(CI_OUT)/floorplan.txt 2>&1; echo $$? > $(CI_OUT)/floorplan.rc; cat $(CI_OUT)/floorplan.txt
+	$(PYTHON) flow/pending_gate.py floorplan $(CI_OUT)/floorplan.txt $$(cat $(CI_OUT)/floorplan.rc)
+	$(PYTHON) flow/check_slack.py place $(REPORTS)/3_place_timing.txt > $(CI_OUT)/place.txt 2>&1; \
+	    echo $$? > $(CI_OUT)/place.rc; cat $(CI_OUT)/place.txt
+	$(PYTHON) flow/pending_gate.py place $(CI_OUT)/place.txt $$(cat $(CI_OUT)/place.rc)
 
 # Synthesis, floorplan and placement (tools/tools.mk names the tools)
 
