@@ -97,7 +97,10 @@ and Q is given in the specification.
 
 The cells of different engines interleave freely. A frame goes to the engine
 that the dispatcher picks at its first beat, the lowest-numbered engine that
-is enabled in ``ENGINE_ENABLE`` and whose write side is free. Which engine
+is enabled in ``ENGINE_ENABLE`` and whose write side is free. An engine's
+write side counts as free when it holds no codeword under way, one of its two
+frame buffers is free, and fewer than two of its frames still have cells to
+send (a buffer is freed before its frame's last cell leaves). Which engine
 that is depends on the engines' internal timing, so a testbench must accept
 each frame on any stream whose engine was enabled at that time. With one
 engine enabled all frames leave on its stream.
