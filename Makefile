@@ -40,13 +40,21 @@ ci:
 
 include tools/tools.mk
 
-.PHONY: synth floorplan place check-floorplan
+.PHONY: synth floorplan place cts grt route gds check-floorplan
 
 synth: $(SYNTH_NETLIST)
 
 floorplan: $(FLOORPLAN_DEF)
 
 place: $(PLACE_DEF)
+
+cts: $(CTS_ODB)
+
+grt: $(GRT_ODB)
+
+route: $(ROUTE_ODB)
+
+gds: $(FINAL_GDS)
 
 # Placed design against the floorplan and scan targets
 check-floorplan: $(PLACE_DEF)

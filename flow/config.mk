@@ -17,6 +17,7 @@ override export OBJECTS_DIR = $(BICM_BUILD)/objects
 export SYNTH_NETLIST_FILES = $(BICM_BUILD)/synth/bicm.v
 export VERILOG_FILES = $(SYNTH_NETLIST_FILES)
 export SDC_FILE = $(BICM_ROOT)/constraints/func.sdc
+export BICM_SDC = $(SDC_FILE)
 
 # Memories and corners
 SRAM_DIR = $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
@@ -67,6 +68,12 @@ export BICM_SRAM_GAP = 500
 export BICM_SRAM_WEST_SHARE = 0.4
 export BICM_TABLE_WEST = 250
 
+# Scan
+# Flops become scan flops before the grid, which the swap can't follow, and
+# are stitched into chains around the first global placement.
+export POST_FLOORPLAN_TCL = $(BICM_FLOW)/scan_replace.tcl
+export POST_GLOBAL_PLACE_TCL = $(BICM_FLOW)/scan_enable.tcl
+
 # Power grid
 export PDN_TCL = $(BICM_FLOW)/pdn.tcl
 
@@ -78,6 +85,15 @@ export PLACE_DENSITY_LB_ADDON = 0.10
 export HOLD_SLACK_MARGIN = 0.1
 export TNS_END_PERCENT = 100
 
+# Clock tree
+# IHP's fanout limit of 8 binds the tree's leaves too. Repair waits for the
+# schedule and the propagated constraints in the hook after the tree.
+export PRE_CTS_TCL = $(BICM_FLOW)/clock_tree.tcl
+export POST_CTS_TCL = $(BICM_FLOW)/post_cts.tcl
+export CTS_ARGS = -sink_clustering_size 8 -max_skew 0.3 -latency_as_skew
+export SKIP_CTS_REPAIR_TIMING = 1
+
 # Routing
 export MIN_ROUTING_LAYER = Metal2
 export MAX_ROUTING_LAYER = Metal5
+export PRE_GLOBAL_ROUTE_TCL = $(FASTROUTE_TCL)

@@ -1,5 +1,7 @@
 # Routing layers and the share of each kept free for the router
-set_routing_layers -signal Metal2-Metal5
+# Clock trunks, the nets that reach no register, keep to the two upper
+# layers for their low resistance.
+set_routing_layers -signal Metal2-Metal5 -clock Metal4-Metal5
 # Metal2 holds most of the cells' pin access, so it is kept freest.
 set_global_routing_layer_adjustment Metal2 0.65
 set_global_routing_layer_adjustment Metal3 0.5

@@ -5,3 +5,5 @@
 foreach inst [get_cells -quiet {*u_core_clk_mux?u_mux *u_ring_clk_mux?u_mux *u_icg}] {
     set_dont_touch $inst
 }
+
+source [file join [file dirname [info script]] scan_chains.tcl]

@@ -1,0 +1,44 @@
+# Timing of a saved stage at one corner, and its DEF
+
+set stage $::env(STAGE)
+set results $::env(RESULTS_DIR)
+set platform $::env(PLATFORM_DIR)
+set sram $::env(SRAM_DIR)
+
+set corner $::env(CORNER)
+set conditions [dict get {slow {1p08V_125C 1p08V_125C} fast {1p32V_m40C 1p32V_m55C}} $corner]
+read_liberty $platform/lib/sg13g2_stdcell_${corner}_[lindex $conditions 0].lib
+read_liberty $sram/lib/RM_IHPSG13_1P_1024x64_c2_bm_bist_${corner}_[lindex $conditions 1].lib
+read_liberty $sram/lib/RM_IHPSG13_1P_1024x32_c2_bm_bist_${corner}_[lindex $conditions 1].lib
+read_db $results/$stage.odb
+if {$corner eq "slow"} {
+    write_def $results/$stage.def
+}
+if {[string match 2_* $stage]} {
+    exit
+}
+
+# Constraints as the flow reads them at this stage
+set ::clock_tree_built [expr {![string match 3_* $stage]}]
+read_sdc $::env(BICM_SDC)
+source $platform/setRC.tcl
+if {[regexp {^(5_route|5_2|5_3|6_)} $stage]} {
+    extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+} else {
+    estimate_parasitics -placement
+}
+
+puts "wns [format %.3f [sta::worst_slack -max]] ns"
+puts "tns [format %.3f [sta::total_negative_slack -max]] ns"
+puts "hold_wns [format %.3f [sta::worst_slack -min]] ns"
+puts "hold_tns [format %.3f [sta::total_negative_slack -min]] ns"
+report_design_area
+if {$::clock_tree_built} {
+    report_clock_latency
+    report_clock_skew
+}
+report_checks -path_delay max -group_path_count 10 -format end
+report_checks -path_delay min -group_path_count 10 -format end
+report_checks -path_delay max -group_path_count 3 -fields {fanout capacitance slew} -digits 3
+report_checks -path_delay min -group_path_count 3 -digits 3
+report_check_types -max_slew -max_capacitance -max_fanout -violators
