@@ -17,6 +17,12 @@ TIMED = /usr/bin/time -a -o $(RUNTIME) -f "$(1) %e s"
 SYNTH_NETLIST := $(SYNTH_DIR)/bicm.v
 FLOORPLAN_DEF := $(RESULTS)/2_floorplan.def
 PLACE_DEF := $(RESULTS)/3_place.def
+CTS_ODB := $(RESULTS)/4_cts.odb
+GRT_ODB := $(RESULTS)/5_1_grt.odb
+ROUTE_ODB := $(RESULTS)/5_route.odb
+FINAL_DEF := $(RESULTS)/final.def
+FINAL_GDS := $(RESULTS)/final.gds
+LOGS := $(FLOW_BUILD)/logs
 
 # Stage inputs by content
 # A stamp holds the hashes of a stage's inputs and is rewritten only when
@@ -29,8 +35,10 @@ endef
 
 SYNTH_INPUTS = $(sort $(wildcard rtl/*.v rtl/*.vh)) tools/synth.tcl constraints/func.sdc
 FLOORPLAN_INPUTS = $(SYNTH_NETLIST) constraints/func.sdc flow/config.mk flow/floorplan.tcl flow/pins.tcl \
-                   flow/tracks.tcl flow/fastroute.tcl flow/macros.tcl flow/pdn.tcl
-PLACE_INPUTS = $(STAMPS)/floorplan.sha256 flow/place.tcl flow/report_place.tcl
+                   flow/tracks.tcl flow/fastroute.tcl flow/macros.tcl flow/pdn.tcl flow/scan_replace.tcl
+PLACE_INPUTS = $(STAMPS)/floorplan.sha256 flow/place.tcl flow/scan_chains.tcl flow/scan_enable.tcl flow/report_stage.tcl
+CTS_INPUTS = $(STAMPS)/place.sha256 flow/clock_tree.tcl flow/post_cts.tcl flow/skew_schedule.tcl
+ROUTE_INPUTS = $(STAMPS)/cts.sha256 flow/fastroute.tcl
 
 $(STAMPS)/synth.sha256: FORCE
 	$(call stamp,$(SYNTH_INPUTS))
@@ -40,6 +48,12 @@ $(STAMPS)/floorplan.sha256: $(SYNTH_NETLIST) FORCE
 
 $(STAMPS)/place.sha256: $(STAMPS)/floorplan.sha256 FORCE
 	$(call stamp,$(PLACE_INPUTS))
+
+$(STAMPS)/cts.sha256: $(STAMPS)/place.sha256 FORCE
+	$(call stamp,$(CTS_INPUTS))
+
+$(STAMPS)/route.sha256: $(STAMPS)/cts.sha256 FORCE
+	$(call stamp,$(ROUTE_INPUTS))
 
 .PHONY: FORCE
 FORCE:
@@ -66,7 +80,15 @@ synth-unit:
 FLOW_HELD = $(RESULTS)/1_2_yosys.v $(RESULTS)/1_2_yosys.sdc $(abspath $(wildcard flow/*.tcl flow/config.mk constraints/*.sdc))
 ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(CURDIR)/flow/config.mk \
        OPENROAD_EXE=$(LAYPNR) NUM_CORES=$(NUM_CORES) $(addprefix -o ,$(FLOW_HELD))
-FLOW_ENV = PLATFORM_DIR=$(PLATFORM_DIR) SRAM_DIR=$(SRAM_DIR) RESULTS_DIR=$(RESULTS) REPORTS_DIR=$(REPORTS)
+FLOW_ENV = PLATFORM_DIR=$(PLATFORM_DIR) SRAM_DIR=$(SRAM_DIR) RESULTS_DIR=$(RESULTS) REPORTS_DIR=$(REPORTS) \
+           BICM_SDC=constraints/func.sdc
+
+# Timing of a stage at both corners, one corner a session
+define report_stage
+	$(FLOW_ENV) STAGE=$(1) CORNER=slow $(LAYPNR) -threads $(NUM_CORES) -exit flow/report_stage.tcl > $(REPORTS)/$(1)_timing_slow.txt 2>&1
+	$(FLOW_ENV) STAGE=$(1) CORNER=fast $(LAYPNR) -threads $(NUM_CORES) -exit flow/report_stage.tcl > $(REPORTS)/$(1)_timing_fast.txt 2>&1
+	@grep -H -E "^(wns|tns|hold_wns)" $(REPORTS)/$(1)_timing_slow.txt $(REPORTS)/$(1)_timing_fast.txt
+endef
 
 $(FLOORPLAN_DEF): $(STAMPS)/floorplan.sha256
 	rm -f $(RESULTS)/1_* $(RESULTS)/2_* $(RESULTS)/3_*
@@ -74,11 +96,35 @@ $(FLOORPLAN_DEF): $(STAMPS)/floorplan.sha256
 	cp $(SYNTH_NETLIST) $(RESULTS)/1_2_yosys.v
 	cp constraints/func.sdc $(RESULTS)/1_2_yosys.sdc
 	$(call TIMED,floorplan) $(ORFS) floorplan
-	$(FLOW_ENV) STAGE=2_floorplan $(LAYPNR) -exit flow/report_place.tcl > $(REPORTS)/2_floorplan_timing.txt 2>&1
+	$(FLOW_ENV) STAGE=2_floorplan CORNER=slow $(LAYPNR) -exit flow/report_stage.tcl > $(REPORTS)/2_floorplan_timing.txt 2>&1
 
 $(PLACE_DEF): $(FLOORPLAN_DEF) $(STAMPS)/place.sha256
 	rm -f $(RESULTS)/3_*
 	$(call TIMED,placement) $(ORFS) place
-	$(FLOW_ENV) STAGE=3_place $(LAYPNR) -exit flow/report_place.tcl > $(REPORTS)/3_place_timing.txt 2>&1
+	$(call report_stage,3_place)
+
+# Clock tree, with the skew schedule and repair in its hooks
+$(CTS_ODB): $(PLACE_DEF) $(STAMPS)/cts.sha256
+	rm -f $(RESULTS)/4_*
+	$(call TIMED,clock tree) $(ORFS) cts
+	$(call report_stage,4_cts)
+
+# Global and detailed routing with fill cells
+$(GRT_ODB): $(CTS_ODB) $(STAMPS)/route.sha256
+	rm -f $(RESULTS)/5_*
+	$(call TIMED,global route) $(ORFS) grt
+	@grep -E "overflow|Total wire" $(LOGS)/5_1_grt.log | tail -n 4
+
+$(ROUTE_ODB): $(GRT_ODB)
+	rm -f $(RESULTS)/5_2_* $(RESULTS)/5_3_* $(RESULTS)/5_route.*
+	$(call TIMED,detailed route) $(ORFS) route
+	$(call report_stage,5_route)
+
+# GDS by the flow's merge, and the DEF of the final database
+$(FINAL_GDS): $(ROUTE_ODB)
+	rm -f $(RESULTS)/6_* $(FINAL_DEF) $(FINAL_GDS)
+	$(call TIMED,finish) $(ORFS) finish
+	cp $(RESULTS)/6_final.gds $(FINAL_GDS)
+	$(FLOW_ENV) STAGE=6_final CORNER=slow $(LAYPNR) -threads $(NUM_CORES) -exit flow/report_stage.tcl > $(REPORTS)/6_final_timing_slow.txt 2>&1
+	cp $(RESULTS)/6_final.def $(FINAL_DEF)
 	$(ORFS) elapsed > $(REPORTS)/elapsed.txt 2>&1 || true
-	@grep -E "^(wns|tns)" $(REPORTS)/3_place_timing.txt
