@@ -56,6 +56,13 @@ route: $(ROUTE_ODB)
 
 gds: $(FINAL_GDS)
 
+# Picture of the layout, from the final DEF unless LAYOUT_DEF names another
+LAYOUT_DEF ?= $(FINAL_DEF)
+.PHONY: layout-image
+layout-image:
+	QT_QPA_PLATFORM=offscreen PLATFORM_DIR=$(PLATFORM_DIR) SRAM_DIR=$(SRAM_DIR) DEF_FILE=$(LAYOUT_DEF) \
+	    IMAGE_FILE=doc/layout.png openroad -exit -no_init flow/layout_image.tcl
+
 # Placed design against the floorplan and scan targets
 check-floorplan: $(PLACE_DEF)
 	$(PYTHON) flow/check_floorplan.py --config flow/config.mk --floorplan $(FLOORPLAN_DEF) --placed $(PLACE_DEF)
