@@ -149,7 +149,8 @@ class List:
     def mark_split(self):
         self.split = len(self.frames)
 
-    def frame(self, entry, channel, gap=0, flags=0):
+    # enable: ENGINE_ENABLE written before the codeword, 0 to keep the last
+    def frame(self, entry, channel, gap=0, flags=0, enable=0):
         p = entry["p"]
         count = self.next_count.get(channel, 0)
         self.next_count[channel] = (count + 1) % 16
@@ -157,14 +158,19 @@ class List:
             "tuser": tuser(channel, entry["rate"], entry["cons"], entry["len16k"]),
             "beats": p["nbeats"], "beat_base": entry["beat_base"],
             "cell_base": entry["cell_base"], "ncells": p["ncells"],
-            "error": 0, "count": count, "gap": gap, "flags": flags,
+            "error": 0, "count": count, "gap": gap, "flags": flags, "enable": enable,
         })
 
-    def bad_frame(self, user, beats, beat_base, error, gap=0, flags=0):
+    def bad_frame(self, user, beats, beat_base, error, gap=0, flags=0, enable=0):
         self.frames.append({
             "tuser": user, "beats": beats, "beat_base": beat_base, "cell_base": 0,
             "ncells": 0, "error": error, "count": 0, "gap": gap, "flags": flags,
+            "enable": enable,
         })
+
+    def length_error(self, entry, channel, beats, enable=0):
+        user = tuser(channel, entry["rate"], entry["cons"], entry["len16k"])
+        self.bad_frame(user, beats, entry["beat_base"], ERROR_LENGTH, enable=enable)
 
     def write(self):
         header = (self.split << 48) | (POOL_IDS[self.pool.name] << 32) | \
@@ -176,7 +182,8 @@ class List:
             assert f["beat_base"] + f["beats"] <= len(self.pool.beats)
             assert f["cell_base"] + f["ncells"] <= len(self.pool.cells)
             assert f["beats"] < 2048 and f["gap"] < 65536
-            word = (f["flags"] << 120) | (f["gap"] << 104) | (f["count"] << 100) | \
+            word = (f["enable"] << 124) | (f["flags"] << 120) | (f["gap"] << 104) | \
+                (f["count"] << 100) | \
                 (f["error"] << 96) | (f["ncells"] << 80) | (f["cell_base"] << 56) | \
                 (f["beat_base"] << 32) | (f["beats"] << 16) | f["tuser"]
             lines.append("%032x" % word)
@@ -297,7 +304,17 @@ def main():
     errors.frame(small[11], 3)
     errors.bad_frame(tuser(9, 1, 2, 1), 254, base, ERROR_DIRECTORY)
     errors.frame(small[12], 9)
-    errors.frame(medium[0], 3)
+    # short, long and one-beat codewords on each engine in turn, on a channel
+    # that has no good codeword here, each followed by a good one
+    for engine in range(4):
+        enable = 1 << engine
+        errors.length_error(small[1], 12, 100, enable=enable)
+        errors.frame(small[2 + engine], 13)
+        errors.length_error(small[3], 12, 300)
+        errors.frame(small[6 + engine], 13)
+        errors.length_error(small[4], 12, 1)
+        errors.frame(small[10], 13)
+    errors.frame(medium[0], 3, enable=0xF)
     errors.frame(small[13], 3)
     lists.append(errors)
 
