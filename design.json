@@ -74,7 +74,8 @@
       "+test=ring_reset",
       "+test=min_reset +verilator+rand+reset+2 +verilator+seed+5",
       "+test=burst",
-      "+test=review"
+      "+test=review",
+      "+test=counts"
     ]
   },
   "spec": "doc/specification.rst",

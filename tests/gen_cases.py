@@ -13,7 +13,7 @@ import bicm_model as model  # noqa: E402
 CASES = os.path.join(ROOT, "tests", "cases")
 HEADER = "// tests/gen_cases.py generated this file"
 
-POOL_IDS = {"main": 0, "burst": 1, "review": 2}
+POOL_IDS = {"main": 0, "burst": 1, "review": 2, "sweep": 3}
 
 ERROR_ILLEGAL = 1
 ERROR_LENGTH = 2
@@ -26,6 +26,7 @@ FLAG_WAIT_IDLE = 2
 BEATS_MAX = 1 << 17
 CELLS_MAX = 1 << 19
 LIST_MAX = 1 << 12
+FRAMES_MAX = 1024
 
 # Shared tables: placement in global table words. The bases fall on every
 # residue modulo 5, and the 16-point table takes the last word of SRAMs 2 to 4.
@@ -178,6 +179,7 @@ class List:
         lines = ["%032x" % header]
         for addr, data in self.table_writes:
             lines.append("%032x" % ((addr << 32) | data))
+        assert len(self.frames) <= FRAMES_MAX
         for f in self.frames:
             assert f["beat_base"] + f["beats"] <= len(self.pool.beats)
             assert f["cell_base"] + f["ncells"] <= len(self.pool.cells)
@@ -376,6 +378,28 @@ def main():
         review.frame(review_pool.add(*mode), 40 + i % 4)
     lists.append(review)
 
+    # New runs draw from a generator of their own, so that the older vectors
+    # stay as they were.
+    rng_new = random.Random(20261224)
+    sweep_pool = Pool("sweep", tables, rng_new)
+
+    # counts: 17 good codewords on each channel, 16,200 bits at 256 points
+    # and every rate, and a dropped codeword now and then
+    count_entries = [sweep_pool.add(1, rate, 3) for rate in range(12)]
+    counts = List("counts", sweep_pool)
+    drops = 0
+    for round_index in range(17):
+        order = list(range(48))
+        rng_new.shuffle(order)
+        for channel in order:
+            entry = count_entries[(channel + 5 * round_index) % len(count_entries)]
+            if rng_new.randrange(24) == 0:
+                beats = (100, 300, 1)[drops % 3]
+                counts.length_error(entry, channel, beats)
+                drops += 1
+            counts.frame(entry, channel)
+    new_lists = [counts]
+
     # table writes
     all_modes = set()
     for lst in lists:
@@ -386,9 +410,13 @@ def main():
     assert mode_of(0, 0, 0) not in all_modes and mode_of(1, 1, 2) not in all_modes
     min_reset.table_writes = tables.writes(modes_of(min_reset), lengths=(1,), constellations=(1,))
     ring.table_writes = common + [(word, rng.getrandbits(32)) for word in SPARE_WORDS]
+    for lst in new_lists:
+        assert mode_of(0, 0, 0) not in modes_of(lst) and mode_of(1, 1, 2) not in modes_of(lst)
+        lst.table_writes = tables.writes(modes_of(lst))
+    lists += new_lists
 
     os.makedirs(CASES, exist_ok=True)
-    for pool in (main_pool, burst_pool, review_pool):
+    for pool in (main_pool, burst_pool, review_pool, sweep_pool):
         pool.write()
     for lst in lists:
         lst.write()
