@@ -75,7 +75,8 @@
       "+test=min_reset +verilator+rand+reset+2 +verilator+seed+5",
       "+test=burst",
       "+test=review",
-      "+test=counts"
+      "+test=counts",
+      "+test=sweep"
     ]
   },
   "spec": "doc/specification.rst",

@@ -209,6 +209,17 @@ def modes_of(lst):
     return modes
 
 
+# Sweep run: every parity row length at 64,800 bits (Q = 108 to 24, with 72
+# ending its packed remainder on a word boundary), then the tail at 2 to 8
+# bits a cell at 16,200 bits.
+SWEEP_MIX = [
+    (0, 4, 3), (0, 6, 5), (0, 7, 4), (0, 8, 5), (0, 9, 3), (0, 10, 4), (0, 11, 5),
+    (1, 4, 0), (1, 6, 1), (1, 9, 2), (1, 5, 3), (1, 10, 3), (1, 11, 3),
+]
+
+# Tails of 10 and 12 bits a cell, which only 16,200-bit frames have
+WIDE_TAIL_MIX = [(1, 0, 4), (1, 4, 5), (1, 8, 4), (1, 11, 5)]
+
 # Workload mix, both block interleaver types and every constellation
 
 WORKLOAD_MIX = [
@@ -399,6 +410,19 @@ def main():
                 drops += 1
             counts.frame(entry, channel)
     new_lists = [counts]
+
+    # sweep: the mix on each engine in turn, frame by frame
+    sweep = List("sweep", sweep_pool)
+    for i, mode in enumerate(SWEEP_MIX):
+        entry = sweep_pool.add(*mode)
+        for engine in range(4):
+            sweep.frame(entry, (i * 4 + engine) % 48, enable=1 << engine)
+    new_lists.append(sweep)
+
+    wide_tail = List("wide_tail", sweep_pool)
+    for i, mode in enumerate(WIDE_TAIL_MIX):
+        wide_tail.frame(sweep_pool.add(*mode), 44 + i)
+    new_lists.append(wide_tail)
 
     # table writes
     all_modes = set()
