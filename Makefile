@@ -32,9 +32,20 @@ ci:
 	$(PYTHON) flow/check_floorplan.py --config flow/config.mk --floorplan $(FLOORPLAN_DEF) --placed $(PLACE_DEF) \
 	    > $(CI_OUT)/floorplan.txt 2>&1; echo $$? > $(CI_OUT)/floorplan.rc; cat $(CI_OUT)/floorplan.txt
 	$(PYTHON) flow/pending_gate.py floorplan $(CI_OUT)/floorplan.txt $$(cat $(CI_OUT)/floorplan.rc)
-	$(PYTHON) flow/check_slack.py place $(REPORTS)/3_place_timing.txt > $(CI_OUT)/place.txt 2>&1; \
-	    echo $$? > $(CI_OUT)/place.rc; cat $(CI_OUT)/place.txt
-	$(PYTHON) flow/pending_gate.py place $(CI_OUT)/place.txt $$(cat $(CI_OUT)/place.rc)
+	for corner in slow fast; do \
+	    $(PYTHON) flow/check_slack.py place_$$corner $(REPORTS)/3_place_timing_$$corner.txt > $(CI_OUT)/place_$$corner.txt 2>&1; \
+	    echo $$? > $(CI_OUT)/place_$$corner.rc; cat $(CI_OUT)/place_$$corner.txt; \
+	    $(PYTHON) flow/pending_gate.py place_$$corner $(CI_OUT)/place_$$corner.txt $$(cat $(CI_OUT)/place_$$corner.rc) || exit 1; \
+	done
+	$(MAKE) cts
+	for corner in slow fast; do \
+	    $(PYTHON) flow/check_slack.py cts_$$corner $(REPORTS)/4_cts_timing_$$corner.txt > $(CI_OUT)/cts_$$corner.txt 2>&1; \
+	    echo $$? > $(CI_OUT)/cts_$$corner.rc; cat $(CI_OUT)/cts_$$corner.txt; \
+	    $(PYTHON) flow/pending_gate.py cts_$$corner $(CI_OUT)/cts_$$corner.txt $$(cat $(CI_OUT)/cts_$$corner.rc) || exit 1; \
+	done
+	$(MAKE) grt
+	$(PYTHON) flow/check_overflow.py $(LOGS)/5_1_grt.log > $(CI_OUT)/grt.txt 2>&1; echo $$? > $(CI_OUT)/grt.rc; cat $(CI_OUT)/grt.txt
+	$(PYTHON) flow/pending_gate.py grt $(CI_OUT)/grt.txt $$(cat $(CI_OUT)/grt.rc)
 
 # Synthesis, floorplan and placement (tools/tools.mk names the tools)
 
