@@ -104,11 +104,13 @@ class Pool:
         self.cells = []
         self.entries = []
 
-    def add(self, len16k, rate, cons):
+    def add(self, len16k, rate, cons, order=None, points=None):
         p = model.params(len16k, rate, cons)
         bits = model.random_codeword(p, self.rng)
-        order = self.tables.order[int(len16k)]
-        points = self.tables.points[cons]
+        if order is None:
+            order = self.tables.order[int(len16k)]
+        if points is None:
+            points = self.tables.points[cons]
         cells = model.bicm(bits, len16k, rate, cons, order, points)
         assert len(cells) == p["ncells"]
 
@@ -198,6 +200,36 @@ def write_hex(name, lines):
         out.write(HEADER + "\n")
         out.write("\n".join(lines))
         out.write("\n")
+
+
+def own_table_writes(mode_tables):
+    """Ring writes of a run whose modes have tables of their own, directory last."""
+    image = model.table_image(mode_tables)
+    out = [(addr, image[addr]) for addr in sorted(image) if addr >= model.DIRECTORY_WORDS]
+    out.extend((mode, image[mode]) for mode in sorted(mode_tables))
+    for mode, tables in mode_tables.items():
+        assert model.read_tables(image, mode) == (list(tables[0]), list(tables[1]))
+    assert not set(SPARE_WORDS) & set(image)
+    return out
+
+
+def order_shifts(size, count, rng):
+    """Shifts s for which the orders (order[e] + s) mod size give every entry
+    both values of each bit that a group number below size can have."""
+    width = (size - 1).bit_length()
+    while True:
+        shifts = [0] + rng.sample(range(1, size), count - 1)
+        if all(len({((v + s) % size) >> b & 1 for s in shifts}) == 2
+               for v in range(size) for b in range(width)):
+            return shifts
+
+
+def shifted(order, shift):
+    return [(entry + shift) % len(order) for entry in order]
+
+
+def complement(points):
+    return [((2047 - (entry >> 12)) << 12) | (2047 - (entry & 0xFFF)) for entry in points]
 
 
 def modes_of(lst):
@@ -394,9 +426,30 @@ def main():
     rng_new = random.Random(20261224)
     sweep_pool = Pool("sweep", tables, rng_new)
 
+    # In the counts and sweep runs each mode has its own group order, the
+    # shared one shifted, and the points or their complement. Over the modes
+    # that an engine takes, every bit of the order and point banks then holds
+    # both values in some frame.
+    def own_tables(modes):
+        shifts = {0: order_shifts(180, 7, rng_new), 1: order_shifts(45, 12, rng_new)}
+        used = {0: 0, 1: 0}
+        flips = {}
+        out = {}
+        for len16k, rate, cons in modes:
+            order = shifted(tables.order[len16k], shifts[len16k][used[len16k]])
+            used[len16k] += 1
+            points = tables.points[cons]
+            if flips.get(cons, False):
+                points = complement(points)
+            flips[cons] = not flips.get(cons, False)
+            out[mode_of(len16k, rate, cons)] = (order, points)
+        return out
+
     # counts: 17 good codewords on each channel, 16,200 bits at 256 points
     # and every rate, and a dropped codeword now and then
-    count_entries = [sweep_pool.add(1, rate, 3) for rate in range(12)]
+    count_tables = own_tables([(1, rate, 3) for rate in range(12)])
+    count_entries = [sweep_pool.add(1, rate, 3, *count_tables[mode_of(1, rate, 3)])
+                     for rate in range(12)]
     counts = List("counts", sweep_pool)
     drops = 0
     for round_index in range(17):
@@ -409,19 +462,23 @@ def main():
                 counts.length_error(entry, channel, beats)
                 drops += 1
             counts.frame(entry, channel)
+    counts.table_writes = own_table_writes(count_tables)
     new_lists = [counts]
 
     # sweep: the mix on each engine in turn, frame by frame
+    sweep_tables = own_tables(SWEEP_MIX)
     sweep = List("sweep", sweep_pool)
     for i, mode in enumerate(SWEEP_MIX):
-        entry = sweep_pool.add(*mode)
+        entry = sweep_pool.add(*mode, *sweep_tables[mode_of(*mode)])
         for engine in range(4):
             sweep.frame(entry, (i * 4 + engine) % 48, enable=1 << engine)
+    sweep.table_writes = own_table_writes(sweep_tables)
     new_lists.append(sweep)
 
     wide_tail = List("wide_tail", sweep_pool)
     for i, mode in enumerate(WIDE_TAIL_MIX):
         wide_tail.frame(sweep_pool.add(*mode), 44 + i)
+    wide_tail.table_writes = tables.writes(modes_of(wide_tail))
     new_lists.append(wide_tail)
 
     # table writes
@@ -436,7 +493,6 @@ def main():
     ring.table_writes = common + [(word, rng.getrandbits(32)) for word in SPARE_WORDS]
     for lst in new_lists:
         assert mode_of(0, 0, 0) not in modes_of(lst) and mode_of(1, 1, 2) not in modes_of(lst)
-        lst.table_writes = tables.writes(modes_of(lst))
     lists += new_lists
 
     os.makedirs(CASES, exist_ok=True)
