@@ -12,18 +12,18 @@ def main():
         return 2
     log = Path(sys.argv[1])
     if not log.exists():
-        print(f"FAIL grt/log: {log} is missing")
+        print(f"FAIL log: {log} is missing")
         return 1
     found = re.findall(r"Overflow: (\d+) tracks on (\d+) gcell edges", log.read_text())
     if not found:
         if "GRT" not in log.read_text():
-            print(f"FAIL grt/log: no global route message in {log}")
+            print(f"FAIL log: no global route message in {log}")
             return 1
-        print("PASS grt/overflow: no overflow reported")
+        print("PASS overflow: no overflow reported")
         return 0
     tracks, edges = map(int, found[-1])
     verdict = "PASS" if tracks == 0 else "FAIL"
-    print(f"{verdict} grt/overflow: {tracks} tracks on {edges} gcell edges")
+    print(f"{verdict} overflow: {tracks} tracks on {edges} gcell edges")
     return 0
 
 

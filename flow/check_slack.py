@@ -12,7 +12,7 @@ def main():
         return 2
     stage, report = sys.argv[1], Path(sys.argv[2])
     if not report.exists():
-        print(f"FAIL {stage}/report: {report} is missing")
+        print(f"FAIL report: {report} is missing")
         return 1
     text = report.read_text()
     found = 0
@@ -23,9 +23,9 @@ def main():
         found += 1
         value = float(match[1])
         verdict = "PASS" if value >= 0 else "FAIL"
-        print(f"{verdict} {stage}/{kind}: {value:.3f} ns")
+        print(f"{verdict} {kind}: {value:.3f} ns")
     if not found:
-        print(f"FAIL {stage}/report: no wns line in {report}")
+        print(f"FAIL report: no wns line in {report}")
         return 1
     return 0
 
