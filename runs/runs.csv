@@ -5,3 +5,4 @@ r03,2026-12-23,e88701a,grt,-3.817,-544.297,-0.464,4854,,3535287,92,slow corner w
 r01,2026-12-23,ac9f720,synth,,,,,,2864000,,141884 to 142586 logic cells with 15929 buffers; 30% over the planned 110000
 r02,2026-12-23,pre-e18b372,place,-1.222,-38.922,,,,,82,slow corner with ideal clocks before scan; all misses in the descriptor decode of bicm_enc_rx
 r02,2026-12-23,ac9f720,place,0.233,0.000,-0.68,,,,82,after the descriptor decode fix; worst paths frame SRAM reads; hold at SRAM inputs before the tree
+r04,2026-12-23,3aaa4be,place,-0.276,-2.374,-0.571,,,,90,CI flow from a clean clone with the lockup latch paths bounded between the clocks instead of false; fast hold -0.236 before the tree
