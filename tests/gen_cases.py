@@ -428,8 +428,8 @@ def main():
 
     # In the counts and sweep runs each mode has its own group order, the
     # shared one shifted, and the points or their complement. Over the modes
-    # that an engine takes, every bit of the order and point banks then holds
-    # both values in some frame.
+    # that an engine takes, each order bank bit and each point bank bit below
+    # the top of its half then holds both values in some frame.
     def own_tables(modes):
         shifts = {0: order_shifts(180, 7, rng_new), 1: order_shifts(45, 12, rng_new)}
         used = {0: 0, 1: 0}
@@ -453,9 +453,9 @@ def main():
     counts = List("counts", sweep_pool)
     drops = 0
     for round_index in range(17):
-        order = list(range(48))
-        rng_new.shuffle(order)
-        for channel in order:
+        channels = list(range(48))
+        rng_new.shuffle(channels)
+        for channel in channels:
             entry = count_entries[(channel + 5 * round_index) % len(count_entries)]
             if rng_new.randrange(24) == 0:
                 beats = (100, 300, 1)[drops % 3]
