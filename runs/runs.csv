@@ -6,3 +6,5 @@ r01,2026-12-23,ac9f720,synth,,,,,,2864000,,141884 to 142586 logic cells with 159
 r02,2026-12-23,pre-e18b372,place,-1.222,-38.922,,,,,82,slow corner with ideal clocks before scan; all misses in the descriptor decode of bicm_enc_rx
 r02,2026-12-23,ac9f720,place,0.233,0.000,-0.68,,,,82,after the descriptor decode fix; worst paths frame SRAM reads; hold at SRAM inputs before the tree
 r04,2026-12-23,3aaa4be,place,-0.276,-2.374,-0.571,,,,90,CI flow from a clean clone with the lockup latch paths bounded between the clocks instead of false; fast hold -0.236 before the tree
+r04,2026-12-23,dcf2441,cts,0.441,0.000,0.023,,,,,CI flow; slow hold 0.140 and fast hold 0.023; fast WNS 2.953
+r04,2026-12-23,dcf2441,grt,,,,1628,,,,CI flow; overflow 1628 tracks on 1227 gcell edges; timing at global route not reported by this target
