@@ -46,10 +46,12 @@ ci:
 	$(MAKE) grt
 	$(PYTHON) flow/check_overflow.py $(LOGS)/5_1_grt.log > $(CI_OUT)/grt.txt 2>&1; echo $$? > $(CI_OUT)/grt.rc; cat $(CI_OUT)/grt.txt
 	$(PYTHON) flow/pending_gate.py grt $(CI_OUT)/grt.txt $$(cat $(CI_OUT)/grt.rc)
+	$(MAKE) equiv reset-x scan-shift
 
 # Synthesis, floorplan and placement (tools/tools.mk names the tools)
 
 include tools/tools.mk
+include tools/checks.mk
 
 .PHONY: synth floorplan place cts grt route gds check-floorplan
 
