@@ -37,24 +37,28 @@ def read_config(path):
 
 
 def read_lef(paths):
-    """{macro: (width, height, class)} in microns."""
+    """{macro: (width, height, class, output pins)} in microns."""
     masters = {}
     for path in paths:
-        name = None
+        name = pin = None
         for line in Path(path).read_text(errors="replace").splitlines():
             words = line.split()
             if not words:
                 continue
             if words[0] == "MACRO":
                 name = words[1]
-                masters[name] = [0.0, 0.0, ""]
+                masters[name] = [0.0, 0.0, "", set()]
             elif name and words[0] == "CLASS" and not masters[name][2]:
                 masters[name][2] = words[1]
             elif name and words[0] == "SIZE":
                 masters[name][0:2] = float(words[1]), float(words[3])
+            elif name and words[0] == "PIN":
+                pin = words[1]
+            elif name and pin and words[0] == "DIRECTION" and words[1] == "OUTPUT":
+                masters[name][3].add(pin)
             elif name and words[:2] == ["END", name]:
-                name = None
-    return {name: tuple(value) for name, value in masters.items()}
+                name = pin = None
+    return {name: (width, height, kind, frozenset(outputs)) for name, (width, height, kind, outputs) in masters.items()}
 
 
 def read_def(path):
@@ -270,49 +274,108 @@ def check(args):
     report.item("layers", not above, f"signal pins and wires on {sorted(layers_used)}" + (f", above {TOP_SIGNAL_LAYER}: {above}" if above else ""))
 
     # Scan chains
-    chains = trace_chains(placed)
+    chains, faults = trace_chains(placed, masters)
+    lengths = [len(chain["flops"]) for chain in chains.values()]
+    scan_flops = {name for name, (master, _) in placed["components"].items() if chain_cell(master)[1] == "flop"}
+    on_chains = [flop for chain in chains.values() for flop in chain["flops"]]
+    problems = [f"{port} {fault}" for port, fault in sorted(faults.items(), key=lambda item: port_index(item[0]))]
+    problems += [f"{port} reaches {chain['scan_in']}" for port, chain in chains.items()
+                 if port_index(port) != port_index(chain["scan_in"])]
+    if len(on_chains) != len(scan_flops) or set(on_chains) != scan_flops:
+        problems.append(f"{len(scan_flops - set(on_chains))} scan flops on no chain, {len(on_chains) - len(set(on_chains))} on two")
+    report.item("scan/chains", len(chains) == SCAN_CHAINS and not problems,
+                f"{len(chains)} chains traced (target {SCAN_CHAINS}), "
+                f"{len(set(on_chains))} of {len(scan_flops)} scan flops on them" + (f", {'; '.join(problems[:3])}" if problems else ""))
     if not chains:
-        report.item("scan/chains", False, "not stitched yet: no scan_in port reaches a scan_out port through scan flops")
-    else:
-        lengths = [len(chain) for chain in chains.values()]
-        report.item("scan/chains", len(chains) == SCAN_CHAINS, f"{len(chains)} chains (target {SCAN_CHAINS})")
-        report.item("scan/balance", max(lengths) - min(lengths) <= 1, f"lengths {min(lengths)} to {max(lengths)} flops")
+        return report.failed
+    report.item("scan/balance", max(lengths) - min(lengths) <= 1, f"lengths {min(lengths)} to {max(lengths)} flops")
+
+    # Strips
+    # Chain i is stitched in the i-th strip from the west, between its two
+    # ports on the north edge, so the chains' median flops run west to east.
+    medians, off_north = [], []
+    for port, chain in sorted(chains.items(), key=lambda item: port_index(item[0])):
+        xs = sorted(placed["components"][flop][1][0] for flop in chain["flops"] if placed["components"][flop][1])
+        medians.append(xs[len(xs) // 2] if xs else float("nan"))
+        ends = [placed["pins"].get(name, (None, None))[1] for name in (chain["scan_in"], port)]
+        if any(end is None or abs(end[1] - y1) > 1.0 for end in ends):
+            off_north.append(port)
+        span = f"x {xs[0]:.0f} to {xs[-1]:.0f} um (median {medians[-1]:.0f})" if xs else "no placed flops"
+        print(f"NOTE scan/chain/{port_index(port)}: {len(chain['flops'])} flops, {chain['latches']} lockup latches"
+              f"{', inverted' if chain['inverted'] else ''}, {span}")
+    ordered = all(west < east for west, east in zip(medians, medians[1:]))
+    report.item("scan/strips", ordered and not off_north,
+                f"median flops {'in' if ordered else 'out of'} port order west to east"
+                + (f", ports off the north edge: {off_north[:4]}" if off_north else ", every chain starts and ends on the north edge"))
     return report.failed
 
 
-def trace_chains(design):
-    """{scan_in port: flops} for each scan input whose chain of scan data pins reaches a scan_out port."""
-    outputs = {}
+# Cells a chain may pass: input pin, role, inverts
+CHAIN_CELLS = {
+    "sdfrbpq": ("SCD", "flop", False),
+    "dllrq": ("D", "latch", False),
+    "buf": ("A", "buffer", False),
+    "dlygate": ("A", "buffer", False),
+    "inv": ("A", "buffer", True),
+}
+
+
+def chain_cell(master):
+    found = re.match(r"sg13g2_([a-z]+)", master)
+    return CHAIN_CELLS.get(found[1] if found else "", (None, None, False))
+
+
+def port_index(port):
+    return int(re.search(r"(\d+)\\?\]$", port)[1])
+
+
+def trace_chains(design, masters):
+    """({scan_out port: chain}, {scan_out port: where its trace stopped})."""
+    drivers, inputs = {}, {}
     for net, connections in design["nets"].items():
         for component, pin in connections:
-            outputs.setdefault(component, {})[pin] = net
-    entries = (("sg13g2_sdf", "SCD"), ("sg13g2_dl", "D"), ("sg13g2_buf", "A"))
-    chains = {}
+            if component == "PIN":
+                continue
+            inputs.setdefault(component, {})[pin] = net
+            master = design["components"].get(component, ("",))[0]
+            if pin in masters.get(master, (0, 0, "", frozenset()))[3]:
+                drivers[net] = component
+
+    # Trace back from scan_out, since every net has a single driver. Forwards,
+    # a flop's output also feeds its logic, and repair puts buffers and
+    # inverter pairs on such nets, so the next scan input is hard to pick out.
+    chains, faults = {}, {}
     for net, connections in design["nets"].items():
-        starts = [pin for component, pin in connections if component == "PIN" and bus_name(pin) == "scan_in"]
-        if not starts:
+        end = next((pin for component, pin in connections if component == "PIN" and bus_name(pin) == "scan_out"), None)
+        if end is None:
             continue
-        chain, current, seen, ended = [], net, set(), False
-        while current and current not in seen:
-            seen.add(current)
-            here = design["nets"].get(current, [])
-            if any(component == "PIN" and bus_name(pin) == "scan_out" for component, pin in here):
-                ended = True
+        flops, latches, inverted, seen = [], 0, False, set()
+        while True:
+            start = next((pin for component, pin in design["nets"].get(net, [])
+                          if component == "PIN" and bus_name(pin) == "scan_in"), None)
+            if start:
+                chains[end] = {"scan_in": start, "flops": flops[::-1], "latches": latches, "inverted": inverted}
                 break
-            step = None
-            for prefix, entry in entries:
-                step = next((component for component, pin in here if pin == entry and
-                             design["components"].get(component, ("",))[0].startswith(prefix)), None)
-                if step:
-                    break
-            if step is None:
+            if net in seen:
+                faults[end] = f"loops at net {net}"
                 break
-            if design["components"][step][0].startswith("sg13g2_sdf"):
-                chain.append(step)
-            current = outputs.get(step, {}).get("Q") or outputs.get(step, {}).get("X")
-        if chain and ended:
-            chains[starts[0]] = chain
-    return chains
+            seen.add(net)
+            component = drivers.get(net)
+            master = design["components"][component][0] if component else "no cell"
+            pin, role, inverts = chain_cell(master)
+            if pin is None:
+                faults[end] = f"stops {len(flops)} flops back at net {net}, driven by {master} {component or ''}".rstrip()
+                break
+            if role == "flop":
+                flops.append(component)
+            elif role == "latch":
+                latches += 1
+            inverted ^= inverts
+            net = inputs[component].get(pin)
+            if net is None:
+                faults[end] = f"stops {len(flops)} flops back at {component}, whose {pin} is open"
+                break
+    return chains, faults
 
 
 def main():
