@@ -6,6 +6,10 @@ NUM_CORES ?= 8
 
 PLATFORM_DIR := $(FLOW_HOME)/platforms/ihp-sg13g2
 SRAM_DIR := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
+
+# Hooks of the stock flow that use laypnr's own commands
+export LAYER_PARASITICS_FILE := $(CURDIR)/tools/parasitics.tcl
+export POST_DETAIL_ROUTE_TCL := $(CURDIR)/tools/route_eco.tcl
 FLOW_BUILD := $(CURDIR)/build/flow
 SYNTH_DIR := $(FLOW_BUILD)/synth
 RESULTS := $(FLOW_BUILD)/results
@@ -34,11 +38,12 @@ define stamp
 endef
 
 SYNTH_INPUTS = $(sort $(wildcard rtl/*.v rtl/*.vh)) tools/synth.tcl constraints/func.sdc
-FLOORPLAN_INPUTS = $(SYNTH_NETLIST) constraints/func.sdc flow/config.mk flow/floorplan.tcl flow/pins.tcl \
+FLOORPLAN_INPUTS = $(SYNTH_NETLIST) constraints/func.sdc flow/config.mk tools/parasitics.tcl flow/floorplan.tcl flow/pins.tcl \
                    flow/tracks.tcl flow/fastroute.tcl flow/macros.tcl flow/pdn.tcl flow/scan_replace.tcl
 PLACE_INPUTS = $(STAMPS)/floorplan.sha256 flow/place.tcl flow/scan_chains.tcl flow/scan_enable.tcl flow/report_stage.tcl
 CTS_INPUTS = $(STAMPS)/place.sha256 flow/clock_tree.tcl flow/post_cts.tcl flow/skew_schedule.tcl
 ROUTE_INPUTS = $(STAMPS)/cts.sha256 flow/fastroute.tcl
+DETAIL_ROUTE_INPUTS = $(STAMPS)/route.sha256 tools/route_eco.tcl
 
 $(STAMPS)/synth.sha256: FORCE
 	$(call stamp,$(SYNTH_INPUTS))
@@ -54,6 +59,9 @@ $(STAMPS)/cts.sha256: $(STAMPS)/place.sha256 FORCE
 
 $(STAMPS)/route.sha256: $(STAMPS)/cts.sha256 FORCE
 	$(call stamp,$(ROUTE_INPUTS))
+
+$(STAMPS)/detail_route.sha256: $(STAMPS)/route.sha256 FORCE
+	$(call stamp,$(DETAIL_ROUTE_INPUTS))
 
 .PHONY: FORCE
 FORCE:
@@ -77,7 +85,8 @@ synth-unit:
 # The flow's own synthesis step is held back with -o, and the netlist is
 # copied in its place. -o also stops the flow from redoing a stage for the
 # date of a script, which the stamps judge by content instead.
-FLOW_HELD = $(RESULTS)/1_2_yosys.v $(RESULTS)/1_2_yosys.sdc $(abspath $(wildcard flow/*.tcl flow/config.mk constraints/*.sdc))
+FLOW_HELD = $(RESULTS)/1_2_yosys.v $(RESULTS)/1_2_yosys.sdc \
+            $(abspath $(wildcard flow/*.tcl flow/config.mk constraints/*.sdc tools/*.tcl))
 ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(CURDIR)/flow/config.mk \
        OPENROAD_EXE=$(LAYPNR) NUM_CORES=$(NUM_CORES) $(addprefix -o ,$(FLOW_HELD))
 FLOW_ENV = PLATFORM_DIR=$(PLATFORM_DIR) SRAM_DIR=$(SRAM_DIR) RESULTS_DIR=$(RESULTS) REPORTS_DIR=$(REPORTS) \
@@ -115,7 +124,7 @@ $(GRT_ODB): $(CTS_ODB) $(STAMPS)/route.sha256
 	$(call TIMED,global route) $(ORFS) grt
 	@grep -E "overflow|Total wire" $(LOGS)/5_1_grt.log | tail -n 4
 
-$(ROUTE_ODB): $(GRT_ODB)
+$(ROUTE_ODB): $(GRT_ODB) $(STAMPS)/detail_route.sha256
 	rm -f $(RESULTS)/5_2_* $(RESULTS)/5_3_* $(RESULTS)/5_route.*
 	$(call TIMED,detailed route) $(ORFS) route
 	$(call report_stage,5_route)
