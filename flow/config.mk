@@ -97,3 +97,9 @@ export SKIP_CTS_REPAIR_TIMING = 1
 export MIN_ROUTING_LAYER = Metal2
 export MAX_ROUTING_LAYER = Metal5
 export PRE_GLOBAL_ROUTE_TCL = $(FASTROUTE_TCL)
+
+# Timing ECO after detailed routing
+# Sign-off reads the slow corner with RC 11% over the rules that the ECO
+# extracts with, and the fast one 11% under, hence the margins.
+export BICM_ECO_SETUP_MARGIN = 0.1
+export BICM_ECO_HOLD_MARGIN = 0.05

@@ -21,7 +21,11 @@ if {[string match 2_* $stage]} {
 # Constraints as the flow reads them at this stage
 set ::clock_tree_built [expr {![string match 3_* $stage]}]
 read_sdc $::env(BICM_SDC)
-source $platform/setRC.tcl
+if {[info exists ::env(LAYER_PARASITICS_FILE)]} {
+    source $::env(LAYER_PARASITICS_FILE)
+} else {
+    source $platform/setRC.tcl
+}
 if {[regexp {^(5_route|5_2|5_3|6_)} $stage]} {
     extract_parasitics -ext_model_file $platform/rcx_patterns.rules
 } else {
