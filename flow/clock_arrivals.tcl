@@ -1,0 +1,110 @@
+# Clock arrivals and cells of a saved stage at one corner, for the clock checks
+
+set stage $::env(STAGE)
+set corner $::env(CORNER)
+set mode $::env(MODE)
+set platform $::env(PLATFORM_DIR)
+set sram $::env(SRAM_DIR)
+set flow [file dirname [file normalize [info script]]]
+
+set conditions [dict get {slow {1p08V_125C 1p08V_125C} fast {1p32V_m40C 1p32V_m55C}} $corner]
+read_liberty $platform/lib/sg13g2_stdcell_${corner}_[lindex $conditions 0].lib
+read_liberty $sram/lib/RM_IHPSG13_1P_1024x64_c2_bm_bist_${corner}_[lindex $conditions 1].lib
+read_liberty $sram/lib/RM_IHPSG13_1P_1024x32_c2_bm_bist_${corner}_[lindex $conditions 1].lib
+read_db $::env(RESULTS_DIR)/$stage.odb
+
+set ::clock_tree_built 1
+read_sdc [file join $flow .. constraints $mode.sdc]
+source $platform/setRC.tcl
+
+# Wires as the stage has them
+# Extracted wires reach timing only through a SPEF read back in.
+if {[regexp {^(5_route|5_2|5_3|6_)} $stage]} {
+    set parasitics extracted
+    set spef [file rootname $::env(ARRIVALS_FILE)].spef
+    extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+    write_spef $spef
+    read_spef $spef
+    file delete $spef
+} elseif {[string match 5_1* $stage]} {
+    set parasitics global_routing
+    estimate_parasitics -global_routing
+} else {
+    set parasitics placement
+    estimate_parasitics -placement
+}
+
+set out [open $::env(ARRIVALS_FILE) w]
+puts $out "stage $stage"
+puts $out "corner $corner"
+puts $out "mode $mode"
+puts $out "parasitics $parasitics"
+
+# Midway between early and late arrival of the rising source edge, in ns
+proc rise_arrival {clock pin} {
+    with_output_to_variable text [list report_arrival -digits 6 $pin]
+    set pattern "\\($clock \\^\\) r (\\S+):(\\S+) f (\\S+):(\\S+)"
+    if {![regexp $pattern $text -> rise_early rise_late fall_early fall_late]} {
+        return none
+    }
+    if {[string is double -strict $rise_early] && [string is double -strict $rise_late]} {
+        return [format %.6f [expr {($rise_early + $rise_late) / 2}]]
+    }
+    if {[string is double -strict $fall_early] && [string is double -strict $fall_late]} {
+        return [format %.6f [expr {($fall_early + $fall_late) / 2}]]
+    }
+    return none
+}
+
+# Clock sinks
+# The SRAM views don't mark their cells as macros, only as memories. Clock
+# gates are kept apart, because the registers behind them are the real ends
+# of the tree.
+foreach clock [all_clocks] {
+    set name [get_name $clock]
+    puts $out "clock $name [get_property $clock period]"
+    set latches [all_registers -clock $clock -level_sensitive -clock_pins]
+    foreach pin [all_registers -clock $clock -clock_pins] {
+        set cell [$pin instance]
+        if {[get_property $cell is_macro] || [get_property $cell is_memory]} {
+            set kind macro
+        } elseif {[get_property $cell is_clock_gate]} {
+            set kind gate
+        } elseif {$pin in $latches} {
+            set kind latch
+        } else {
+            set kind register
+        }
+        puts $out "sink $name $kind [get_full_name $pin] [rise_arrival $name $pin]"
+    }
+}
+
+# Schedule groups
+source [file join $flow skew_schedule.tcl]
+foreach entry $skew_schedule {
+    lassign $entry group instances pin
+    set cells [get_cells -quiet $instances]
+    if {![llength $cells]} continue
+    foreach member [get_pins -of_objects $cells -filter "name == $pin"] {
+        puts $out "member $group [get_full_name $member]"
+    }
+}
+
+# Cells, in functional mode only
+if {$mode eq "func"} {
+    set block [ord::get_db_block]
+    set micron [$block getDbUnitsPerMicron]
+    set masters {}
+    foreach inst [$block getInsts] {
+        set master [$inst getMaster]
+        set master_name [$master getName]
+        if {![dict exists $masters $master_name]} {
+            set area [expr {double([$master getWidth]) * [$master getHeight] / $micron / $micron}]
+            dict set masters $master_name 1
+            puts $out "master $master_name [$master getType] [format %.4f $area]"
+        }
+        puts $out "cell [$inst getName] $master_name"
+    }
+}
+puts $out end
+close $out
