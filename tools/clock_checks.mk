@@ -12,7 +12,9 @@ CLOCK_ENV = PLATFORM_DIR=$(PLATFORM_DIR) SRAM_DIR=$(SRAM_DIR) RESULTS_DIR=$(CLOC
 .PHONY: clock-arrivals clock-checks
 
 # One session a corner and mode
+# Results of an earlier run go first, so that a gate never reads them.
 clock-arrivals:
+	@rm -rf $(CLOCK_DIR) build/checks/clock_$(STAGE)_slow.txt build/checks/clock_$(STAGE)_fast.txt
 	@test -f $(CLOCK_RESULTS)/$(STAGE).odb || { echo "$(CLOCK_RESULTS)/$(STAGE).odb is missing"; exit 1; }
 	@mkdir -p $(CLOCK_DIR)
 	for corner in slow fast; do \
