@@ -13,6 +13,6 @@ repair_routed_timing \
     -setup_margin $::env(BICM_ECO_SETUP_MARGIN) \
     -hold_margin $::env(BICM_ECO_HOLD_MARGIN)
 
-extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
+extract_parasitics -for_timing -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
 report_worst_slack -max
 report_worst_slack -min
