@@ -13,6 +13,9 @@ read_liberty $sram/lib/RM_IHPSG13_1P_1024x32_c2_bm_bist_${corner}_[lindex $condi
 read_db $results/$stage.odb
 if {$corner eq "slow"} {
     write_def $results/$stage.def
+    if {$stage eq "5_route"} {
+        write_verilog -remove_cells {sg13g2_fill_* sg13g2_decap_*} $results/$stage.v
+    }
 }
 if {[string match 2_* $stage]} {
     exit
@@ -27,7 +30,11 @@ if {[info exists ::env(LAYER_PARASITICS_FILE)]} {
     source $platform/setRC.tcl
 }
 if {[regexp {^(5_route|5_2|5_3|6_)} $stage]} {
+    # Extraction alone leaves the timer without wires: they come in by SPEF
     extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+    set spef $results/${stage}_$corner.spef
+    write_spef $spef
+    read_spef $spef
 } else {
     estimate_parasitics -placement
 }
