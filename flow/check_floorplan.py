@@ -173,6 +173,7 @@ def check(args):
 
     # Macros by engine stripe and south row
     halo = float(config["BICM_MACRO_HALO"])
+    side_halo = float(config["BICM_MACRO_SIDE_HALO"])
     south_row = float(config["BICM_SOUTH_ROW"])
     stripe = (core_height - south_row) / ENGINES
     macros = macros_of(placed, masters)
@@ -188,7 +189,7 @@ def check(args):
                 f"{len(frames)} frame and {len(tables)} table SRAMs" + (f", unknown {strange}" if strange else ""))
     for (engine, side), box in sorted(frames.items()):
         low = core[1] + south_row + engine * stripe
-        inside = low <= box[1] and box[3] + halo <= low + stripe + 1e-6
+        inside = low <= box[1] - halo and box[3] + side_halo <= low + stripe + 1e-6
         report.item(f"macros/frame/{engine}{side}", box[4] == "N" and inside,
                     f"orient {box[4]} (pins down is N), y {box[1]:.2f} to {box[3]:.2f} in stripe {low:.2f} to {low + stripe:.2f}")
     gap = float(config["BICM_SRAM_GAP"])
@@ -216,7 +217,13 @@ def check(args):
     def clip(box):
         return (max(box[0], core[0]), max(box[1], core[1]), min(box[2], core[2]), min(box[3], core[3]))
 
-    kept = [clip((box[0] - halo, box[1] - halo, box[2] + halo, box[3] + halo)) for box in macros.values()]
+    # deep on the pin edge: down for a frame SRAM (N), up for a table SRAM (FS)
+    def keepout(box):
+        below = halo if box[4] == "N" else side_halo
+        above = halo if box[4] == "FS" else side_halo
+        return clip((box[0] - side_halo, box[1] - below, box[2] + side_halo, box[3] + above))
+
+    kept = [keepout(box) for box in macros.values()]
     free = core_width * core_height - union_area(kept)
     at_floorplan = cell_area(floorplan) / free
     report.item("utilization/floorplan", abs(at_floorplan - UTILIZATION) <= UTILIZATION_BAND,
@@ -234,7 +241,7 @@ def check(args):
             if x < box[2] and x + size[0] > box[0] and y < box[3] and y + size[1] > box[1]:
                 inside.append(name)
                 break
-    report.item("keepouts", not inside, f"{len(inside)} cells inside a macro halo of {halo:g} um" + (f", such as {inside[:3]}" if inside else ""))
+    report.item("keepouts", not inside, f"{len(inside)} cells inside a macro keep-out ({halo:g} um on the pin edge, {side_halo:g} um on the others)" + (f", such as {inside[:3]}" if inside else ""))
 
     # Pins by interface
     def side(location):

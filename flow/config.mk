@@ -61,7 +61,11 @@ export BICM_CORE_MARGIN = 10.08 11.34
 # Macros
 export MACRO_PLACEMENT_TCL = $(BICM_FLOW)/macros.tcl
 export MACRO_PLACE_HALO = 20 20
+# The keep-out is deep only on an SRAM's pin edge, where the router needs
+# room to reach 200 or so pins. The other edges keep 5 um, since every um
+# there is area that the cells, at about 90% of the free rows, can't spare.
 export BICM_MACRO_HALO = 20
+export BICM_MACRO_SIDE_HALO = 5
 export BICM_SOUTH_ROW = 380
 export BICM_SRAM_CHANNEL = 110
 export BICM_SRAM_GAP = 500
@@ -90,7 +94,11 @@ export TNS_END_PERCENT = 100
 # schedule and the propagated constraints in the hook after the tree.
 export PRE_CTS_TCL = $(BICM_FLOW)/clock_tree.tcl
 export POST_CTS_TCL = $(BICM_FLOW)/post_cts.tcl
-export CTS_ARGS = -sink_clustering_size 8 -max_skew 0.3 -latency_as_skew
+# Only the larger buffers build the tree, at sharp edges: the default mix put
+# buf_1 and buf_2 stages deep in the gated engine trees, and the latest
+# register came 0.6 ns later (4.17 ns against 3.55 at slow, placement wires).
+export CTS_ARGS = -sink_clustering_size 8 -max_skew 0.3 -latency_as_skew \
+                  -buf_list {sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16} -root_buf sg13g2_buf_16 -max_slew 0.2
 export SKIP_CTS_REPAIR_TIMING = 1
 
 # Routing

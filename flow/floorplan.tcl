@@ -4,12 +4,14 @@ set block [ord::get_db_block]
 set utilization $::env(BICM_UTILIZATION)
 set aspect $::env(BICM_ASPECT)
 set halo $::env(BICM_MACRO_HALO)
+set side_halo $::env(BICM_MACRO_SIDE_HALO)
 lassign $::env(BICM_CORE_MARGIN) margin_x margin_y
 
 # Cell area and macro keep-outs
 # Buffers are left out, because the floorplan step removes them and
-# placement builds its own. The table SRAMs sit on the south edge of the
-# core, so their halo counts on three sides only.
+# placement builds its own. An SRAM keeps the deep halo on its pin edge and
+# the side halo on the others. The table SRAMs sit on the south edge of the
+# core, which needs no keep-out.
 set cell_area 0.0
 set macro_area 0.0
 set blocked_area 0.0
@@ -22,9 +24,9 @@ foreach inst [$block getInsts] {
         if {[regexp {^u_tables[./]} [$inst getName]]} {
             set kept_height [expr {$height + $halo}]
         } else {
-            set kept_height [expr {$height + 2 * $halo}]
+            set kept_height [expr {$height + $halo + $side_halo}]
         }
-        set blocked_area [expr {$blocked_area + ($width + 2 * $halo) * $kept_height}]
+        set blocked_area [expr {$blocked_area + ($width + 2 * $side_halo) * $kept_height}]
     } elseif {![string match sg13g2_buf_* [$master getName]]} {
         set cell_area [expr {$cell_area + $width * $height}]
     }

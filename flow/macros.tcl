@@ -7,6 +7,7 @@ set core_y [ord::dbu_to_microns [$core yMin]]
 set core_width [expr {[ord::dbu_to_microns [$core xMax]] - $core_x}]
 set core_height [expr {[ord::dbu_to_microns [$core yMax]] - $core_y}]
 set halo $::env(BICM_MACRO_HALO)
+set side_halo $::env(BICM_MACRO_SIDE_HALO)
 
 foreach lib [[ord::get_db] getLibs] {
     set site [$lib findSite $::env(PLACE_SITE)]
@@ -57,7 +58,7 @@ set first [dict get $frames 0 a]
 set frame_width [ord::dbu_to_microns [[$first getMaster] getWidth]]
 set frame_height [ord::dbu_to_microns [[$first getMaster] getHeight]]
 set spare [expr {$core_width - 2 * $frame_width - $gap}]
-if {$spare < 2 * $halo || $stripe < $channel + $frame_height + $halo} {
+if {$spare < 2 * $side_halo || $stripe < $channel + $frame_height + $side_halo} {
     utl::error FLW 912 "a stripe of [format %.1f $stripe] x [format %.1f $core_width] um can't hold two frame SRAMs with their channel and gap"
 }
 set west [expr {$core_x + $::env(BICM_SRAM_WEST_SHARE) * $spare}]
@@ -73,7 +74,7 @@ dict for {engine sides} $frames {
 set first [dict get $tables 0]
 set table_width [ord::dbu_to_microns [[$first getMaster] getWidth]]
 set table_height [ord::dbu_to_microns [[$first getMaster] getHeight]]
-set table_gap [expr {2 * $halo}]
+set table_gap [expr {2 * $side_halo}]
 if {$table_height + $halo > $south_row} {
     utl::error FLW 913 "the south row of $south_row um is lower than a table SRAM with its halo"
 }
@@ -84,8 +85,26 @@ foreach index [lsort -integer [dict keys $tables]] {
 }
 
 # Halos
-# Rows are cut round every SRAM, so that no cell lands in a halo.
-cut_rows -halo_width_x $halo -halo_width_y $halo
+# Rows are cut round every SRAM at the side halo, and the pin edge gets a
+# blockage as deep as the full halo: the frame SRAMs face their pins down,
+# the table SRAMs up.
+cut_rows -halo_width_x $side_halo -halo_width_y $side_halo
+dict for {engine sides} $frames {
+    dict for {side inst} $sides {
+        set box [$inst getBBox]
+        set x_min [expr {[ord::dbu_to_microns [$box xMin]] - $side_halo}]
+        set x_max [expr {[ord::dbu_to_microns [$box xMax]] + $side_halo}]
+        set y_min [ord::dbu_to_microns [$box yMin]]
+        create_blockage -region [list $x_min [expr {$y_min - $halo}] $x_max $y_min]
+    }
+}
+foreach inst [dict values $tables] {
+    set box [$inst getBBox]
+    set x_min [expr {[ord::dbu_to_microns [$box xMin]] - $side_halo}]
+    set x_max [expr {[ord::dbu_to_microns [$box xMax]] + $side_halo}]
+    set y_max [ord::dbu_to_microns [$box yMax]]
+    create_blockage -region [list $x_min $y_max $x_max [expr {$y_max + $halo}]]
+}
 
 # Channels that carry nothing
 # The gaps between table SRAMs and the slivers between an SRAM's halo and the
@@ -104,10 +123,10 @@ dict for {engine sides} $frames {
         set x_max [ord::dbu_to_microns [$box xMax]]
         set y_min [ord::dbu_to_microns [$box yMin]]
         set y_max [ord::dbu_to_microns [$box yMax]]
-        if {$x_min - $core_x - $halo < $sliver} {
+        if {$x_min - $core_x - $side_halo < $sliver} {
             create_blockage -region [list $core_x $y_min $x_min $y_max]
         }
-        if {$core_x + $core_width - $x_max - $halo < $sliver} {
+        if {$core_x + $core_width - $x_max - $side_halo < $sliver} {
             create_blockage -region [list $x_max $y_min [expr {$core_x + $core_width}] $y_max]
         }
     }

@@ -24,7 +24,7 @@ if {[string match 2_* $stage]} {
 # Constraints as the flow reads them at this stage
 set ::clock_tree_built [expr {![string match 3_* $stage]}]
 read_sdc $::env(BICM_SDC)
-if {[info exists ::env(LAYER_PARASITICS_FILE)]} {
+if {[info exists ::env(LAYER_PARASITICS_FILE)] && $::env(LAYER_PARASITICS_FILE) ne ""} {
     source $::env(LAYER_PARASITICS_FILE)
 } else {
     source $platform/setRC.tcl
