@@ -9,7 +9,7 @@ CHECK_ENV = PLATFORM_DIR=$(PLATFORM_DIR) SRAM_DIR=$(SRAM_DIR)
 NETLIST ?= $(SYNTH_NETLIST)
 SCAN_NETLIST ?= $(RESULTS)/3_scan.v
 
-.PHONY: equiv reset-x scan-shift
+.PHONY: equiv reset-x scan-shift route-check
 
 equiv: $(filter $(SYNTH_NETLIST),$(NETLIST))
 	@mkdir -p $(CHECKS_DIR)
@@ -23,3 +23,14 @@ scan-shift:
 	@mkdir -p $(CHECKS_DIR)
 	set -o pipefail; $(CHECK_ENV) $(PYTHON) tools/scan_shift.py $(SCAN_NETLIST) --out $(CHECKS_DIR)/scan_shift \
 	    | tee $(CHECKS_DIR)/scan_shift.txt
+
+# Routed design: placement, macros, supplies, wiring, router DRC, antennas.
+# All seven items must be printed, so a session that stops early fails.
+route-check:
+	@test -f $(ROUTE_ODB) || { echo "FAIL database: $(ROUTE_ODB) is missing"; exit 1; }
+	@$(CHECK_ENV) REPORTS_DIR=$(REPORTS) ROUTE_DB=$(ROUTE_ODB) $(LAYPNR) -threads $(NUM_CORES) -exit flow/check_route.tcl \
+	    > $(REPORTS)/route_check.log 2>&1; code=$$?; \
+	grep -E '^(PASS|FAIL) ' $(REPORTS)/route_check.log; \
+	items=$$(grep -c -E '^(PASS|FAIL) ' $(REPORTS)/route_check.log); \
+	if [ $$items -ne 7 ]; then echo "FAIL report: $$items of 7 items in $(REPORTS)/route_check.log"; exit 1; fi; \
+	exit $$code

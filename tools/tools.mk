@@ -24,6 +24,7 @@ PLACE_DEF := $(RESULTS)/3_place.def
 CTS_ODB := $(RESULTS)/4_cts.odb
 GRT_ODB := $(RESULTS)/5_1_grt.odb
 ROUTE_ODB := $(RESULTS)/5_route.odb
+ROUTE_NETLIST := $(RESULTS)/5_route.v
 FINAL_DEF := $(RESULTS)/final.def
 FINAL_GDS := $(RESULTS)/final.gds
 LOGS := $(FLOW_BUILD)/logs
