@@ -4,7 +4,7 @@ SHELL := /bin/bash
 PYTHON ?= python3
 SIGNOFF_CONFIG := signoff/bicm.toml
 
-.PHONY: all model bench ci
+.PHONY: all model bench ci signoff
 
 all: model bench
 
@@ -23,35 +23,55 @@ bench:
 
 CI_OUT := build/ci
 
+# A project check whose output is held to signoff/pending: $(1) names the
+# check, $(2) is the command that prints its PASS and FAIL items
+define gated_check
+	$(2) > $(CI_OUT)/$(1).txt 2>&1; echo $$? > $(CI_OUT)/$(1).rc; cat $(CI_OUT)/$(1).txt
+	$(PYTHON) flow/pending_gate.py $(1) $(CI_OUT)/$(1).txt $$(cat $(CI_OUT)/$(1).rc)
+endef
+
 ci:
 	@mkdir -p $(CI_OUT)
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants --out build/signoff/ci-function
 	$(MAKE) model
 	$(MAKE) place
 	signoff run $(SIGNOFF_CONFIG) --early $(PLACE_DEF) --out build/signoff/ci-early
-	$(PYTHON) flow/check_floorplan.py --config flow/config.mk --floorplan $(FLOORPLAN_DEF) --placed $(PLACE_DEF) \
-	    > $(CI_OUT)/floorplan.txt 2>&1; echo $$? > $(CI_OUT)/floorplan.rc; cat $(CI_OUT)/floorplan.txt
-	$(PYTHON) flow/pending_gate.py floorplan $(CI_OUT)/floorplan.txt $$(cat $(CI_OUT)/floorplan.rc)
-	for corner in slow fast; do \
-	    $(PYTHON) flow/check_slack.py place_$$corner $(REPORTS)/3_place_timing_$$corner.txt > $(CI_OUT)/place_$$corner.txt 2>&1; \
-	    echo $$? > $(CI_OUT)/place_$$corner.rc; cat $(CI_OUT)/place_$$corner.txt; \
-	    $(PYTHON) flow/pending_gate.py place_$$corner $(CI_OUT)/place_$$corner.txt $$(cat $(CI_OUT)/place_$$corner.rc) || exit 1; \
-	done
+	$(call gated_check,floorplan,$(PYTHON) flow/check_floorplan.py --config flow/config.mk --floorplan $(FLOORPLAN_DEF) --placed $(PLACE_DEF))
+	$(call gated_check,place_slow,$(PYTHON) flow/check_slack.py place_slow $(REPORTS)/3_place_timing_slow.txt)
+	$(call gated_check,place_fast,$(PYTHON) flow/check_slack.py place_fast $(REPORTS)/3_place_timing_fast.txt)
 	$(MAKE) cts
-	for corner in slow fast; do \
-	    $(PYTHON) flow/check_slack.py cts_$$corner $(REPORTS)/4_cts_timing_$$corner.txt > $(CI_OUT)/cts_$$corner.txt 2>&1; \
-	    echo $$? > $(CI_OUT)/cts_$$corner.rc; cat $(CI_OUT)/cts_$$corner.txt; \
-	    $(PYTHON) flow/pending_gate.py cts_$$corner $(CI_OUT)/cts_$$corner.txt $$(cat $(CI_OUT)/cts_$$corner.rc) || exit 1; \
-	done
+	$(call gated_check,cts_slow,$(PYTHON) flow/check_slack.py cts_slow $(REPORTS)/4_cts_timing_slow.txt)
+	$(call gated_check,cts_fast,$(PYTHON) flow/check_slack.py cts_fast $(REPORTS)/4_cts_timing_fast.txt)
 	$(MAKE) grt
-	$(PYTHON) flow/check_overflow.py $(LOGS)/5_1_grt.log > $(CI_OUT)/grt.txt 2>&1; echo $$? > $(CI_OUT)/grt.rc; cat $(CI_OUT)/grt.txt
-	$(PYTHON) flow/pending_gate.py grt $(CI_OUT)/grt.txt $$(cat $(CI_OUT)/grt.rc)
-	$(MAKE) equiv reset-x scan-shift
+	$(call gated_check,grt,$(PYTHON) flow/check_overflow.py $(LOGS)/5_1_grt.log)
+	$(MAKE) route
+	$(call gated_check,route,$(MAKE) --no-print-directory route-check)
+	$(call gated_check,route_slow,$(PYTHON) flow/check_slack.py route_slow $(REPORTS)/5_route_timing_slow.txt)
+	$(call gated_check,route_fast,$(PYTHON) flow/check_slack.py route_fast $(REPORTS)/5_route_timing_fast.txt)
+	$(MAKE) equiv NETLIST=$(ROUTE_NETLIST)
+	$(MAKE) reset-x scan-shift
+
+# Everything from the sources to GDS, the whole sign-off, and the project's
+# own checks on the same layout (outside CI, about 1.5 hours)
+SIGNOFF_OUT := build/signoff/bicm
+
+signoff:
+	@mkdir -p $(CI_OUT)
+	$(MAKE) gds
+	-signoff run $(SIGNOFF_CONFIG) --out $(SIGNOFF_OUT)
+	$(call gated_check,floorplan,$(PYTHON) flow/check_floorplan.py --config flow/config.mk --floorplan $(FLOORPLAN_DEF) --placed $(PLACE_DEF))
+	$(call gated_check,route,$(MAKE) --no-print-directory route-check)
+	$(call gated_check,route_slow,$(PYTHON) flow/check_slack.py route_slow $(REPORTS)/5_route_timing_slow.txt)
+	$(call gated_check,route_fast,$(PYTHON) flow/check_slack.py route_fast $(REPORTS)/5_route_timing_fast.txt)
+	$(MAKE) equiv NETLIST=$(ROUTE_NETLIST)
+	$(MAKE) reset-x scan-shift
+	@tail -n 1 $(SIGNOFF_OUT)/summary.txt 2>/dev/null || grep -h -o 'SIGNOFF [A-Z]*' $(SIGNOFF_OUT)/*.log | tail -n 1
 
 # Synthesis, floorplan and placement (tools/tools.mk names the tools)
 
 include tools/tools.mk
 include tools/checks.mk
+include tools/clock_checks.mk
 
 .PHONY: synth floorplan place cts grt route gds check-floorplan
 
