@@ -62,6 +62,17 @@ def random_modes(count, seed, tail_only):
     return result
 
 
+def wide_modes(rounds):
+    # 16,200 bits at 1024 and 4096 points lie outside the standard, but the
+    # hardware accepts them: tails of 5 and 9 groups with 10- and 12-bit cells
+    result = []
+    for _ in range(rounds):
+        for rate in range(12):
+            for cons in (4, 5):
+                result.append(("16200_%d-15_%s" % (rate + 2, POINTS[cons]), 1, rate, cons))
+    return result
+
+
 def every_mode():
     result = []
     for len16k, rate, cons in model.all_modes():
@@ -76,6 +87,7 @@ RUNS = {
     "pressure": PRESSURE,
     "every": every_mode(),
     "tails": random_modes(40, 12, True),
+    "wide": wide_modes(2),
 }
 
 

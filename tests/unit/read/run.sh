@@ -4,7 +4,7 @@ set -euo pipefail
 
 root=$(cd "$(dirname "$0")/../../.." && pwd)
 bench=$root/tests/unit/read
-build=$root/build/unit_read
+build=${READ_BUILD:-$root/build/unit_read}
 kit=$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_stdcell/verilog
 
 cd "$root"
@@ -28,6 +28,8 @@ run() {
 run modes +dir="$build/modes" +frames="$(wc -l < "$build/modes/names.txt")"
 run every +dir="$build/every" +frames="$(wc -l < "$build/every/names.txt")"
 run tails +dir="$build/tails" +frames="$(wc -l < "$build/tails/names.txt")"
+run wide +dir="$build/wide" +frames="$(wc -l < "$build/wide/names.txt")"
+run wide_pressure +dir="$build/wide" +frames="$(wc -l < "$build/wide/names.txt")" +ready=60 +jitter=1 +seed=11
 run pressure +dir="$build/pressure" +frames="$(wc -l < "$build/pressure/names.txt")" +ready=60 +jitter=1 +seed=7
 run pressure_slow +dir="$build/pressure" +frames="$(wc -l < "$build/pressure/names.txt")" +ready=15 +jitter=1 +seed=99
 exit $status
