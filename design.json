@@ -76,7 +76,8 @@
       "+test=burst",
       "+test=review",
       "+test=counts",
-      "+test=sweep"
+      "+test=sweep",
+      "+test=wide_tail"
     ]
   },
   "spec": "doc/specification.rst",
