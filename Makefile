@@ -72,6 +72,7 @@ signoff:
 include tools/tools.mk
 include tools/checks.mk
 include tools/clock_checks.mk
+include tools/handoff.mk
 
 .PHONY: synth floorplan place cts grt route gds check-floorplan
 
