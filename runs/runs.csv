@@ -8,3 +8,5 @@ r02,2026-12-23,ac9f720,place,0.233,0.000,-0.68,,,,82,after the descriptor decode
 r04,2026-12-23,3aaa4be,place,-0.276,-2.374,-0.571,,,,90,CI flow from a clean clone with the lockup latch paths bounded between the clocks instead of false; fast hold -0.236 before the tree
 r04,2026-12-23,dcf2441,cts,0.441,0.000,0.023,,,,,CI flow; slow hold 0.140 and fast hold 0.023; fast WNS 2.953
 r04,2026-12-23,dcf2441,grt,,,,1628,,,,CI flow; overflow 1628 tracks on 1227 gcell edges; timing at global route not reported by this target
+r05,2026-12-23,fdb39d7,route,,,,,0,,92,detailed route clean in 64 s; the flow's routed timing report lacked wire delays and is not given
+r05,2026-12-23,fdb39d7,signoff,-1.189,-18.33,-0.201,,0,3536137,92,whole sign-off: FAIL with 21 checks passed; setup at slow and hold at fast; clock arrival 3.98 ns and skew 0.92 ns at slow
