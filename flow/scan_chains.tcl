@@ -172,6 +172,12 @@ for {set chain 0} {$chain < $chain_count} {incr chain} {
         set tie [[lindex [$tie_net getITerms] 0] getInst]
         odb::dbInst_destroy $tie
         odb::dbNet_destroy $tie_net
+    } elseif {$tie_net ne "NULL" && [$tie_net getName] eq [$scan_out getName]} {
+        # Synthesis gives scan_out and the table SRAMs' BIST pins one tie-low
+        # net, which the floorplan's buffer removal named after scan_out[0].
+        # The net stays for the SRAMs and is renamed, because sign-off reads
+        # a net with a port's name as that port, which then has two drivers.
+        $tie_net rename "scan_out_${chain}_tie"
     }
     lappend lengths [llength [lindex $chains $chain]]
 }
