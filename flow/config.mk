@@ -111,3 +111,5 @@ export PRE_GLOBAL_ROUTE_TCL = $(FASTROUTE_TCL)
 # extracts with, and the fast one 11% under, hence the margins.
 export BICM_ECO_SETUP_MARGIN = 0.1
 export BICM_ECO_HOLD_MARGIN = 0.05
+export BICM_ECO_CROSSING_FLOOR = 0.6
+export BICM_ECO_CROSSINGS = $(BICM_FLOW)/eco_crossings.tcl

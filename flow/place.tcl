@@ -6,4 +6,38 @@ foreach inst [get_cells -quiet {*u_core_clk_mux?u_mux *u_ring_clk_mux?u_mux *u_i
     set_dont_touch $inst
 }
 
+# Constant SRAM pins
+# Synthesis gives one tie cell to every constant pin of a polarity, so an
+# SRAM's mask and test pins shared a net with flops a millimetre away, and
+# their slew broke the SRAM's 0.6 ns limit. Each SRAM gets ties of its own,
+# which placement puts beside its pins.
+set block [ord::get_db_block]
+foreach inst [$block getInsts] {
+    if {![[$inst getMaster] isBlock]} continue
+    set ties {}
+    foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {$net eq "NULL" || [$iterm isOutputSignal]} continue
+        foreach driver [$net getITerms] {
+            if {![$driver isOutputSignal]} continue
+            set master [[$driver getInst] getMaster]
+            if {[string match sg13g2_tie* [$master getName]]} {
+                set port [[$driver getMTerm] getName]
+                if {![dict exists $ties $port]} {
+                    set tie [odb::dbInst_create $block $master "[$inst getName]_$port"]
+                    set tie_net [odb::dbNet_create $block "[$inst getName]_$port"]
+                    [$tie findITerm $port] connect $tie_net
+                    dict set ties $port $tie_net
+                }
+                $iterm disconnect
+                $iterm connect [dict get $ties $port]
+                break
+            }
+        }
+    }
+}
+
+# The scan clock meets both clock muxes straight from its pin
+insert_buffer -net scan_clk -buffer_cell sg13g2_buf_8 -buffer_name scan_clk_input -net_name scan_clk_buffered
+
 source [file join [file dirname [info script]] scan_chains.tcl]

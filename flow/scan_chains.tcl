@@ -51,12 +51,27 @@ dict for {name inst} $first_stages {
 # The flops are cut into 32 strips from west to east. Each chain starts at
 # its scan_in pin on the north edge, runs south through the west half of its
 # strip and comes back north through the east half to its scan_out pin.
+# A second stage counts twice, for the first stage that joins it, so that
+# the chains that hold synchronizers come out no longer than the rest.
 set flops [lsort -integer -index 0 $flops]
 set total [expr {[llength $flops] + [dict size $first_stages]}]
+set bounds {0}
+set count 0
+set index 0
+for {set chain 1} {$chain < $chain_count} {incr chain} {
+    set goal [expr {$chain * $total / $chain_count}]
+    while {$count < $goal} {
+        incr count [expr {[dict exists $second_stages [lindex $flops $index 2]] ? 2 : 1}]
+        incr index
+    }
+    lappend bounds $index
+}
+lappend bounds [llength $flops]
+
 set chains {}
 for {set chain 0} {$chain < $chain_count} {incr chain} {
-    set first [expr {$chain * [llength $flops] / $chain_count}]
-    set last [expr {($chain + 1) * [llength $flops] / $chain_count - 1}]
+    set first [lindex $bounds $chain]
+    set last [expr {[lindex $bounds [expr {$chain + 1}]] - 1}]
     set strip [lrange $flops $first $last]
     set half [expr {[llength $strip] / 2}]
     set south [lsort -integer -decreasing -index 1 [lrange $strip 0 [expr {$half - 1}]]]
