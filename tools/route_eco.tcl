@@ -2,9 +2,12 @@
 
 write_db $::env(RESULTS_DIR)/5_2_route_before_eco.odb
 
+# The first read into a named mode drops what the flow had read, so the ECO
+# starts from func.sdc itself, with its variables
 set ::clock_tree_built 1
-read_sdc $::env(BICM_SDC)
+read_sdc -mode func $::env(BICM_SDC)
 set_propagated_clock [all_clocks]
+source $::env(BICM_ECO_CROSSINGS)
 
 # laypnr's routed repair extracts, repairs setup, hold and limits, routes the
 # touched nets again and keeps a round only if it gains
@@ -13,6 +16,7 @@ repair_routed_timing \
     -setup_margin $::env(BICM_ECO_SETUP_MARGIN) \
     -hold_margin $::env(BICM_ECO_HOLD_MARGIN)
 
+restore_crossing_exceptions
 extract_parasitics -for_timing -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
 report_worst_slack -max
 report_worst_slack -min

@@ -44,7 +44,7 @@ FLOORPLAN_INPUTS = $(SYNTH_NETLIST) constraints/func.sdc flow/config.mk tools/pa
 PLACE_INPUTS = $(STAMPS)/floorplan.sha256 flow/place.tcl flow/scan_chains.tcl flow/scan_enable.tcl flow/report_stage.tcl
 CTS_INPUTS = $(STAMPS)/place.sha256 flow/clock_tree.tcl flow/post_cts.tcl flow/skew_schedule.tcl
 ROUTE_INPUTS = $(STAMPS)/cts.sha256 flow/fastroute.tcl
-DETAIL_ROUTE_INPUTS = $(STAMPS)/route.sha256 tools/route_eco.tcl
+DETAIL_ROUTE_INPUTS = $(STAMPS)/route.sha256 tools/route_eco.tcl flow/eco_crossings.tcl
 
 $(STAMPS)/synth.sha256: FORCE
 	$(call stamp,$(SYNTH_INPUTS))
