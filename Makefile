@@ -30,6 +30,17 @@ define gated_check
 	$(PYTHON) flow/pending_gate.py $(1) $(CI_OUT)/$(1).txt $$(cat $(CI_OUT)/$(1).rc)
 endef
 
+# The clock-tree checks of the routed database, each held to signoff/pending
+ROUTE_CLOCK_CHECKS := insertion_route_slow insertion_route_fast skew_route_slow skew_route_fast \
+                      schedule_route_slow schedule_route_fast hold_buffers_route
+define gated_clock_checks
+	-$(MAKE) --no-print-directory clock-checks STAGE=5_route
+	for check in $(ROUTE_CLOCK_CHECKS); do \
+	    $(PYTHON) flow/pending_gate.py $$check build/checks/clock_5_route/$$check.txt \
+	        $$(cat build/checks/clock_5_route/$$check.rc || echo 2) || exit 1; \
+	done
+endef
+
 ci:
 	@mkdir -p $(CI_OUT)
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants --out build/signoff/ci-function
@@ -48,6 +59,7 @@ ci:
 	$(call gated_check,route,$(MAKE) --no-print-directory route-check)
 	$(call gated_check,route_slow,$(PYTHON) flow/check_slack.py route_slow $(REPORTS)/5_route_timing_slow.txt)
 	$(call gated_check,route_fast,$(PYTHON) flow/check_slack.py route_fast $(REPORTS)/5_route_timing_fast.txt)
+	$(gated_clock_checks)
 	$(MAKE) equiv NETLIST=$(ROUTE_NETLIST)
 	$(MAKE) reset-x scan-shift
 
@@ -63,6 +75,7 @@ signoff:
 	$(call gated_check,route,$(MAKE) --no-print-directory route-check)
 	$(call gated_check,route_slow,$(PYTHON) flow/check_slack.py route_slow $(REPORTS)/5_route_timing_slow.txt)
 	$(call gated_check,route_fast,$(PYTHON) flow/check_slack.py route_fast $(REPORTS)/5_route_timing_fast.txt)
+	$(gated_clock_checks)
 	$(MAKE) equiv NETLIST=$(ROUTE_NETLIST)
 	$(MAKE) reset-x scan-shift
 	@tail -n 1 $(SIGNOFF_OUT)/summary.txt 2>/dev/null || grep -h -o 'SIGNOFF [A-Z]*' $(SIGNOFF_OUT)/*.log | tail -n 1
