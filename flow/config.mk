@@ -94,11 +94,13 @@ export TNS_END_PERCENT = 100
 # schedule and the propagated constraints in the hook after the tree.
 export PRE_CTS_TCL = $(BICM_FLOW)/clock_tree.tcl
 export POST_CTS_TCL = $(BICM_FLOW)/post_cts.tcl
-# Only the larger buffers build the tree, at sharp edges: the default mix put
-# buf_1 and buf_2 stages deep in the gated engine trees, and the latest
-# register came 0.6 ns later (4.17 ns against 3.55 at slow, placement wires).
+# Only buf_8 and buf_16 build the tree, at 0.15 ns slew. The default mix put
+# buf_1 and buf_2 stages deep in the gated engine trees, which broke the
+# 150 ps clock slew limit at typ and took the routed register mean to
+# 3.98 ns at slow. With buf_4 allowed at 0.2 ns the mean was 3.27 ns and
+# skew 0.61 ns; this tree gives 3.01 ns and 0.28 ns (routed, slow).
 export CTS_ARGS = -sink_clustering_size 8 -max_skew 0.3 -latency_as_skew \
-                  -buf_list {sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16} -root_buf sg13g2_buf_16 -max_slew 0.2
+                  -buf_list {sg13g2_buf_8 sg13g2_buf_16} -root_buf sg13g2_buf_16 -max_slew 0.15
 export SKIP_CTS_REPAIR_TIMING = 1
 
 # Routing
