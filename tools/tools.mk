@@ -2,7 +2,9 @@
 
 GATESYN ?= gatesyn
 LAYPNR ?= /usr/local/bin/laypnr
-NUM_CORES ?= 8
+# Results repeat exactly only at one thread count, and the signed-off layout
+# was built with six
+NUM_CORES ?= 6
 
 PLATFORM_DIR := $(FLOW_HOME)/platforms/ihp-sg13g2
 SRAM_DIR := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
