@@ -1,5 +1,5 @@
 .. doc/gen_skew_schedule.py generated this file from flow/skew_schedule.tcl
-   and the clock check files of the flow at fdb39d7. Run
+   and the clock check files of run r06, the routed layout of the flow at 48ac567 with the clock tree of 19d6613. Run
    python3 doc/gen_skew_schedule.py --checks DIR --run NAME, with --checks
    once for each stage, to refresh it.
    Do not edit by hand.
@@ -128,38 +128,38 @@ A check that finds no arrival file, an unread line or an empty group
 fails as well. The hold buffers are found by the names that the hold
 repair gives them, so the check fails when no such cell exists.
 
-Measured after the clock tree
------------------------------
+Measured on 5_route
+-------------------
 
-These figures come from the flow at fdb39d7, on the 4_cts database with
-placement parasitics. Times are in ns. Skew and insertion in shift mode
-are those of scan_clk, which drives both trees there.
+These figures come from run r06, the routed layout of the flow at 48ac567
+with the clock tree of 19d6613, on the 5_route database with extracted
+parasitics. Times are in ns. Skew and insertion in shift mode are those of
+scan_clk, which drives both trees there.
 
 ====================================  ==============  ==============  =====
 figure                                slow            fast            limit
 ====================================  ==============  ==============  =====
-core_clk insertion, latest sink       4.129           1.942           3.0
-core_clk registers, mean              3.460           1.569
-core_clk SRAM clock pins              2.375 to 2.636  1.083 to 1.234
-ring_clk insertion, latest sink       3.448           1.524           3.0
-ring_clk registers, mean              3.425           1.510
-scan_clk insertion, latest sink       4.135           1.946           3.0
-scan_clk registers, mean              3.466           1.573
-scan_clk SRAM clock pins              2.382 to 2.642  1.087 to 1.237
-core_clk skew, registers at the mean  0.903           0.478           0.6
-ring_clk skew, registers at the mean  0.052           0.039           0.6
-scan_clk skew, registers at the mean  0.903           0.478           0.6
-groups within 150 ps                  18 of 22        19 of 22        all
+core_clk insertion, latest sink       3.205           1.476           3.0
+core_clk registers, mean              3.010           1.381
+core_clk SRAM clock pins              1.958 to 2.135  0.889 to 1.002
+ring_clk insertion, latest sink       3.098           1.383           3.0
+ring_clk registers, mean              3.050           1.360
+scan_clk insertion, latest sink       3.230           1.484           3.0
+scan_clk registers, mean              3.035           1.390
+scan_clk SRAM clock pins              1.983 to 2.159  0.898 to 1.011
+core_clk skew, registers at the mean  0.284           0.144           0.6
+ring_clk skew, registers at the mean  0.132           0.056           0.6
+scan_clk skew, registers at the mean  0.284           0.150           0.6
+groups within 150 ps                  21 of 22        22 of 22        all
 ====================================  ==============  ==============  =====
 
-The hold repair left 989 hold buffers of 9,988 um2, 0.28% of the 3,532,504
-um2 of standard cells.
+The hold repair left 1718 hold buffers of 16,255 um2, 0.44% of the
+3,669,091 um2 of standard cells.
 
 Missed at slow: core_clk insertion, ring_clk insertion, scan_clk
-insertion, core_clk skew, scan_clk skew, frame_sram_2a, capture_1,
-capture_2, capture_3.
+insertion, capture_tables.
 
-Missed at fast: frame_sram_2a, frame_sram_3b, capture_3.
+Missed at fast: none.
 
 Each group below is given with its offset, the mean of its built offsets
 and the largest miss of any of its pins in ps.
@@ -167,92 +167,26 @@ and the largest miss of any of its pins in ps.
 ==============  =====  ======  ====  =====  ======  ====
 group           slow   built   miss  fast   built   miss
 ==============  =====  ======  ====  =====  ======  ====
-frame_sram_0a   -1.00  -1.085  85    -0.50  -0.487  13
-frame_sram_0b   -1.00  -0.961  39    -0.50  -0.433  67
-frame_sram_1a   -1.00  -0.967  33    -0.50  -0.429  71
-frame_sram_1b   -1.00  -0.966  34    -0.50  -0.429  71
-frame_sram_2a   -1.00  -0.825  175   -0.50  -0.349  151
-frame_sram_2b   -1.00  -1.027  27    -0.50  -0.448  52
-frame_sram_3a   -1.00  -1.045  45    -0.50  -0.388  112
-frame_sram_3b   -1.00  -0.924  76    -0.50  -0.336  164
-table_sram_0    -1.00  -0.928  72    -0.50  -0.421  79
-table_sram_1    -1.00  -1.045  45    -0.50  -0.470  30
-table_sram_2    -1.00  -0.994  6     -0.50  -0.429  71
-table_sram_3    -1.00  -0.991  9     -0.50  -0.427  73
-table_sram_4    -1.00  -1.010  10    -0.50  -0.430  70
-capture_0       +0.00  -0.008  100   +0.00  -0.015  76
-capture_1       +0.00  +0.070  154   +0.00  +0.013  59
-capture_2       +0.00  -0.042  184   +0.00  -0.053  85
-capture_3       +0.00  -0.071  669   +0.00  +0.012  373
-capture_tables  +0.00  +0.019  85    +0.00  +0.018  41
-bit_pointer_0   +0.00  +0.001  49    +0.00  -0.040  59
-bit_pointer_1   +0.00  +0.061  82    +0.00  -0.021  44
-bit_pointer_2   +0.00  -0.034  76    +0.00  -0.068  87
-bit_pointer_3   +0.00  -0.038  61    +0.00  +0.044  58
-==============  =====  ======  ====  =====  ======  ====
-
-Measured after global routing
------------------------------
-
-These figures come from the flow at fdb39d7, on the 5_1_grt database with
-global routing parasitics. Times are in ns. Skew and insertion in shift
-mode are those of scan_clk, which drives both trees there.
-
-====================================  ==============  ==============  =====
-figure                                slow            fast            limit
-====================================  ==============  ==============  =====
-core_clk insertion, latest sink       4.683           2.265           3.0
-core_clk registers, mean              3.969           1.836
-core_clk SRAM clock pins              2.653 to 3.110  1.203 to 1.538
-ring_clk insertion, latest sink       3.691           1.650           3.0
-ring_clk registers, mean              3.657           1.637
-scan_clk insertion, latest sink       4.689           2.269           3.0
-scan_clk registers, mean              3.973           1.839
-scan_clk SRAM clock pins              2.659 to 3.116  1.207 to 1.542
-core_clk skew, registers at the mean  1.029           0.624           0.6
-ring_clk skew, registers at the mean  0.144           0.106           0.6
-scan_clk skew, registers at the mean  1.136           0.722           0.6
-groups within 150 ps                  9 of 22         13 of 22        all
-====================================  ==============  ==============  =====
-
-The hold repair left 997 hold buffers of 10,112 um2, 0.29% of the
-3,536,137 um2 of standard cells.
-
-Missed at slow: core_clk insertion, ring_clk insertion, scan_clk
-insertion, core_clk skew, scan_clk skew, frame_sram_2a, frame_sram_2b,
-table_sram_2, table_sram_3, table_sram_4, capture_0, capture_1, capture_2,
-capture_3, capture_tables, bit_pointer_1, bit_pointer_2, bit_pointer_3.
-
-Missed at fast: core_clk skew, scan_clk skew, frame_sram_0a,
-frame_sram_0b, frame_sram_3a, frame_sram_3b, table_sram_0, capture_0,
-capture_2, capture_3, bit_pointer_2.
-
-Each group below is given with its offset, the mean of its built offsets
-and the largest miss of any of its pins in ps.
-
-==============  =====  ======  ====  =====  ======  ====
-group           slow   built   miss  fast   built   miss
-==============  =====  ======  ====  =====  ======  ====
-frame_sram_0a   -1.00  -0.932  68    -0.50  -0.334  166
-frame_sram_0b   -1.00  -0.859  141   -0.50  -0.329  171
-frame_sram_1a   -1.00  -1.137  137   -0.50  -0.557  57
-frame_sram_1b   -1.00  -1.130  130   -0.50  -0.551  51
-frame_sram_2a   -1.00  -1.157  157   -0.50  -0.574  74
-frame_sram_2b   -1.00  -1.316  316   -0.50  -0.633  133
-frame_sram_3a   -1.00  -1.013  13    -0.50  -0.298  202
-frame_sram_3b   -1.00  -0.986  14    -0.50  -0.332  168
-table_sram_0    -1.00  -0.915  85    -0.50  -0.337  163
-table_sram_1    -1.00  -1.009  9     -0.50  -0.375  125
-table_sram_2    -1.00  -1.170  170   -0.50  -0.534  34
-table_sram_3    -1.00  -1.164  164   -0.50  -0.527  27
-table_sram_4    -1.00  -1.207  207   -0.50  -0.535  35
-capture_0       +0.00  +0.233  623   +0.00  +0.142  429
-capture_1       +0.00  +0.102  209   +0.00  -0.004  121
-capture_2       +0.00  -0.087  232   +0.00  -0.096  192
-capture_3       +0.00  -0.014  714   +0.00  +0.054  406
-capture_tables  +0.00  -0.044  184   +0.00  -0.040  86
-bit_pointer_0   +0.00  -0.053  83    +0.00  -0.089  101
-bit_pointer_1   +0.00  +0.133  191   +0.00  -0.034  67
-bit_pointer_2   +0.00  -0.141  193   +0.00  -0.146  169
-bit_pointer_3   +0.00  -0.156  175   +0.00  +0.014  22
+frame_sram_0a   -1.00  -0.882  118   -0.50  -0.411  89
+frame_sram_0b   -1.00  -0.887  113   -0.50  -0.417  83
+frame_sram_1a   -1.00  -0.991  9     -0.50  -0.442  58
+frame_sram_1b   -1.00  -0.975  25    -0.50  -0.425  75
+frame_sram_2a   -1.00  -0.921  79    -0.50  -0.379  121
+frame_sram_2b   -1.00  -0.914  86    -0.50  -0.416  84
+frame_sram_3a   -1.00  -0.908  92    -0.50  -0.404  96
+frame_sram_3b   -1.00  -0.921  79    -0.50  -0.418  82
+table_sram_0    -1.00  -0.980  20    -0.50  -0.458  42
+table_sram_1    -1.00  -0.986  14    -0.50  -0.462  38
+table_sram_2    -1.00  -1.052  52    -0.50  -0.492  8
+table_sram_3    -1.00  -0.890  110   -0.50  -0.429  71
+table_sram_4    -1.00  -0.875  125   -0.50  -0.417  83
+capture_0       +0.00  +0.032  59    +0.00  +0.010  28
+capture_1       +0.00  +0.046  121   +0.00  +0.033  45
+capture_2       +0.00  +0.017  53    +0.00  +0.007  27
+capture_3       +0.00  +0.040  90    +0.00  +0.009  47
+capture_tables  +0.00  +0.106  196   +0.00  +0.047  94
+bit_pointer_0   +0.00  +0.000  22    +0.00  +0.007  17
+bit_pointer_1   +0.00  -0.029  31    +0.00  -0.004  6
+bit_pointer_2   +0.00  -0.004  13    +0.00  -0.005  15
+bit_pointer_3   +0.00  -0.059  66    +0.00  -0.028  31
 ==============  =====  ======  ====  =====  ======  ====

@@ -11,9 +11,13 @@ foreach inst [get_cells -quiet {*u_core_clk_mux?u_mux *u_ring_clk_mux?u_mux *u_i
 # SRAM's mask and test pins shared a net with flops a millimetre away, and
 # their slew broke the SRAM's 0.6 ns limit. Each SRAM gets ties of its own,
 # which placement puts beside its pins.
+# Plain names, because an escaped instance path as a net name broke the
+# reading of the final netlist at sign-off.
 set block [ord::get_db_block]
+set sram_index 0
 foreach inst [$block getInsts] {
     if {![[$inst getMaster] isBlock]} continue
+    incr sram_index
     set ties {}
     foreach iterm [$inst getITerms] {
         set net [$iterm getNet]
@@ -24,8 +28,8 @@ foreach inst [$block getInsts] {
             if {[string match sg13g2_tie* [$master getName]]} {
                 set port [[$driver getMTerm] getName]
                 if {![dict exists $ties $port]} {
-                    set tie [odb::dbInst_create $block $master "[$inst getName]_$port"]
-                    set tie_net [odb::dbNet_create $block "[$inst getName]_$port"]
+                    set tie [odb::dbInst_create $block $master "sram_tie_${sram_index}_$port"]
+                    set tie_net [odb::dbNet_create $block "sram_tie_${sram_index}_${port}_net"]
                     [$tie findITerm $port] connect $tie_net
                     dict set ties $port $tie_net
                 }
