@@ -10,3 +10,5 @@ r04,2026-12-23,dcf2441,cts,0.441,0.000,0.023,,,,,CI flow; slow hold 0.140 and fa
 r04,2026-12-23,dcf2441,grt,,,,1628,,,,CI flow; overflow 1628 tracks on 1227 gcell edges; timing at global route not reported by this target
 r05,2026-12-23,fdb39d7,route,,,,,0,,92,detailed route clean in 64 s; the flow's routed timing report lacked wire delays and is not given
 r05,2026-12-23,fdb39d7,signoff,-1.189,-18.33,-0.201,,0,3536137,92,whole sign-off: FAIL with 21 checks passed; setup at slow and hold at fast; clock arrival 3.98 ns and skew 0.92 ns at slow
+r06,2026-12-23,5c065cf,route,0.955,0.000,0.101,,0,,94,flow's routed report with read-back SPEF; ECO kept two rounds; hold is the fast corner
+r06,2026-12-23,5c065cf,signoff,0.670,0.000,0.037,,0,3669091,94,whole sign-off: SIGNOFF PASS with 29 checks; setup is shift at slow (func 0.725); hold at fast
