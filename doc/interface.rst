@@ -318,3 +318,9 @@ the resets come straight from their ports, and ``scan_en`` = 1 shifts 32
 chains of equal length from ``scan_in[i]`` to ``scan_out[i]``. The chains are
 stitched in the layout, so in the RTL ``scan_out`` is tied low and
 ``scan_in`` is unused.
+
+Because the resets act straight from their ports in ``shift`` mode, the
+tester must hold ``core_rst_n`` and ``ring_rst_n`` high while ``scan_clk``
+runs, and may change them only with the clock stopped. The netlist can't
+show this rule, so the sign-off configuration lists the reset crossings of
+``shift`` mode on this reason alone.
