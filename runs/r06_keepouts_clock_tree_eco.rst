@@ -8,6 +8,17 @@ build of commit 19d6613 gave the same figures and differed only in the names
 of the SRAM tie cells, whose escaped names stopped the sign-off's netlist
 reader; that sign-off run was stopped.
 
+RTL change
+----------
+
+The only RTL change since run r05 is the read side's tail path (ad6ed85).
+The bench's ``wide_tail`` run failed on it: 16,200-bit frames at 1024 and
+4096 points gave 169 to 265 wrong cells of their 180 or 270 tail cells, and
+the 4096-point stream paused. The tail cells were built 8 bits wide, a cell
+that ended on a chunk boundary left the pointer on the wrong column, and
+three staged chunks a column were too few for 12-bit cells. The fix costs
+about 324 cells an engine; ``wide_tail`` now runs in the sign-off bench.
+
 Changes
 -------
 
