@@ -41,13 +41,28 @@ define gated_clock_checks
 	done
 endef
 
+define floorplan_check
+	$(call gated_check,floorplan,$(PYTHON) flow/check_floorplan.py --config flow/config.mk --floorplan $(FLOORPLAN_DEF) --placed $(PLACE_DEF))
+endef
+
+# The routed design, its timing and clock tree, then its netlist against
+# the RTL, the four-state reset and the scan shift
+define routed_checks
+	$(call gated_check,route,$(MAKE) --no-print-directory route-check)
+	$(call gated_check,route_slow,$(PYTHON) flow/check_slack.py route_slow $(REPORTS)/5_route_timing_slow.txt)
+	$(call gated_check,route_fast,$(PYTHON) flow/check_slack.py route_fast $(REPORTS)/5_route_timing_fast.txt)
+	$(gated_clock_checks)
+	$(MAKE) equiv NETLIST=$(ROUTE_NETLIST)
+	$(MAKE) reset-x scan-shift
+endef
+
 ci:
 	@mkdir -p $(CI_OUT)
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants --out build/signoff/ci-function
 	$(MAKE) model
 	$(MAKE) place
 	signoff run $(SIGNOFF_CONFIG) --early $(PLACE_DEF) --out build/signoff/ci-early
-	$(call gated_check,floorplan,$(PYTHON) flow/check_floorplan.py --config flow/config.mk --floorplan $(FLOORPLAN_DEF) --placed $(PLACE_DEF))
+	$(floorplan_check)
 	$(call gated_check,place_slow,$(PYTHON) flow/check_slack.py place_slow $(REPORTS)/3_place_timing_slow.txt)
 	$(call gated_check,place_fast,$(PYTHON) flow/check_slack.py place_fast $(REPORTS)/3_place_timing_fast.txt)
 	$(MAKE) cts
@@ -56,29 +71,21 @@ ci:
 	$(MAKE) grt
 	$(call gated_check,grt,$(PYTHON) flow/check_overflow.py $(LOGS)/5_1_grt.log)
 	$(MAKE) route
-	$(call gated_check,route,$(MAKE) --no-print-directory route-check)
-	$(call gated_check,route_slow,$(PYTHON) flow/check_slack.py route_slow $(REPORTS)/5_route_timing_slow.txt)
-	$(call gated_check,route_fast,$(PYTHON) flow/check_slack.py route_fast $(REPORTS)/5_route_timing_fast.txt)
-	$(gated_clock_checks)
-	$(MAKE) equiv NETLIST=$(ROUTE_NETLIST)
-	$(MAKE) reset-x scan-shift
+	$(routed_checks)
 
 # Everything from the sources to GDS, the whole sign-off, and the project's
 # own checks on the same layout (outside CI, about 1.5 hours)
 SIGNOFF_OUT := build/signoff/bicm
 
+# The project's checks run after a failed sign-off too, and the target then
+# ends with the sign-off's exit status.
 signoff:
 	@mkdir -p $(CI_OUT)
 	$(MAKE) gds
-	-signoff run $(SIGNOFF_CONFIG) --out $(SIGNOFF_OUT)
-	$(call gated_check,floorplan,$(PYTHON) flow/check_floorplan.py --config flow/config.mk --floorplan $(FLOORPLAN_DEF) --placed $(PLACE_DEF))
-	$(call gated_check,route,$(MAKE) --no-print-directory route-check)
-	$(call gated_check,route_slow,$(PYTHON) flow/check_slack.py route_slow $(REPORTS)/5_route_timing_slow.txt)
-	$(call gated_check,route_fast,$(PYTHON) flow/check_slack.py route_fast $(REPORTS)/5_route_timing_fast.txt)
-	$(gated_clock_checks)
-	$(MAKE) equiv NETLIST=$(ROUTE_NETLIST)
-	$(MAKE) reset-x scan-shift
-	@tail -n 1 $(SIGNOFF_OUT)/summary.txt 2>/dev/null || grep -h -o 'SIGNOFF [A-Z]*' $(SIGNOFF_OUT)/*.log | tail -n 1
+	signoff run $(SIGNOFF_CONFIG) --out $(SIGNOFF_OUT); echo $$? > $(CI_OUT)/signoff.rc
+	$(floorplan_check)
+	$(routed_checks)
+	@exit $$(cat $(CI_OUT)/signoff.rc)
 
 # Synthesis, floorplan and placement (tools/tools.mk names the tools)
 
