@@ -9,17 +9,17 @@
 if {![info exists ::ring_half] || ![info exists ::core_half]} {
     error "the crossing registers of func.sdc are not in the session"
 }
-set floor $::env(BICM_ECO_CROSSING_FLOOR)
+set ::crossing_clocks {ring_clk core_clk core_clk ring_clk}
 unset_path_exceptions -hold -from $::ring_half -to [get_clocks core_clk]
 unset_path_exceptions -hold -from $::core_half -to [get_clocks ring_clk]
-foreach {from to} {ring_clk core_clk core_clk ring_clk} {
+foreach {from to} $::crossing_clocks {
     unset_path_exceptions -hold -from [get_clocks $from] -to [get_clocks $to]
-    set_min_delay $floor -ignore_clock_latency -from [get_clocks $from] -to [get_clocks $to]
+    set_min_delay $::env(BICM_ECO_CROSSING_FLOOR) -ignore_clock_latency -from [get_clocks $from] -to [get_clocks $to]
 }
 
 # The constraints that the flow writes after the ECO are func.sdc's again
 proc restore_crossing_exceptions {} {
-    foreach {from to} {ring_clk core_clk core_clk ring_clk} {
+    foreach {from to} $::crossing_clocks {
         unset_path_exceptions -hold -from [get_clocks $from] -to [get_clocks $to]
         set_false_path -hold -from [get_clocks $from] -to [get_clocks $to]
     }
