@@ -6,7 +6,6 @@ write_db $::env(RESULTS_DIR)/5_2_route_before_eco.odb
 # starts from func.sdc itself, with its variables
 set ::clock_tree_built 1
 read_sdc -mode func $::env(BICM_SDC)
-set_propagated_clock [all_clocks]
 source $::env(BICM_ECO_CROSSINGS)
 
 # laypnr's routed repair extracts, repairs setup, hold and limits, routes the

@@ -2,8 +2,8 @@
 
 GATESYN ?= gatesyn
 LAYPNR ?= /usr/local/bin/laypnr
-# Results repeat exactly only at one thread count, and the layout of the
-# second whole sign-off run was built with six
+# Results repeat exactly only at one thread count, and the layout of run
+# r06 was built with six
 NUM_CORES ?= 6
 
 PLATFORM_DIR := $(FLOW_HOME)/platforms/ihp-sg13g2
