@@ -1,7 +1,7 @@
 Release 1.0 layout and sign-off
 ===============================
 
-This run is the layout of release 1.0. A clean clone of commit 5e1d865 was
+This run is the layout of release 1.0, which is commit 1087c1a. A clean clone of commit 5e1d865 was
 built with ``make gds handoff`` (six threads), its text views were committed
 as f0214e9, and at that commit ``signoff run signoff/bicm.toml --record
 -j 12`` judged the layout and ``make signoff`` ran the project's checks on
