@@ -109,7 +109,7 @@ These are the routed figures of run r13 from the *Skew schedule*, section
 Measured on 5_route. The clock checks are made at slow and fast only, so the
 typical arrivals are not given. The SRAM clock pins are
 scheduled about 1 ns early at slow and 0.5 ns at fast, and they are not part
-of the mean. The latest sinks miss the architecture's 3.0 ns insertion limit
+of the mean. The latest sinks miss the specification's 3.0 ns insertion limit
 at slow, and this stands open in the README.
 
 Port budgets
