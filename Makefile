@@ -57,9 +57,27 @@ define routed_checks
 	$(MAKE) reset-x scan-shift
 endef
 
+# The sign-off's function checks run beside the flow, on cores of their own:
+# eight jobs there and the flow's six threads fill a 15-core machine without
+# oversubscribing it. Both parts always run to the end, and each prints its
+# own log, so that one failure doesn't hide the other.
+CI_FUNCTION_JOBS ?= 8
+
+.PHONY: ci-function ci-flow
 ci:
 	@mkdir -p $(CI_OUT)
-	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants --out build/signoff/ci-function
+	$(MAKE) --no-print-directory ci-function > $(CI_OUT)/function.log 2>&1 & function_pid=$$!; \
+	    $(MAKE) --no-print-directory ci-flow; flow_rc=$$?; \
+	    wait $$function_pid; function_rc=$$?; \
+	    echo "== function checks (exit $$function_rc)"; cat $(CI_OUT)/function.log; \
+	    echo "== flow and own checks (exit $$flow_rc)"; \
+	    test $$function_rc -eq 0 -a $$flow_rc -eq 0
+
+ci-function:
+	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants -j $(CI_FUNCTION_JOBS) --out build/signoff/ci-function
+
+ci-flow:
+	@mkdir -p $(CI_OUT)
 	$(MAKE) model
 	$(MAKE) place
 	signoff run $(SIGNOFF_CONFIG) --early $(PLACE_DEF) --out build/signoff/ci-early
