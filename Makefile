@@ -97,6 +97,7 @@ include tools/tools.mk
 include tools/checks.mk
 include tools/clock_checks.mk
 include tools/handoff.mk
+include tools/area.mk
 
 .PHONY: synth floorplan place cts grt route gds check-floorplan
 
