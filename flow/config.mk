@@ -71,6 +71,7 @@ export BICM_SRAM_CHANNEL = 110
 export BICM_SRAM_GAP = 500
 export BICM_SRAM_WEST_SHARE = 0.4
 export BICM_TABLE_WEST = 250
+export BICM_CHANNEL_MOUTH = 100
 
 # Scan
 # Flops become scan flops before the grid, which the swap can't follow, and

@@ -132,6 +132,30 @@ dict for {engine sides} $frames {
     }
 }
 
+# Channel mouths
+# Every wire from a channel under a row of frame SRAMs leaves it through its
+# ends, and in run r13 global route overflowed by 375 tracks within 50 um of
+# the mouth of engine 2's SRAM a channel and by 156 more in the next 50 um.
+# The cells of the last stretch of each channel before the gap are moved out
+# by soft blockages, which hold off global placement only, so that the
+# mouth's tracks serve the wires that pass through.
+set mouth $::env(BICM_CHANNEL_MOUTH)
+dict for {engine sides} $frames {
+    dict for {side inst} $sides {
+        set box [$inst getBBox]
+        set y_max [expr {[ord::dbu_to_microns [$box yMin]] - $halo}]
+        set y_min [expr {[ord::dbu_to_microns [$box yMin]] - $channel}]
+        if {$side eq "a"} {
+            set x_max [ord::dbu_to_microns [$box xMax]]
+            set x_min [expr {$x_max - $mouth}]
+        } else {
+            set x_min [ord::dbu_to_microns [$box xMin]]
+            set x_max [expr {$x_min + $mouth}]
+        }
+        create_blockage -region [list $x_min $y_min $x_max $y_max] -soft
+    }
+}
+
 foreach inst [concat [dict values $tables] $frame_insts] {
     set box [$inst getBBox]
     puts [format "Macro %-45s %-3s at (%.2f, %.2f)" [$inst getName] [$inst getOrient] \

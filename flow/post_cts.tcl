@@ -80,6 +80,13 @@ report_clock_latency
 report_clock_skew
 
 # Repair with the tree in place
+# The tree builder priced clock wires on Metal4 and Metal5, and against the
+# routed tree of run r13 that put the skew between registers at fast 39 ps
+# off (one standard deviation), where the flow's own wire values are 22 ps
+# off. Hold repair on the builder's values left -0.025 ns at fast, so it gets
+# the flow's values back first.
+source $::env(LAYER_PARASITICS_FILE)
+estimate_parasitics -placement
 repair_timing_helper
 detailed_placement
 estimate_parasitics -placement
