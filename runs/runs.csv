@@ -23,3 +23,8 @@ r13,2026-12-24,f0214e9,cts,0.435,0.000,-0.025,,,,,fast hold after the tree's rep
 r13,2026-12-24,f0214e9,grt,,,,1153,,,,846 gcell edges over the adjusted capacity; 15 short of tracks
 r13,2026-12-24,f0214e9,route,0.928,0.000,0.101,,0,,,register mean 3.135 and latest 3.293 ns at slow; all 22 schedule groups within 150 ps at both corners
 r13,2026-12-24,f0214e9,signoff,0.689,0.000,0.040,,0,3585628,93,whole sign-off: SIGNOFF PASS with 29 checks; setup is func at slow; hold is shift at fast; power 112.8 mW; IR drop 0.11%
+r15,2026-12-24,57425cc,place,0.888,0.000,0.084,,,3370221,88.3,placer's in-heap repair off (GPL_KEEP_OVERFLOW 0): 19216 buffers from the repair after global placement and 6316 tie cells; slow hold 0.281; not kept
+r16,2026-12-24,7a55c7b,place,0.930,0.000,0.084,,,3368907,88.3,soft blockages over the last 100 um of each SRAM channel before the gap; slow hold 0.282; 81.8% at floorplan with scan flops
+r16,2026-12-24,7a55c7b,cts,0.796,0.000,0.097,,,3545784,,hold repair after the tree on the flow's wire values; slow hold 0.228; 817 hold cells; all 22 schedule groups within 150 ps at both corners at this stage
+r16,2026-12-24,7a55c7b,grt,,,,174,,,,151 gcell edges over the adjusted capacity (r13 1153 on 846); 1000 hold buffers added at this stage; detailed routing not started
+r17,2026-12-24,7a55c7b,place,0.826,0.000,0.084,,,3364201,88.1,synthesis trees built to stay (not kept): 83.3% at floorplan with scan flops against 81.8%; slow hold 0.281
