@@ -160,24 +160,103 @@ Write side
 
 In pass 1 the (row, column) position of an arriving bit advances by 64 a beat
 with as many wraps at Q as the beat crosses, so that one beat can cover
-several rows where Q is below 64. Two combining registers gather the bits, one
-for whole 64-column words of a row and one for the packed remainder, and a
-write queue of four words evens out beats that finish two words.
+several rows where Q is below 64. The write side keeps the current beat and
+the previous one. Where Q is 64 or more, the whole 64-column word of a row is
+cut from these two beats by a 128-to-64 funnel in the beat where its last bit
+arrives. The remainder bits of every parity beat are merged into the combining
+register at a rotation that is fixed for the band, K mod 64 where Q is 64 or
+more and the band's start where Q is below 64. Both rotations are whole bytes,
+so a byte rotator places the bits and the fill mask works on nibbles. Every
+word therefore enters the write queue in the beat that completes it, and the
+queue writes one word a cycle to the SRAM.
 
-Pass 1 writes each buffer word once, one word a cycle. At 64,800 bits the
-buffer has no more words than the codeword has beats, and pass 1 does not hold
-the stream. At 16,200 bits the padding adds up to 17 words over the 254 beats,
-so the stream can be held for at most that many cycles a codeword (14 with the
-four-word queue in the cycle model). The "words over beats" column of
-``modes.rst`` gives the bound for each mode.
+A beat is taken in cycle t, decoded in t + 1, and its words enter the queue at
+the end of t + 2. A beat completes at most two words. Where a packed band ends
+inside a beat (Q below 64 and not a multiple of 4, which happens at 16,200
+bits only), the rest of the beat starts the next band in a second op one cycle
+later. That op writes the band's last word and takes an input cycle.
 
-Pass 2 reads each band back in blocks of at most 16 words, transposes the
-block and writes it back. Type A codes skip it. At Q = 108 it reads and writes
-608 words, 1,216 port cycles, and waits out the three-cycle read latency at
-each of its 45 blocks, 1,351 cycles in all. The write side is done within
-2,366 cycles of the first beat, and the cycle model holds it under 2,400.
-Reading the next block during the wait would save about 130 cycles, which the
-throughput does not need.
+The write queue holds four words. ``in_ready`` is a flop, so the room for a
+beat in cycle t + 1 is decided in cycle t from three counts: n, the words in
+the queue at the start of t + 1, d, the words of the op being decoded, and a,
+the words of the op taken in cycle t. The queue writes a word in every cycle
+that it holds one, so at the start of t + 3 it holds
+
+::
+
+    m = f(f(n, d), a)      with f(x, w) = max(x - 1, 0) + w
+
+words. A beat may be taken in t + 1 when m is 3 or less, and a second op when
+m is 4 or less. The new op's words then enter the queue at the end of t + 3
+and fill it to at most max(m - 1, 0) + 2 = 4 words. The op taken in cycle t
+is counted from its decode where Q is 64 or more. In a packed band it counts
+as at least one word, because its exact count is decoded too late for the
+flop. Release 1.0 added d and a to n without the two pops and asked for two
+free words beyond them, which needed six words.
+
+For example, at 64,800 bits and 6/15 (Q = 108) a beat that completes a whole
+word and a remainder word is taken in cycle t, with one word in the queue at
+t + 1 and one being decoded. Then m = f(f(1, 1), 2) = 2, and the next beat is
+taken in t + 1.
+
+At 64,800 bits the buffer has no more words than the codeword has beats, and
+pass 1 never holds the stream. In the cycle model the queue holds at most two
+words in pass 1, and every mode takes 1,013 cycles for its 1,013 beats. At
+16,200 bits the padding adds up to 17 words over the 254 beats, and each band
+that ends inside a beat costs one input cycle more (up to 22). The stream is
+held for at most the mode's words over beats (Modes) plus these cut bands,
+and the cycle model checks that bound in every mode. The most is 22 cycles, at Q = 18 and Q = 6, which is also what the release 1.0 RTL with six
+words gives in the write-side unit testbench. Four words add no stall in any
+mode.
+
+Pass 2 reads each band back in blocks of at most 16 words through the same
+queue. The funnel cuts each row, or a pair of rows where Q is 64 or more, out
+of the words at the head of the queue and loads it into the transpose array.
+Reads go out while the queue and the reads in flight hold fewer than four
+words and no tile is being written. A read reaches the queue five cycles
+after it is issued (address register, SRAM, capture, repeater, queue), so
+pass 2 reads at most four words in five cycles. The tiles of a block are
+written back to the same words from two cycles after the block's last
+extract, and the array takes the next block's first row in the cycle of the
+last tile write. Type A codes skip pass 2.
+
+At Q = 108 pass 2 reads and writes 608 words in 45 blocks. The cycle model
+gives 1,482 cycles, 243 more than with six words, and the write side is done
+within 2,499 cycles of the first beat. The cycle model holds pass 2 under
+1,500 cycles and the write side under 2,520. The bound that matters is the
+shortest read of the other buffer, 5,400 cycles at 64,800 bits and 1,350 at
+16,200 bits, where the write side needs at most 800. At six words the cycle
+model is within five cycles of the unit testbench on the release 1.0 RTL in
+every Type B mode (1,239 against 1,244 cycles at Q = 108).
+
+The transpose array's 16 rows load through clock gates of their own
+(``bicm_clock_gate``, one a row), which ``scan_en`` forces on like the bank
+gates, so the rows hold without feedback muxes. A pair write opens two gates
+and a single row one. The write side takes the codeword's descriptor from the
+engine's held copy and keeps none of its own. The engine loads that copy with
+the first beat, and the dispatcher sends the next codeword only after
+``eng_ready`` has risen again, which needs the write side idle. The copy
+therefore holds from the first beat until after the commit, when the frame
+buffer stores it.
+
+=========================  ===========  ===============================================
+register                   bits         use
+=========================  ===========  ===============================================
+beat registers             64 + 63      current and previous beat, the funnel's pass 1
+                                        window (bit 0 of the previous beat is never
+                                        used)
+funnel register            64           whole word in pass 1, row in pass 2
+remainder register         64           rotated remainder bits in pass 1, pair tail in
+                                        pass 2
+combining register         64           packed remainder word being filled
+write queue                4 x (64+10)  words and addresses of pass 1, read data of
+                                        pass 2
+SRAM port                  64 + 10      write data and address at the SRAM pins
+transpose array            16 x 64      one clock gate a row
+constants and positions    about 336    codeword constants, running positions, the
+                                        op pipeline, room flops, pass 2 loader and
+                                        drain
+=========================  ===========  ===============================================
 
 Read side
 ---------
@@ -325,7 +404,7 @@ Each engine gives one cell a cycle while it has a frame, so four engines give
 456 Mcells/s against the 331 Mcells/s of 48 channels at 6.9 Mcells/s. The
 shortest frame read is 5400 cycles (64,800 bits at 4096 points). Pass 1 holds
 the encoder stream about 1013 cycles a codeword, so four engines use 4052 of
-every 5400 bus cycles. The write side is done within 2,400 cycles, well
+every 5400 bus cycles. The write side is done within 2,520 cycles, well
 before the other buffer is read out, and the frame-start copy costs about 30
 cycles of output a frame. The cycle model gives 447 to 456 Mcells/s over the
 standard's modes with a saturated stream. The workload run (encoder stream
@@ -353,9 +432,9 @@ that the resets come straight from the ports.
 Each engine has a clock gate (``sg13g2_slgcp_1``) that stops it while idle.
 The order and point banks load through separate gates, and so do the read
 side's frame parameters, its next-group and group registers and each of its
-staging slots, which then hold their values without feedback muxes. An
-engine has 84 gates in all (19 in the banks, 64 on the read side and its
-own). All gates are forced on by ``scan_en``.
+staging slots, and the 16 rows of the transpose array, which then hold their
+values without feedback muxes. An engine has 100 gates in all (19 in the
+banks, 64 on the read side, 16 on the write side and its own). All gates are forced on by ``scan_en``.
 
 Resets
 ------
@@ -463,29 +542,67 @@ sizes the regions again by unit. Flop area is taken at 63.5 um2, the area of
 unit, per engine    main storage                                  flops   mm2
 ==================  ============================================  ======  =======
 ``eng_tables``      order bank 180 x 8, point bank 64 x 24        2,980   0.22
-``eng_write``       transpose array 16 x 64, combining registers  1,250   0.12
-                    and write queue
+``eng_write``       transpose array 16 x 64, beat, funnel and     2,050   0.20
+                    combining registers, write queue of 4 words
 ``eng_read``        staging 12 x 3 x 16, address generators       800     0.08
 input FIFO          8 beats                                       540     0.045
 ``eng_buffer``      capture and repeater registers                250     0.025
 ``eng_map``         point select, output register, skid buffer    110     0.04
-engine                                                            5,930   0.53
+engine                                                            6,730   0.61
 ==================  ============================================  ======  =======
 
-We plan 0.50 to 0.56 mm2 an engine and 0.20 mm2 shared (``bicm_enc_rx``,
+The write side is planned from its registers (Write side). The transpose
+array has 1,024 flops, the queue 296, the beat registers 127, the funnel,
+remainder and combining registers 192, the SRAM port 74, and the constants
+and positions about 336, which makes 2,049 flops or 0.130 mm2. The logic adds
+0.071 mm2. A first plan of 1,250 flops could not hold the array, a queue of
+four words and the combining registers, which need 1,512 flops together.
+
+The write-side figures come from synthesis of ``eng_write`` alone
+(``make synth-unit UNIT=eng_write``) at the slow corner, on the RTL of
+release 1.0 (commit 57425cc) and on trial edits of it that make each change
+of this section. Area takes every flop as a scan flop. The queue trial kept
+the room rule of release 1.0, and the new rule adds three 3-bit adders and
+two compares.
+
+====================================  ======  ======  ========  ==============
+``eng_write`` alone                   flops   cells   um2       saving (um2)
+====================================  ======  ======  ========  ==============
+release 1.0                           2,381   14,726  260,855
+pass 1 funnel of two beats            2,304   13,208  244,707   16,148
+gated rows of the transpose array     2,381   12,334  241,445   19,410
+write queue of four words             2,233   13,790  244,014   16,841
+no descriptor copy                    2,274   14,376  251,843   9,012
+all four                              2,049   9,808   201,448   59,407 (23%)
+====================================  ======  ======  ========  ==============
+
+The cells include 16 clock gates in the gated trials. All four together
+save about 0.24 mm2 over the four engines, which would take utilization at
+the floorplan from 81.8% to about 76%, still over the 62% of the plan. Two
+further steps were weighed and left out because each rewrites a pass. The
+funnel and remainder registers could go, with the queue and the array loaded
+straight from the funnel and a pipeline stage fewer in both passes (about
+160 flops). The array could be 16 x 32 if pass 1 stored the low and the high
+32 columns of a band in separate halves of the band, so that each half is
+read and written back on its own (512 flops).
+
+We plan 0.58 to 0.64 mm2 an engine and 0.20 mm2 shared (``bicm_enc_rx``,
 ``bicm_dispatch`` with its beat pipelines, ``bicm_tables``, the ring node and
-the CDC), about 110,000 cells in all. The outline then follows:
+the CDC), about 125,000 cells in all. The outline then follows:
 
 ==========================================  ==================
 item                                        mm2
 ==========================================  ==================
-standard cells, 4 engines and shared        2.20 to 2.44
-at 62% utilization                          3.55 to 3.94
+standard cells, 4 engines and shared        2.52 to 2.76
+at 62% utilization                          4.06 to 4.45
 frame SRAMs, 8 x 0.2639                     2.11
 table SRAMs, 5 x 0.1402                     0.70
-outline                                     6.36 to 6.75
+outline                                     6.87 to 7.26
 die plan cap                                7.00
 ==========================================  ==================
+
+Above 0.60 mm2 an engine the outline at 62% passes the cap, so the other
+units must come in at or under their plan.
 
 The rest up to 7 mm2 goes to macro halos and the channels under the SRAMs. At
 1.3:1, east-west, the cap is about 3.01 x 2.32 mm. The outline is fixed at RTL

@@ -10,17 +10,17 @@ import bicm_model as bm
 CLOCK_NS = 8.772
 QUEUE_DEPTH = 4
 READ_LATENCY = 5
-PASS2_TURNAROUND = 3
+READ_LOOP = 5
 COPY_CYCLES = 30
 MAP_HANDOFF = 1
 ENGINES = 4
 
-# The plan's 1215 and 2230 took the half band at 13.5 words; padded to 14 it is
-# 608 parity words at Q = 108, so 1216 accesses before any turnaround. The bound
-# that matters is the shortest read of the other buffer (5400 cycles).
+# Pass 2 at Q = 108 reads 608 words at 4 words a read loop of 5 cycles (760
+# cycles) and writes 608 tiles. The bound that matters is the shortest read of
+# the other buffer (5400 cycles).
 PASS1_BOUND = 1013
-PASS2_BOUND = 1360
-WRITE_BOUND = 2400
+PASS2_BOUND = 1500
+WRITE_BOUND = 2520
 MCELLS_TARGET = 440.0
 
 
@@ -90,52 +90,204 @@ def open_words(p):
     return max(crossing)
 
 
-def simulate_pass1(p, queue_depth=QUEUE_DEPTH):
-    pushes = [0] * p["nbeats"]
-    for beat in pass1_completions(p).values():
-        pushes[beat] += 1
-    if max(pushes) > queue_depth:
-        raise ValueError("a beat completes more words than the queue holds")
+def pass1_ops(p):
+    """Input ops of pass 1 as (words written, words the room rule counts).
 
-    occupancy = 0
+    A beat writes the words that it completes. Where a packed band ends inside
+    a beat (Q not a multiple of 4 and below 64), the rest of the beat starts
+    the next band in a second op, which takes an input cycle and writes the
+    band's last word. The room rule counts every packed-band beat as at least
+    one word, since its exact count is decoded too late."""
+    writes = [0] * p["nbeats"]
+    for beat in pass1_completions(p).values():
+        writes[beat] += 1
+    cuts = set()
+    packed = p["type_b"] and not p["qa"]
+    if packed and p["q"] % 4:
+        for band in range(1, 23):
+            end = p["K"] + 16 * p["q"] * band
+            if end % 64:
+                cuts.add(end // 64)
+    ops = []
+    p["cuts"] = len(cuts)
+    for beat in range(p["nbeats"]):
+        parity = p["type_b"] and 64 * beat + 63 >= p["K"]
+        counted = max(writes[beat], 1) if packed and parity else writes[beat]
+        if beat in cuts:
+            ops.append((writes[beat] - 1, counted, True))
+            ops.append((1, 1, False))
+        else:
+            ops.append((writes[beat], counted, True))
+    return ops
+
+
+def after_pop(count, pushes):
+    return max(count - 1, 0) + pushes
+
+
+def simulate_pass1(p, queue_depth=QUEUE_DEPTH, rule="ahead"):
+    """Pass 1 cycle by cycle, as the RTL pipelines it.
+
+    An op taken in cycle t is decoded in t + 1 and its words enter the queue
+    at the end of t + 2. The queue writes its head word to the SRAM in every
+    cycle that it holds one. The room flop for cycle t + 1 is set in cycle t.
+    rule "ahead" counts the pops of cycles t + 1 and t + 2 and asks that the
+    queue hold at most depth - 1 words before the new op's pushes, and rule
+    "sum" adds the words in flight without those pops (release 1.0)."""
+    ops = pass1_ops(p)
+    count = 0
+    decode = 0
+    stage_c = 0
+    room_beat = True
+    room_second = True
+    index = 0
     cycle = 0
-    beat = 0
     last_accept = 0
     last_write = -1
-    while beat < p["nbeats"] or occupancy:
-        if occupancy:
-            occupancy -= 1
+    writes = 0
+    peak = 0
+    while index < len(ops) or decode or stage_c or count:
+        taken = 0
+        counted = 0
+        if index < len(ops):
+            pushes, weight, is_beat = ops[index]
+            if (room_beat if is_beat else room_second):
+                taken = pushes
+                counted = weight
+                index += 1
+                if is_beat:
+                    last_accept = cycle
+        if count:
+            writes += 1
             last_write = cycle
-        if beat < p["nbeats"] and occupancy + pushes[beat] <= queue_depth:
-            occupancy += pushes[beat]
-            last_accept = cycle
-            beat += 1
+        count_next = after_pop(count, stage_c)
+        if count_next > queue_depth:
+            raise AssertionError("pass 1 queue overflows")
+        peak = max(peak, count_next)
+        if rule == "ahead":
+            ahead = after_pop(after_pop(count_next, decode), counted)
+            room_beat = ahead <= queue_depth - 1
+            room_second = ahead <= queue_depth
+        else:
+            committed = max(count_next - 1, 0) + decode + counted
+            room_beat = committed + 2 <= queue_depth
+            room_second = committed + 1 <= queue_depth
+        count = count_next
+        stage_c = decode
+        decode = taken
         cycle += 1
 
     bus = last_accept + 1
     return {"bus": bus, "stall": bus - p["nbeats"], "end": last_write + 1,
-            "writes": sum(pushes), "open": open_words(p)}
+            "writes": writes, "open": open_words(p), "peak": peak, "cuts": p["cuts"]}
 
 
 # Write side, pass 2
 
-def simulate_pass2(p, schedule="blocks"):
-    """Port cycles of pass 2.
+def pass2_extracts(p):
+    """Extracts of each pass 2 block as (words needed, words popped).
 
-    blocks: each block is read, waits out the read latency, and is written back.
-    prefetch: the first reads of the next block go out during that wait and
-    their data waits in holding registers until the transpose array is free."""
+    A whole-row block takes one 64-bit row an extract. A remainder block
+    takes a row of qb bits, or a pair of rows where Q is 64 or more, from a
+    bit pointer into the head of the queue."""
+    blocks = []
+    for _, count, rows, _, whole in bm.pass2_blocks(p):
+        if whole:
+            blocks.append((count, [(1, 1)] * rows))
+            continue
+        length = 2 * p["qb"] if p["qa"] else p["qb"]
+        steps = rows // 2 if p["qa"] else rows
+        pointer = 0
+        extracts = []
+        for step in range(steps):
+            end = pointer + length
+            need = 3 if end > 128 else (2 if end > 64 else 1)
+            pops = end // 64
+            if step == steps - 1:
+                pops += 1 if end % 64 else 0
+                pointer = 0
+            else:
+                pointer = end % 64
+            extracts.append((need, pops))
+        if sum(pops for _, pops in extracts) != count:
+            raise AssertionError("pass 2 block pops %d of %d words" % (
+                sum(pops for _, pops in extracts), count))
+        blocks.append((count, extracts))
+    return blocks
+
+
+def simulate_pass2(p, queue_depth=QUEUE_DEPTH):
+    """Pass 2 cycle by cycle, as the RTL runs it.
+
+    Reads go out while the queue and the reads in flight hold fewer than
+    queue_depth words and no tile is being written. A read issued in cycle t
+    is in the queue from cycle t + READ_LOOP. An extract needs its words at
+    the head of the queue and a free array, and the queue pops one word a
+    cycle, so an extract that frees two words blocks the next cycle. The
+    tile writes of a block start two cycles after its last extract, and the
+    array takes the next block's first row in the cycle of the last write."""
     if not p["type_b"]:
-        return {"cycles": 0, "accesses": 0, "blocks": 0}
-    counts = [count for _, count, _, _, _ in bm.pass2_blocks(p)]
-    accesses = 2 * sum(counts)
-    if schedule == "blocks":
-        idle = PASS2_TURNAROUND * len(counts)
-    else:
-        idle = PASS2_TURNAROUND
-        for count in counts[1:]:
-            idle += PASS2_TURNAROUND - min(PASS2_TURNAROUND, count)
-    return {"cycles": accesses + idle, "accesses": accesses, "blocks": len(counts)}
+        return {"cycles": 0, "accesses": 0, "blocks": 0, "peak": 0}
+    blocks = pass2_extracts(p)
+    total_words = sum(words for words, _ in blocks)
+    arrivals = {}
+    count = 0
+    inflight = 0
+    reads = 0
+    block = 0
+    step = 0
+    pop_pending = False
+    array_busy = False
+    drain_wait = 0
+    drain_left = 0
+    peak = 0
+    cycle = 0
+    while True:
+        drain_last = drain_left == 1
+        array_free = not array_busy or drain_last
+        if drain_last and block == len(blocks):
+            break
+
+        pops = 0
+        wait = 0
+        if pop_pending:
+            pops = 1
+            pop_pending = False
+        elif block < len(blocks) and array_free:
+            need, words = blocks[block][1][step]
+            if count >= need:
+                pops = min(words, 1)
+                pop_pending = words == 2
+                step += 1
+                if step == len(blocks[block][1]):
+                    wait = blocks[block][0]
+                    block += 1
+                    step = 0
+        issue = reads < total_words and not drain_left and count + inflight - pops < queue_depth
+
+        arrived = arrivals.pop(cycle, 0)
+        count += arrived - pops
+        inflight += int(issue) - arrived
+        peak = max(peak, count)
+        if count > queue_depth:
+            raise AssertionError("pass 2 queue overflows")
+        if issue:
+            reads += 1
+            arrivals[cycle + READ_LOOP - 1] = 1
+        if drain_left:
+            drain_left -= 1
+            if not drain_left:
+                array_busy = False
+        if drain_wait:
+            drain_left = drain_wait
+        drain_wait = wait
+        if wait:
+            array_busy = True
+        cycle += 1
+
+    # The last tile write leaves in the next cycle, and the commit follows.
+    return {"cycles": cycle + 2, "accesses": 2 * total_words, "blocks": len(blocks),
+            "peak": peak}
 
 
 # Read scheduler
@@ -365,7 +517,7 @@ def mcells(cells_per_cycle):
 
 # Report
 
-def run(staging=3, latency=READ_LATENCY, queue=QUEUE_DEPTH, schedule="blocks", seed=1):
+def run(staging=3, latency=READ_LATENCY, queue=QUEUE_DEPTH, room="ahead", seed=1):
     rng = random.Random(seed)
     failures = []
     rows = []
@@ -380,9 +532,8 @@ def run(staging=3, latency=READ_LATENCY, queue=QUEUE_DEPTH, schedule="blocks", s
 
         key = (len16k, rate)
         if key not in pass_cache:
-            pass_cache[key] = (simulate_pass1(p, queue), simulate_pass2(p, schedule),
-                               simulate_pass2(p, "prefetch"))
-        pass1, pass2, pass2_prefetch = pass_cache[key]
+            pass_cache[key] = (simulate_pass1(p, queue, room), simulate_pass2(p, queue))
+        pass1, pass2 = pass_cache[key]
         write_cycles = pass1["end"] + pass2["cycles"]
         if pass1["writes"] != words:
             failures.append("mode %d pass 1 writes %d of %d words" % (mode, pass1["writes"], words))
@@ -407,6 +558,9 @@ def run(staging=3, latency=READ_LATENCY, queue=QUEUE_DEPTH, schedule="blocks", s
 
         if not len16k and pass1["bus"] > PASS1_BOUND:
             failures.append("mode %d pass 1 holds the stream %d cycles" % (mode, pass1["bus"]))
+        if pass1["stall"] > max(words - p["nbeats"], 0) + pass1["cuts"]:
+            failures.append("mode %d pass 1 stalls %d cycles, over %d words and %d cuts" % (
+                mode, pass1["stall"], words - p["nbeats"], pass1["cuts"]))
         if pass2["cycles"] > PASS2_BOUND:
             failures.append("mode %d pass 2 takes %d cycles" % (mode, pass2["cycles"]))
         if write_cycles > WRITE_BOUND:
@@ -416,8 +570,8 @@ def run(staging=3, latency=READ_LATENCY, queue=QUEUE_DEPTH, schedule="blocks", s
             "mode": mode, "len16k": len16k, "rate": rate, "cons": cons,
             "legal": p["legal"], "words": words,
             "pass1": pass1["bus"], "stall": pass1["stall"], "pass1_end": pass1["end"],
-            "pass2": pass2["cycles"], "pass2_prefetch": pass2_prefetch["cycles"],
-            "pass2_accesses": pass2["accesses"], "write": write_cycles,
+            "pass2": pass2["cycles"], "pass2_accesses": pass2["accesses"],
+            "queue_pass1": pass1["peak"], "queue_pass2": pass2["peak"], "write": write_cycles,
             "read": read["cycles"], "first_cell": read["first_cell"],
             "underrun": read["underrun"], "mcells": rate_cells,
         })
@@ -441,7 +595,8 @@ def print_table(rows):
 def print_summary(rows):
     labels = (("words", "frame buffer words"), ("pass1", "pass 1 stream cycles"),
               ("stall", "pass 1 stall cycles"), ("pass1_end", "pass 1 last write"),
-              ("pass2", "pass 2 cycles"), ("pass2_prefetch", "pass 2 with prefetch"),
+              ("pass2", "pass 2 cycles"), ("queue_pass1", "pass 1 queue words"),
+              ("queue_pass2", "pass 2 queue words"),
               ("write", "write side cycles"), ("first_cell", "first cell after start"),
               ("underrun", "underrun cycles"))
     for field, label in labels:
@@ -468,7 +623,8 @@ def options(argv=None):
     parser.add_argument("--staging", type=int, default=3, help="chunks staged per column")
     parser.add_argument("--latency", type=int, default=READ_LATENCY, help="read address to staging")
     parser.add_argument("--queue", type=int, default=QUEUE_DEPTH, help="pass 1 write queue entries")
-    parser.add_argument("--pass2", choices=("blocks", "prefetch"), default="blocks")
+    parser.add_argument("--room", choices=("ahead", "sum"), default="ahead",
+                        help="pass 1 room rule")
     parser.add_argument("--seed", type=int, default=1)
     parser.add_argument("--table", action="store_true", help="print every mode")
     return parser.parse_args(argv)
@@ -477,7 +633,7 @@ def options(argv=None):
 def main(argv=None):
     args = options(argv)
     rows, failures = run(staging=args.staging, latency=args.latency, queue=args.queue,
-                         schedule=args.pass2, seed=args.seed)
+                         room=args.room, seed=args.seed)
     if args.table:
         print_table(rows)
         print()

@@ -110,7 +110,7 @@ def main(argv=None):
     parser.add_argument("--seed", type=int, default=1)
     parser.add_argument("--table", action="store_true", help="print the cycle model for every mode")
     parser.add_argument("--staging", type=int, default=3, help="chunks staged per column")
-    parser.add_argument("--pass2", choices=("blocks", "prefetch"), default="blocks")
+    parser.add_argument("--room", choices=("ahead", "sum"), default="ahead", help="pass 1 room rule")
     args = parser.parse_args(argv)
 
     start = time.time()
@@ -121,7 +121,7 @@ def main(argv=None):
         print("FAIL", failure)
 
     start = time.time()
-    rows, cycle_failures = cm.run(staging=args.staging, schedule=args.pass2, seed=args.seed)
+    rows, cycle_failures = cm.run(staging=args.staging, room=args.room, seed=args.seed)
     if args.table:
         cm.print_table(rows)
     cm.print_summary(rows)
