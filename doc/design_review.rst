@@ -199,3 +199,110 @@ Second review
        equals the count of a codeword of that channel still in flight. The
        count stays 4 bits, so the port stays as planned.
      - ``test=burst`` (at least 14 codewords overtake the long frame).
+
+Review of the write-side change
+-------------------------------
+
+The change to the write side (two-beat funnel, gated array rows, a write
+queue of four words with a new room rule, no descriptor copy) was reviewed
+from the specification and the cycle model alone. The reviewers worked every
+Type B mode through the pass 1 layout, the room rule and the pass 2 limits,
+and found five faults.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 8 40 32 25
+
+   * - id
+     - severity
+     - failing case
+     - fix
+     - covered by
+   * - W1
+     - high
+     - The plan is over the cap at its own engine figure. At 0.61 mm2 an
+       engine the cells are 4 x 0.61 + 0.20 = 2.64 mm2, 4.26 mm2 of rows
+       at 62%, and with the frame SRAMs (2.11) and table SRAMs (0.70) the
+       outline is 7.07 mm2 against 7.00. The cap is crossed at 0.599 mm2,
+       not above 0.60, the low end of the range is 6.88 mm2, not 6.87, and
+       the utilization of about 76% did not follow from the figures given.
+     - The specification states that the plan is over the cap, gives
+       0.599 mm2 as the limit and 6.88 to 7.26 mm2 as the range, and
+       works the utilization out from release 1.0's floorplan (3,121,122
+       um2 of cells in 3,815,553 um2 of rows). The 16 x 32 array
+       (0.0325 mm2 an engine, 6.86 mm2) is named as the next step. It is
+       not made here, because it rewrites both passes.
+     - Planned: ``make synth`` on the new RTL, unit table against release
+       1.0, and the floorplan's utilization against 62% and 7.00 mm2.
+   * - W2
+     - low
+     - 16,200 bits, 6/15 (Q = 27). Band 0 ends on the last bit of beat 107,
+       which completes words 107 and 108. With the beat counted as one
+       word, n = 1 and d = 1 give m = 1 where the true m is 2. The same
+       happens at 22 beats over Q = 27, 21, 15 and 9, and the bound of four
+       words fails wherever m comes out at 3, which no standard mode
+       reaches.
+     - As the RTL does it, word 108 stays in the combining register and
+       the next beat's op flushes it. A packed-band beat is counted as its
+       arrival-order word, its flush and one word for the append, which
+       completes at most one word, so no op pushes more than it is counted
+       as. The cycle model follows the RTL and stops when an op pushes more
+       than it is counted as.
+     - ``make model`` (pass 1 stalls stay 16, 0, 17, 22, 17, 0, 16, 22 for
+       Q = 27 down to 6). Planned: the assertions of ``eng_write`` on the
+       queue bound and the count, in the write-side unit testbench with
+       every Type B mode run again with gaps in ``in_valid``.
+   * - W3
+     - medium
+     - The Floorplan section placed the write side at the west and pass 2
+       in the gap, while pass 2 reads through the write queue. SRAM B's read
+       data would cross SRAM A and the gap, at least 1,284 um against the
+       section's 784 um. With the whole write side in the gap, it and the
+       read side are 0.28 mm2 of cells, 0.45 mm2 of rows at 62%, in a gap of
+       0.24 mm2.
+     - The write side (both passes) sits in the gap with the staging, where
+       the placer put it in run r11's layout. Each SRAM's pins are then
+       within 784 um, and the five-cycle read loop has a register at each
+       end of every wire. The stripe budget now says that the gap holds
+       about half of the two sides at 62% and that the rest spreads along
+       the channels into the next stripe, which only a smaller engine
+       closes.
+     - Planned: a floorplan with the write side placed, the wire lengths
+       of the pass 2 read bus, and placed timing.
+   * - W4
+     - low
+     - Four reads in five cycles need a read to go out in the cycle in
+       which an extract frees a slot. With the count from flops alone pass
+       2 reads four words in six cycles, about 1,626 cycles at Q = 108
+       against the limit of 1,500, and 2,643 for the write side against
+       2,520.
+     - The specification requires the count to take off that cycle's pop,
+       and ``eng_write`` issues the read in the same cycle. The limits stay
+       at 1,500 and 2,520 cycles, and 800 at 16,200 bits.
+     - Planned: the write-side unit testbench checks pass 2 and the write
+       side of every codeword without gaps against these limits.
+   * - W5
+     - low
+     - Figures left from before the change: about 110,000 cells (the plan
+       now says 125,000), 25,000 flops and 790 a chain for scan, hold repair
+       on 2.2 mm2, an all-four trial without the new rule's adders, and
+       1,351 cycles of pass 2 at six words in the old text against 1,239
+       and 1,244 in the new.
+     - Figures updated: 125,000 cells, about 1,067 flops a chain, hold
+       repair 0.050 to 0.055 mm2 (3,100 to 3,400 delay cells), the trial
+       row marked as kept the old rule. The six-word reference is 1,244
+       cycles in the unit testbench on release 1.0 and 1,239 in the cycle
+       model. The 1,351 was an earlier estimate that waited out the read
+       latency at every block.
+     - ``make model``, and the cycle model with ``--queue 6 --room sum``
+       (1,239 cycles at Q = 108). Planned: the synthesized figures of the
+       new RTL in place of the trial row.
+
+The reviewers also found sound the bit positions of every parity bit in the
+15 Type B modes, the funnel window, the byte rotations, at most two words an
+op, the stalls and queue depth in every mode, the absence of deadlock, the
+throughput, and the descriptor from the held copy with the gated rows. They
+asked whether pass 2 cuts a pair of 44-bit rows that spans three queue words
+(pairs 2 and 5 at Q = 108). It does, with a tail funnel over the second and
+third words, and the specification now says so. Planned: the write-side
+unit testbench at Q = 108, which compares every word of the buffer.

@@ -9,7 +9,7 @@ standard (the constellation mapping section). It serves 48 channels of up to
 6.9 Mcells/s. It is one flat block in IHP SG13G2 at 114 MHz with four frame
 engines, eight 1024 x 64 frame SRAMs and five 1024 x 32 table SRAMs.
 
-We keep it flat because about 110,000 cells and 13 macros fit one sign-off run
+We keep it flat because about 125,000 cells and 13 macros fit one sign-off run
 at 130 nm, and a hardened engine would add abstract, antenna and IR-sharing
 work at its edge without saving layout run time. What is seen at the ports and
 registers is in ``interface.rst``. The figures of each mode are in
@@ -166,9 +166,11 @@ cut from these two beats by a 128-to-64 funnel in the beat where its last bit
 arrives. The remainder bits of every parity beat are merged into the combining
 register at a rotation that is fixed for the band, K mod 64 where Q is 64 or
 more and the band's start where Q is below 64. Both rotations are whole bytes,
-so a byte rotator places the bits and the fill mask works on nibbles. Every
-word therefore enters the write queue in the beat that completes it, and the
-queue writes one word a cycle to the SRAM.
+so a byte rotator places the bits and the fill mask works on nibbles. A word
+enters the write queue with the beat that completes it, and the queue writes
+one word a cycle to the SRAM. The one exception is the last word of a packed
+band that ends on the last bit of a beat, which stays in the combining
+register and is flushed by the next beat's op.
 
 A beat is taken in cycle t, decoded in t + 1, and its words enter the queue at
 the end of t + 2. A beat completes at most two words. Where a packed band ends
@@ -190,14 +192,19 @@ words. A beat may be taken in t + 1 when m is 3 or less, and a second op when
 m is 4 or less. The new op's words then enter the queue at the end of t + 3
 and fill it to at most max(m - 1, 0) + 2 = 4 words. The op taken in cycle t
 is counted from its decode where Q is 64 or more. In a packed band it counts
-as at least one word, because its exact count is decoded too late for the
-flop. Release 1.0 added d and a to n without the two pops and asked for two
-free words beyond them, which needed six words.
+its arrival-order word and its flush, which are known from flops, and one
+word for the append, whose count is decoded too late for the flop. An append
+completes at most one word, so no op pushes more words than the rule counts.
+Release 1.0 added d and a to n without the two pops and asked for two free
+words beyond them, which needed six words.
 
 For example, at 64,800 bits and 6/15 (Q = 108) a beat that completes a whole
 word and a remainder word is taken in cycle t, with one word in the queue at
 t + 1 and one being decoded. Then m = f(f(1, 1), 2) = 2, and the next beat is
-taken in t + 1.
+taken in t + 1. At 16,200 bits and 6/15 (Q = 27) band 0 takes words 102 to
+108 and ends on the last bit of beat 107. Beat 107 pushes word 107 and leaves
+word 108 in the combining register. Beat 108 starts band 1, flushes word 108
+and pushes word 109, and it is counted as two words.
 
 At 64,800 bits the buffer has no more words than the codeword has beats, and
 pass 1 never holds the stream. In the cycle model the queue holds at most two
@@ -205,29 +212,42 @@ words in pass 1, and every mode takes 1,013 cycles for its 1,013 beats. At
 16,200 bits the padding adds up to 17 words over the 254 beats, and each band
 that ends inside a beat costs one input cycle more (up to 22). The stream is
 held for at most the mode's words over beats (Modes) plus these cut bands,
-and the cycle model checks that bound in every mode. The most is 22 cycles, at Q = 18 and Q = 6, which is also what the release 1.0 RTL with six
-words gives in the write-side unit testbench. Four words add no stall in any
-mode.
+and the cycle model checks that bound in every mode. The most is 22 cycles, at Q = 18 and Q = 6, which is also what the release
+1.0 RTL with six words gives in the write-side unit testbench. Four words add
+no stall in any mode. Assertions in ``eng_write`` check that the queue never
+holds more than four words and that no op pushes more words than the rule
+counted for it.
 
 Pass 2 reads each band back in blocks of at most 16 words through the same
 queue. The funnel cuts each row, or a pair of rows where Q is 64 or more, out
 of the words at the head of the queue and loads it into the transpose array.
 Reads go out while the queue and the reads in flight hold fewer than four
-words and no tile is being written. A read reaches the queue five cycles
-after it is issued (address register, SRAM, capture, repeater, queue), so
-pass 2 reads at most four words in five cycles. The tiles of a block are
+words and no tile is being written. That count takes off the word that an
+extract pops in the same cycle, so a read can go out in the cycle in which a
+slot is freed. A read reaches the queue five cycles after it is issued
+(address register, SRAM, capture, repeater, queue), so pass 2 reads four
+words in five cycles. A count from flops alone would give four reads in six
+cycles and take pass 2 over its limit below. The tiles of a block are
 written back to the same words from two cycles after the block's last
 extract, and the array takes the next block's first row in the cycle of the
 last tile write. Type A codes skip pass 2.
 
+A pair of rows is 88 bits at Q = 108 and can span three queue words, as
+remainder pairs 2 and 5 do. The funnel cuts the first 64 bits of the pair from
+the first two words, and a tail funnel cuts the last 24 bits of the second
+row from the second and third words. The extract waits until the queue holds
+all three.
+
 At Q = 108 pass 2 reads and writes 608 words in 45 blocks. The cycle model
-gives 1,482 cycles, 243 more than with six words, and the write side is done
-within 2,499 cycles of the first beat. The cycle model holds pass 2 under
-1,500 cycles and the write side under 2,520. The bound that matters is the
-shortest read of the other buffer, 5,400 cycles at 64,800 bits and 1,350 at
-16,200 bits, where the write side needs at most 800. At six words the cycle
-model is within five cycles of the unit testbench on the release 1.0 RTL in
-every Type B mode (1,239 against 1,244 cycles at Q = 108).
+gives 1,482 cycles against 1,239 with six words, and the write side is done
+within 2,499 cycles of the first beat. Pass 2 must take at most 1,500 cycles,
+and the write side at most 2,520 cycles from the first beat to the commit at
+64,800 bits and 800 at 16,200 bits. The bound that matters is the shortest
+read of the other buffer, 5,400 cycles at 64,800 bits and 1,350 at 16,200
+bits. At six words the cycle model is within five cycles of the unit
+testbench on the release 1.0 RTL in every Type B mode (1,239 against 1,244
+cycles at Q = 108). An earlier estimate of 1,351 cycles waited out the read
+latency at each of the 45 blocks, which the release 1.0 RTL does not.
 
 The transpose array's 16 rows load through clock gates of their own
 (``bicm_clock_gate``, one a row), which ``scan_en`` forces on like the bank
@@ -576,9 +596,11 @@ no descriptor copy                    2,274   14,376  251,843   9,012
 all four                              2,049   9,808   201,448   59,407 (23%)
 ====================================  ======  ======  ========  ==============
 
-The cells include 16 clock gates in the gated trials. All four together
-save about 0.24 mm2 over the four engines, which would take utilization at
-the floorplan from 81.8% to about 76%, still over the 62% of the plan. Two
+The cells include 16 clock gates in the gated trials. The all-four trial
+kept the room rule of release 1.0 as well. All four together save about
+0.24 mm2 over the four engines. Release 1.0's floorplan holds 3,121,122 um2
+of cells in 3,815,553 um2 of free rows (81.8%), so 237,628 um2 less would
+take utilization to 75.6%, still far over the 62% of the plan. Two
 further steps were weighed and left out because each rewrites a pass. The
 funnel and remainder registers could go, with the queue and the array loaded
 straight from the funnel and a pipeline stage fewer in both passes (about
@@ -597,12 +619,15 @@ standard cells, 4 engines and shared        2.52 to 2.76
 at 62% utilization                          4.06 to 4.45
 frame SRAMs, 8 x 0.2639                     2.11
 table SRAMs, 5 x 0.1402                     0.70
-outline                                     6.87 to 7.26
+outline                                     6.88 to 7.26
 die plan cap                                7.00
 ==========================================  ==================
 
-Above 0.60 mm2 an engine the outline at 62% passes the cap, so the other
-units must come in at or under their plan.
+The plan is over the cap. At 0.61 mm2 an engine the cells take 2.64 mm2,
+which need 4.26 mm2 of rows at 62%, and the outline comes to 7.07 mm2. The
+cap holds up to 0.599 mm2 an engine. The next step is the 16 x 32 array,
+which saves 512 flops, about 0.0325 mm2 an engine, and would give 0.578 mm2
+and an outline of 6.86 mm2.
 
 The rest up to 7 mm2 goes to macro halos and the channels under the SRAMs. At
 1.3:1, east-west, the cap is about 3.01 x 2.32 mm. The outline is fixed at RTL
@@ -625,11 +650,11 @@ region         place                                contents
 south row      y below about 380 um                 clock and ring pins and the ring node at the
                                                     west end, the five table SRAMs with pins up,
                                                     the arbiter beside and above them
-engine         four stripes of about 485 um above   write side at the west, SRAM A and SRAM B side
-stripes        the south row, engine 0 lowest       by side with pins down and a gap of about
-                                                    500 um, a channel of about 110 um under both,
-                                                    pass 2 and the read side in the gap, banks and
-                                                    mapper at the east
+engine         four stripes of about 485 um above   SRAM A and SRAM B side by side with pins down
+stripes        the south row, engine 0 lowest       and a gap of about 500 um, a channel of about
+                                                    110 um under both, the write side (both
+                                                    passes) and the read side in the gap, banks
+                                                    and mapper at the east
 west edge      x below about 200 um                 encoder pins at mid-height, ``bicm_enc_rx``,
                                                     ``bicm_dispatch``, beat pipelines
 east edge                                           each engine's cell pins at its stripe
@@ -637,10 +662,26 @@ north edge                                          scan pins across the width
 =============  ===================================  ==============================================
 
 A stripe is 336.46 um of SRAM, the 110 um channel and some 40 um of rows. Its
-width is the 200 um west band, two SRAMs (1,569 um), the 500 um gap and about
-750 um for the write side and the east end. Data registers sit at the SRAM
-pins, bit-sliced along the channel. Pass 2 and the staging sit in the gap, so
-no read or write bus is longer than one SRAM width (784 um). Macros keep
+width is the 200 um west band, about 180 um of rows, two SRAMs (1,569 um),
+the 500 um gap and about 570 um at the east end. Data registers sit at the
+SRAM pins, bit-sliced along the channel.
+
+The write side sits in the gap with the staging, where the placer put it in
+the layout of run r11. Each SRAM's pins are then at most one SRAM
+width (784 um) from the gap, and every bus of the five-cycle read loop of
+pass 2 has a register at both ends. The address register in the gap drives
+the pins, the capture flops sit at the pins, and the repeater gives the wire
+back along the channel to the write queue a cycle of its own. Pass 1 writes
+both SRAMs from the same place, so no read or write bus is longer than one
+SRAM width.
+
+The gap is 500 x 485 um, 0.24 mm2 of rows, which hold 0.15 mm2 of cells at
+62%. The write and read sides are planned at 0.28 mm2 together and need
+0.45 mm2 of rows, so about half of them spreads along the channels and, as in
+release 1.0's layout, into the next stripe through the channel mouths. A
+stripe has about 0.84 mm2 outside its SRAMs east of the west band, against the
+0.98 mm2 of rows that an engine of 0.61 mm2 needs at 62%. Only a smaller
+engine closes both (Area and outline). Macros keep
 halos wide enough for the placer and router, and the placer is kept out of
 channels that carry nothing.
 
@@ -682,8 +723,8 @@ with 0 ns as the hold bound. Inputs are registered and outputs launched from
 registers at the edge, and those registers carry no offset.
 
 Hold repair from offsets, SRAM inputs and scan must stay under 2% of the
-standard-cell area. At 2.2 mm2 (estimate) that is 0.044 mm2, about 2,700 delay
-cells of 16.3 um2 (``sg13g2_dlygate4sd3_1``). The count scales with the area
+standard-cell area. At 2.52 to 2.76 mm2 (plan) that is 0.050 to 0.055 mm2,
+about 3,100 to 3,400 delay cells of 16.3 um2 (``sg13g2_dlygate4sd3_1``). The count scales with the area
 of the first synthesis.
 
 Clock tree and schedule
@@ -711,8 +752,9 @@ Scan
 ----
 
 Scan has 32 chains of equal length, stitched by location in 32 strips of equal
-flop count that start and end at the north edge. With about 25,000 flops
-(estimate) a chain is some 790 flops, 32 us of shift at 25 MHz. A chain that
+flop count that start and end at the north edge. Release 1.0 has 1,108 or
+1,109 flops a chain, and the write side takes 332 flops an engine off that,
+so a chain is some 1,067 flops, 43 us of shift at 25 MHz. A chain that
 passes between the ring tree and the core tree does so through a lockup
 latch.
 

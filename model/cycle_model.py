@@ -96,28 +96,42 @@ def pass1_ops(p):
     A beat writes the words that it completes. Where a packed band ends inside
     a beat (Q not a multiple of 4 and below 64), the rest of the beat starts
     the next band in a second op, which takes an input cycle and writes the
-    band's last word. The room rule counts every packed-band beat as at least
-    one word, since its exact count is decoded too late."""
+    band's last word. Where such a band ends on the last bit of a beat, its
+    last word is flushed by the next beat's op. The room rule counts a
+    packed-band beat as its arrival-order word and its flush, each known from
+    a flop, and one word for the append, whose count is decoded too late."""
     writes = [0] * p["nbeats"]
     for beat in pass1_completions(p).values():
         writes[beat] += 1
     cuts = set()
+    flushes = set()
     packed = p["type_b"] and not p["qa"]
     if packed and p["q"] % 4:
         for band in range(1, 23):
             end = p["K"] + 16 * p["q"] * band
             if end % 64:
                 cuts.add(end // 64)
+            else:
+                writes[end // 64 - 1] -= 1
+                writes[end // 64] += 1
+                flushes.add(end // 64)
     ops = []
     p["cuts"] = len(cuts)
     for beat in range(p["nbeats"]):
         parity = p["type_b"] and 64 * beat + 63 >= p["K"]
-        counted = max(writes[beat], 1) if packed and parity else writes[beat]
+        info = 64 * beat < p["K"]
+        if packed and parity:
+            counted = int(info) + int(beat in flushes) + 1
+        else:
+            counted = writes[beat]
         if beat in cuts:
             ops.append((writes[beat] - 1, counted, True))
             ops.append((1, 1, False))
         else:
             ops.append((writes[beat], counted, True))
+    for pushes, weight, _ in ops:
+        if pushes > weight:
+            raise AssertionError("an op pushes %d words and is counted as %d" % (pushes, weight))
     return ops
 
 
