@@ -19,7 +19,7 @@ GROUPS = {
         ("combining register", r"combine\["),
         ("write queue", r"(queue_\w+|room_beat|room_second)\b"),
         ("pass 2 loader and drain", r"(read_addr|inflight|load_\w+|pop_pending|drain_\w+|array_\w+)\b"),
-        ("transpose array", r"u_transpose\.cells\["),
+        ("transpose array", r"u_transpose\.(g_row\[\d+\]\.)?cells\["),
         ("SRAM port registers", r"w_(en|we|addr|wdata)\b"),
         ("descriptor and constants", r"(desc_q|count_q|cfg_\w+)\b"),
         ("codeword sequence", r"(phase|pass1_open|drop_q|w_alloc|w_commit|w_abort)\b"),
