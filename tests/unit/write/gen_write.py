@@ -10,6 +10,7 @@ ROOT = os.path.dirname(os.path.dirname(os.path.dirname(os.path.dirname(os.path.a
 sys.path.insert(0, os.path.join(ROOT, "model"))
 
 import bicm_model as model  # noqa: E402
+import cycle_model  # noqa: E402
 
 # Descriptor fields, low to high, with their widths
 DESC_FIELDS = (
@@ -26,6 +27,10 @@ TIMED = [(0, rate) for rate in (0, 4, 5, 6, 7, 8, 9, 10, 11)] + \
 
 # Codewords with gaps in in_valid
 GAPPED = [(0, 8), (1, 4), (0, 7), (1, 11), (0, 4)]
+
+# Every Type B pair again with gaps, so that the room rule meets random
+# queue states in every mode
+TYPE_B = [(0, rate) for rate in (4, 6, 7, 8, 9, 10, 11)] + [(1, rate) for rate in range(4, 12)]
 
 
 def descriptor(p, channel, rate, cons, len16k):
@@ -83,7 +88,11 @@ class Script:
 
         if drop_at is None and not extra_beat:
             words, masks = model.buffer_image(bits, p)
-            self.commits.append((index, count, words, masks, int(gaps)))
+            # The stream may be held for the mode's words over beats and
+            # its cut bands.
+            pass1 = cycle_model.simulate_pass1(p)
+            hold = max(model.layout_words(p) - nbeats, 0) + pass1["cuts"]
+            self.commits.append((index, count, words, masks, int(gaps), hold))
         else:
             self.aborts += 1
 
@@ -99,6 +108,8 @@ def build(rng):
     script.codeword(1, 6, drop_at=1)
     for len16k, rate in GAPPED[3:]:
         script.codeword(len16k, rate, gaps=True)
+    for len16k, rate in TYPE_B:
+        script.codeword(len16k, rate, gaps=True)
     return script
 
 
@@ -112,10 +123,10 @@ def write(script, out, wrong):
         for desc in script.descs:
             f.write("%027x\n" % desc)
     with open(os.path.join(out, "commits.hex"), "w") as f:
-        for index, count, _, _, gapped in script.commits:
-            f.write("%02x%x%x\n" % (index, count, gapped))
+        for index, count, _, _, gapped, hold in script.commits:
+            f.write("%02x%02x%x%x\n" % (hold, index, count, gapped))
     with open(os.path.join(out, "image.hex"), "w") as f:
-        for n, (_, _, words, masks, _) in enumerate(script.commits):
+        for n, (_, _, words, masks, _, _) in enumerate(script.commits):
             if wrong and n == len(script.commits) // 2:
                 word = next(w for w in range(len(masks)) if masks[w] >> 63)
                 words = list(words)

@@ -8,6 +8,13 @@ module tb_write;
     localparam DESC_MAX   = 64;
     localparam IMAGE_MAX  = 64 * 1024;
 
+    // Cycle limits of the specification on a stream without gaps: pass 2,
+    // and the write side from the first beat to the commit at 64,800 and at
+    // 16,200 bits
+    localparam PASS2_LIMIT     = 1500;
+    localparam WRITE_LIMIT     = 2520;
+    localparam WRITE_LIMIT_16K = 800;
+
     logic clk = 1'b0;
     logic rst_n = 1'b0;
 
@@ -43,7 +50,7 @@ module tb_write;
     logic         r_release = 1'b0;
 
     eng_write u_write (
-        .clk (clk), .rst_n (rst_n),
+        .clk (clk), .rst_n (rst_n), .scan_en (1'b0),
         .in_valid (in_valid), .in_ready (in_ready), .in_data (in_data),
         .in_first (in_first), .in_last (in_last), .in_desc (in_desc),
         .in_drop (in_drop), .in_count (in_count),
@@ -70,7 +77,7 @@ module tb_write;
     // Vectors
     logic [79:0]  beats  [0:BEATS_MAX-1];
     logic [107:0] descs  [0:DESC_MAX-1];
-    logic [15:0]  commits[0:DESC_MAX-1];
+    logic [23:0]  commits[0:DESC_MAX-1];
     logic [127:0] image  [0:IMAGE_MAX-1];
     logic [31:0]  counts [0:3];
     string        dir;
@@ -92,12 +99,28 @@ module tb_write;
     end
 
     // Beat driver. Stimulus changes on the falling edge, and the handshake
-    // is taken from flops that sample on the rising edge.
+    // is taken from flops that sample on the rising edge. As in the engine, a
+    // codeword's first beat waits until the write side is idle, and its
+    // descriptor then holds until the next first beat. Between the commit and
+    // that beat the descriptor is replaced by a wrong one, which the write
+    // side must no longer read.
     int desc_index = -1;
     bit driver_done = 0;
     logic accepted_q = 1'b0;
 
     always @(posedge clk) accepted_q <= in_valid && in_ready;
+
+    logic w_commit_q = 1'b0;
+    logic w_abort_q = 1'b0;
+
+    always @(posedge clk) begin
+        w_commit_q <= w_commit;
+        w_abort_q  <= w_abort;
+    end
+
+    always @(negedge clk) begin
+        if (w_commit_q || w_abort_q) in_desc = ~in_desc;
+    end
 
     initial begin
         repeat (5) @(negedge clk);
@@ -112,14 +135,19 @@ module tb_write;
                 in_valid = 1'b0;
                 repeat (gap) @(negedge clk);
             end
-            if (flags[6]) desc_index++;
+            if (flags[6]) begin
+                in_valid = 1'b0;
+                do @(negedge clk); while (!w_idle);
+                repeat (2) @(negedge clk);
+                desc_index++;
+                in_desc = descs[desc_index][106:0];
+            end
             in_valid = 1'b1;
             in_data  = beats[b][63:0];
             in_first = flags[6];
             in_last  = flags[5];
             in_drop  = flags[4];
             in_count = flags[3:0];
-            in_desc  = flags[6] ? descs[desc_index][106:0] : {107{1'bx}};
             do @(negedge clk); while (!accepted_q);
         end
         in_valid = 1'b0;
@@ -271,12 +299,21 @@ module tb_write;
             int pass1;
             int pass2;
             int gapped;
+            int hold;
+            int limit;
             gapped = commits[commits_seen][3:0];
+            hold = commits[commits_seen][23:16];
             pass1 = (pass2_cycle < 0 ? cycle : pass2_cycle) - first_cycle;
             pass2 = pass2_cycle < 0 ? 0 : cycle - pass2_cycle;
             $display("codeword %2d  %s  stream %5d  stalls %3d  pass1 %5d  pass2 %5d  total %5d%s",
                      cw_seen, mode_name(w_commit_desc), last_cycle - first_cycle + 1, stall_cycles,
                      pass1, pass2, cycle - first_cycle, gapped ? "  (gaps)" : "");
+            limit = w_commit_desc[13] ? WRITE_LIMIT_16K : WRITE_LIMIT;
+            if (!gapped && (stall_cycles > hold || pass2 > PASS2_LIMIT || cycle - first_cycle > limit)) begin
+                $error("codeword %0d over its limits: stalls %0d of %0d, pass 2 %0d of %0d, write side %0d of %0d",
+                       cw_seen, stall_cycles, hold, pass2, PASS2_LIMIT, cycle - first_cycle, limit);
+                errors++;
+            end
             commits_seen++;
         end
     end
