@@ -228,12 +228,13 @@ and found five faults.
        the utilization of about 76% did not follow from the figures given.
      - The specification states that the plan is over the cap, gives
        0.599 mm2 as the limit and 6.88 to 7.26 mm2 as the range, and
-       works the utilization out from release 1.0's floorplan (3,121,122
-       um2 of cells in 3,815,553 um2 of rows). The 16 x 32 array
-       (0.0325 mm2 an engine, 6.86 mm2) is named as the next step. It is
-       not made here, because it rewrites both passes.
-     - Planned: ``make synth`` on the new RTL, unit table against release
-       1.0, and the floorplan's utilization against 62% and 7.00 mm2.
+       works the utilization out from the synthesized area and release
+       1.0's floorplan (about 75.5%). The 16 x 32 array (0.0325 mm2 an
+       engine, 6.86 mm2) is named as the next step. It is not made here,
+       because it rewrites both passes.
+     - ``make synth`` (run r21): 3,007,968 um2 with scan flops, 0.693 mm2
+       an engine. Planned: the floorplan's utilization against 62% and
+       7.00 mm2.
    * - W2
      - low
      - 16,200 bits, 6/15 (Q = 27). Band 0 ends on the last bit of beat 107,
@@ -249,9 +250,10 @@ and found five faults.
        as. The cycle model follows the RTL and stops when an op pushes more
        than it is counted as.
      - ``make model`` (pass 1 stalls stay 16, 0, 17, 22, 17, 0, 16, 22 for
-       Q = 27 down to 6). Planned: the assertions of ``eng_write`` on the
-       queue bound and the count, in the write-side unit testbench with
-       every Type B mode run again with gaps in ``in_valid``.
+       Q = 27 down to 6). The assertions ``a_queue_depth`` and
+       ``a_room_count`` of ``eng_write`` in the write-side unit testbench,
+       which runs every Type B mode again with gaps in ``in_valid``, with
+       the same stalls on the RTL (run r21).
    * - W3
      - medium
      - The Floorplan section placed the write side at the west and pass 2
@@ -279,8 +281,10 @@ and found five faults.
      - The specification requires the count to take off that cycle's pop,
        and ``eng_write`` issues the read in the same cycle. The limits stay
        at 1,500 and 2,520 cycles, and 800 at 16,200 bits.
-     - Planned: the write-side unit testbench checks pass 2 and the write
-       side of every codeword without gaps against these limits.
+     - The write-side unit testbench checks every codeword without gaps
+       against these limits: 1,491 and 2,509 cycles at Q = 108, 800 at
+       Q = 27 (run r21). With the count from flops alone it fails at 1,646
+       and 2,664.
    * - W5
      - low
      - Figures left from before the change: about 110,000 cells (the plan
@@ -295,8 +299,8 @@ and found five faults.
        model. The 1,351 was an earlier estimate that waited out the read
        latency at every block.
      - ``make model``, and the cycle model with ``--queue 6 --room sum``
-       (1,239 cycles at Q = 108). Planned: the synthesized figures of the
-       new RTL in place of the trial row.
+       (1,239 cycles at Q = 108). ``make synth`` and ``make synth-unit
+       UNIT=eng_write`` give the RTL's own row (run r21).
 
 The reviewers also found sound the bit positions of every parity bit in the
 15 Type B modes, the funnel window, the byte rotations, at most two words an
@@ -304,5 +308,6 @@ op, the stalls and queue depth in every mode, the absence of deadlock, the
 throughput, and the descriptor from the held copy with the gated rows. They
 asked whether pass 2 cuts a pair of 44-bit rows that spans three queue words
 (pairs 2 and 5 at Q = 108). It does, with a tail funnel over the second and
-third words, and the specification now says so. Planned: the write-side
-unit testbench at Q = 108, which compares every word of the buffer.
+third words, and the specification now says so. The write-side unit
+testbench compares every word of the buffer at Q = 108, with and without
+gaps (run r21).

@@ -594,13 +594,18 @@ gated rows of the transpose array     2,381   12,334  241,445   19,410
 write queue of four words             2,233   13,790  244,014   16,841
 no descriptor copy                    2,274   14,376  251,843   9,012
 all four                              2,049   9,808   201,448   59,407 (23%)
+RTL with the new room rule (run r21)  2,049   9,807   201,373   59,482 (23%)
 ====================================  ======  ======  ========  ==============
 
-The cells include 16 clock gates in the gated trials. The all-four trial
-kept the room rule of release 1.0 as well. All four together save about
-0.24 mm2 over the four engines. Release 1.0's floorplan holds 3,121,122 um2
-of cells in 3,815,553 um2 of free rows (81.8%), so 237,628 um2 less would
-take utilization to 75.6%, still far over the 62% of the plan. Two
+The cells include 16 clock gates in the gated trials and the RTL. The
+all-four trial kept the room rule of release 1.0 as well, and the RTL's
+adders and compares for the new rule are lost in the noise of synthesis.
+Synthesis of the whole block (run r21) gives 3,007,968 um2 with scan flops
+against 3,247,018 um2 for release 1.0, 239,050 um2 less. Release 1.0's
+floorplan holds 3,121,122 um2 of cells in 3,815,553 um2 of free rows
+(81.8%), so the same rows would be filled to about 75.5%, still far over the
+62% of the plan. An engine is 0.693 mm2 in that synthesis and the shared
+units 0.236 mm2, both over the plan below. Two
 further steps were weighed and left out because each rewrites a pass. The
 funnel and remainder registers could go, with the queue and the array loaded
 straight from the funnel and a pipeline stage fewer in both passes (about
@@ -752,9 +757,8 @@ Scan
 ----
 
 Scan has 32 chains of equal length, stitched by location in 32 strips of equal
-flop count that start and end at the north edge. Release 1.0 has 1,108 or
-1,109 flops a chain, and the write side takes 332 flops an engine off that,
-so a chain is some 1,067 flops, 43 us of shift at 25 MHz. A chain that
+flop count that start and end at the north edge. With the 34,172 flops of
+run r21's synthesis a chain is some 1,068 flops, 43 us of shift at 25 MHz. A chain that
 passes between the ring tree and the core tree does so through a lockup
 latch.
 
