@@ -212,8 +212,9 @@ words in pass 1, and every mode takes 1,013 cycles for its 1,013 beats. At
 16,200 bits the padding adds up to 17 words over the 254 beats, and each band
 that ends inside a beat costs one input cycle more (up to 22). The stream is
 held for at most the mode's words over beats (Modes) plus these cut bands,
-and the cycle model checks that bound in every mode. The most is 22 cycles, at Q = 18 and Q = 6, which is also what the release
-1.0 RTL with six words gives in the write-side unit testbench. Four words add
+and the cycle model checks that bound in every mode. The most is 22 cycles,
+at Q = 18 and Q = 6, which is also what the release 1.0 RTL with six words
+gives in the write-side unit testbench. Four words add
 no stall in any mode. Assertions in ``eng_write`` check that the queue never
 holds more than four words and that no op pushes more words than the rule
 counted for it.
@@ -605,8 +606,9 @@ against 3,247,018 um2 for release 1.0, 239,050 um2 less. Release 1.0's
 floorplan holds 3,121,122 um2 of cells in 3,815,553 um2 of free rows
 (81.8%), so the same rows would be filled to about 75.5%, still far over the
 62% of the plan. An engine is 0.693 mm2 in that synthesis and the shared
-units 0.236 mm2, both over the plan below. Two
-further steps were weighed and left out because each rewrites a pass. The
+units 0.236 mm2, both over the plan below.
+
+Two further steps were weighed and left out because each rewrites a pass. The
 funnel and remainder registers could go, with the queue and the array loaded
 straight from the funnel and a pipeline stage fewer in both passes (about
 160 flops). The array could be 16 x 32 if pass 1 stored the low and the high
@@ -672,10 +674,10 @@ the 500 um gap and about 570 um at the east end. Data registers sit at the
 SRAM pins, bit-sliced along the channel.
 
 The write side sits in the gap with the staging, where the placer put it in
-the layout of run r11. Each SRAM's pins are then at most one SRAM
-width (784 um) from the gap, and every bus of the five-cycle read loop of
-pass 2 has a register at both ends. The address register in the gap drives
-the pins, the capture flops sit at the pins, and the repeater gives the wire
+the layout of run r11. Each SRAM's pins are then at most one SRAM width
+(784 um) from the gap, and every bus of the five-cycle read loop of
+pass 2 has a register at both ends. The write side's port registers in the gap
+drive the pins, the capture flops sit at the pins, and the repeater gives the wire
 back along the channel to the write queue a cycle of its own. Pass 1 writes
 both SRAMs from the same place, so no read or write bus is longer than one
 SRAM width.
@@ -683,12 +685,13 @@ SRAM width.
 The gap is 500 x 485 um, 0.24 mm2 of rows, which hold 0.15 mm2 of cells at
 62%. The write and read sides are planned at 0.28 mm2 together and need
 0.45 mm2 of rows, so about half of them spreads along the channels and, as in
-release 1.0's layout, into the next stripe through the channel mouths. A
+the layout of run r11, into the next stripe through the channel mouths. A
 stripe has about 0.84 mm2 outside its SRAMs east of the west band, against the
 0.98 mm2 of rows that an engine of 0.61 mm2 needs at 62%. Only a smaller
-engine closes both (Area and outline). Macros keep
-halos wide enough for the placer and router, and the placer is kept out of
-channels that carry nothing.
+engine closes both (Area and outline).
+
+Macros keep halos wide enough for the placer and router, and the placer is
+kept out of channels that carry nothing.
 
 The grid uses Metal5 stripes and TopMetal1 straps about 75 um apart, with
 Metal5 crossing the Metal4 supply pins of each SRAM. The block's supply pins
@@ -729,8 +732,8 @@ registers at the edge, and those registers carry no offset.
 
 Hold repair from offsets, SRAM inputs and scan must stay under 2% of the
 standard-cell area. At 2.52 to 2.76 mm2 (plan) that is 0.050 to 0.055 mm2,
-about 3,100 to 3,400 delay cells of 16.3 um2 (``sg13g2_dlygate4sd3_1``). The count scales with the area
-of the first synthesis.
+about 3,100 to 3,400 delay cells of 16.3 um2 (``sg13g2_dlygate4sd3_1``). The
+count scales with the area of the first synthesis.
 
 Clock tree and schedule
 -----------------------
@@ -758,9 +761,9 @@ Scan
 
 Scan has 32 chains of equal length, stitched by location in 32 strips of equal
 flop count that start and end at the north edge. With the 34,172 flops of
-run r21's synthesis a chain is some 1,068 flops, 43 us of shift at 25 MHz. A chain that
-passes between the ring tree and the core tree does so through a lockup
-latch.
+run r21's synthesis a chain is some 1,068 flops, 43 us of shift at 25 MHz. A
+chain that passes between the ring tree and the core tree does so through a
+lockup latch.
 
 Verification
 ------------
