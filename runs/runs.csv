@@ -23,3 +23,4 @@ r13,2026-12-24,f0214e9,cts,0.435,0.000,-0.025,,,,,fast hold after the tree's rep
 r13,2026-12-24,f0214e9,grt,,,,1153,,,,846 gcell edges over the adjusted capacity; 15 short of tracks
 r13,2026-12-24,f0214e9,route,0.928,0.000,0.101,,0,,,register mean 3.135 and latest 3.293 ns at slow; all 22 schedule groups within 150 ps at both corners
 r13,2026-12-24,f0214e9,signoff,0.689,0.000,0.040,,0,3585628,93,whole sign-off: SIGNOFF PASS with 29 checks; setup is func at slow; hold is shift at fast; power 112.8 mW; IR drop 0.11%
+r21,2026-12-24,1557a12,synth,,,,,,2511889,,write side to its plan: eng_write 13667 to 9207 logic cells and 2373 to 2049 flops an engine; 124982 cells and 3007968 um2 with scan flops in all
