@@ -28,3 +28,4 @@ r16,2026-12-24,7a55c7b,place,0.930,0.000,0.084,,,3368907,88.3,soft blockages ove
 r16,2026-12-24,7a55c7b,cts,0.796,0.000,0.097,,,3545784,,hold repair after the tree on the flow's wire values; slow hold 0.228; 817 hold cells; all 22 schedule groups within 150 ps at both corners at this stage
 r16,2026-12-24,7a55c7b,grt,,,,174,,,,151 gcell edges over the adjusted capacity (r13 1153 on 846); 1000 hold buffers added at this stage; detailed routing not started
 r17,2026-12-24,7a55c7b,place,0.826,0.000,0.084,,,3364201,88.1,synthesis trees built to stay (not kept): 83.3% at floorplan with scan flops against 81.8%; slow hold 0.281
+r21,2026-12-24,1557a12,synth,,,,,,2511889,,write side to its plan: eng_write 13667 to 9207 logic cells and 2373 to 2049 flops an engine; 124982 cells and 3007968 um2 with scan flops in all
