@@ -205,9 +205,10 @@ Review of the write-side change
 
 The change to the write side (two-beat funnel, gated array rows, a write
 queue of four words with a new room rule, no descriptor copy) was reviewed
-from the specification and the cycle model alone. The reviewers worked every
-Type B mode through the pass 1 layout, the room rule and the pass 2 limits,
-and found five faults.
+before its RTL by a reviewer who had no part in it and read only the
+specification and the change to it. The review worked every Type B mode
+through the pass 1 layout, the room rule and the pass 2 limits, and found
+five faults.
 
 .. list-table::
    :header-rows: 1
@@ -302,10 +303,10 @@ and found five faults.
        (1,239 cycles at Q = 108). ``make synth`` and ``make synth-unit
        UNIT=eng_write`` give the RTL's own row (run r21).
 
-The reviewers also found sound the bit positions of every parity bit in the
+The review also found sound the bit positions of every parity bit in the
 15 Type B modes, the funnel window, the byte rotations, at most two words an
 op, the stalls and queue depth in every mode, the absence of deadlock, the
-throughput, and the descriptor from the held copy with the gated rows. They
+throughput, and the descriptor from the held copy with the gated rows. It
 asked whether pass 2 cuts a pair of 44-bit rows that spans three queue words
 (pairs 2 and 5 at Q = 108). It does, with a tail funnel over the second and
 third words, and the specification now says so. The write-side unit
