@@ -173,10 +173,12 @@ the pass 2 read bus, placed timing and the clock tree with 16 more gates an
 engine (64 in all) are unchecked. Review findings W1 and W3 stay open on
 these. The clock insertion delay is already open at 3.29 ns against 3.0.
 
-``tests/unit/top/lint.sh`` fails on a SYNCASYNCNET warning for the engine's
+``tests/unit/top/lint.sh`` failed on a SYNCASYNCNET warning for the engine's
 ``rst_n``, which the ``disable iff`` of the read side's assertions raised
-before this change (it fails the same way on the merge base). The new
-assertions of ``eng_write`` use the same form.
+before this change, and the new assertions of ``eng_write`` use the same
+form. Commit 4929cd6 waives that warning around both sets of assertions,
+which sample the reset only to stand down in it, and the lint is clean again
+at 4, 3 and 2 engines.
 
 The bench runs take 57 to 70 s together, over the 40 s that the sign-off
 asks for, which slows the mutant runs. The gate-level simulation, scan shift
