@@ -72,6 +72,11 @@ export BICM_SRAM_GAP = 500
 export BICM_SRAM_WEST_SHARE = 0.4
 export BICM_TABLE_WEST = 250
 export BICM_CHANNEL_MOUTH = 100
+# Wires that climb past the table SRAMs have only the gaps between them,
+# where the SRAMs block Metal2 and Metal4 on either side. 10 um gaps took up
+# to 32 vertical wires where 22 fit.
+export BICM_TABLE_GAP = 20
+export BICM_SRAM_CORNER = 20
 
 # Scan
 # Flops become scan flops before the grid, which the swap can't follow, and

@@ -74,7 +74,7 @@ dict for {engine sides} $frames {
 set first [dict get $tables 0]
 set table_width [ord::dbu_to_microns [[$first getMaster] getWidth]]
 set table_height [ord::dbu_to_microns [[$first getMaster] getHeight]]
-set table_gap [expr {2 * $side_halo}]
+set table_gap $::env(BICM_TABLE_GAP)
 if {$table_height + $halo > $south_row} {
     utl::error FLW 913 "the south row of $south_row um is lower than a table SRAM with its halo"
 }
@@ -139,12 +139,23 @@ dict for {engine sides} $frames {
 # The cells of the last stretch of each channel before the gap are moved out
 # by soft blockages, which hold off global placement only, so that the
 # mouth's tracks serve the wires that pass through.
+# The blockage reaches down to the SRAM row or table keep-out below, since
+# the band under the channel carries the same wires out of the mouth.
 set mouth $::env(BICM_CHANNEL_MOUTH)
+set table_top 0
+foreach inst [dict values $tables] {
+    set table_top [expr {max($table_top, [ord::dbu_to_microns [[$inst getBBox] yMax]] + $halo)}]
+}
 dict for {engine sides} $frames {
     dict for {side inst} $sides {
         set box [$inst getBBox]
         set y_max [expr {[ord::dbu_to_microns [$box yMin]] - $halo}]
-        set y_min [expr {[ord::dbu_to_microns [$box yMin]] - $channel}]
+        if {$engine == 0} {
+            set y_min $table_top
+        } else {
+            set below [dict get $frames [expr {$engine - 1}] $side]
+            set y_min [expr {[ord::dbu_to_microns [[$below getBBox] yMax]] + $side_halo}]
+        }
         if {$side eq "a"} {
             set x_max [ord::dbu_to_microns [$box xMax]]
             set x_min [expr {$x_max - $mouth}]
@@ -153,6 +164,23 @@ dict for {engine sides} $frames {
             set x_max [expr {$x_min + $mouth}]
         }
         create_blockage -region [list $x_min $y_min $x_max $y_max] -soft
+    }
+}
+
+# SRAM corners
+# Wires that leave a channel for the rows beside its SRAMs turn at the pin
+# edge's corners, where the SRAM already takes part of the gcell. Soft
+# blockages beside each corner keep global placement's cells out of the way.
+set corner $::env(BICM_SRAM_CORNER)
+dict for {engine sides} $frames {
+    dict for {side inst} $sides {
+        set box [$inst getBBox]
+        set x_min [expr {[ord::dbu_to_microns [$box xMin]] - $side_halo}]
+        set x_max [expr {[ord::dbu_to_microns [$box xMax]] + $side_halo}]
+        set y_min [expr {[ord::dbu_to_microns [$box yMin]] - $halo - $corner / 2}]
+        set y_max [expr {[ord::dbu_to_microns [$box yMin]] + $corner}]
+        create_blockage -region [list [expr {$x_min - $corner}] $y_min $x_min $y_max] -soft
+        create_blockage -region [list $x_max $y_min [expr {$x_max + $corner}] $y_max] -soft
     }
 }
 
