@@ -505,10 +505,10 @@ Floorplan
 =============  ===================================  ==============================================
 region         place                                contents
 =============  ===================================  ==============================================
-south row      y below about 380 um                 clock and ring pins and the ring node at the
+south row      y below about 400 um                 clock and ring pins and the ring node at the
                                                     west end, the five table SRAMs with pins up,
                                                     the arbiter beside and above them
-engine         four stripes of about 485 um above   write side at the west, SRAM A and SRAM B side
+engine         four stripes of about 475 um above   write side at the west, SRAM A and SRAM B side
 stripes        the south row, engine 0 lowest       by side with pins down and a gap of about
                                                     500 um, a channel of about 110 um under both,
                                                     pass 2 and the read side in the gap, banks and
@@ -519,7 +519,7 @@ east edge                                           each engine's cell pins at i
 north edge                                          scan pins across the width
 =============  ===================================  ==============================================
 
-A stripe is 336.46 um of SRAM, the 110 um channel and some 40 um of rows. Its
+A stripe is 336.46 um of SRAM, the 110 um channel and some 27 um of rows. Its
 width is the 200 um west band, two SRAMs (1,569 um), the 500 um gap and about
 750 um for the write side and the east end. Data registers sit at the SRAM
 pins, bit-sliced along the channel. Pass 2 and the staging sit in the gap, so

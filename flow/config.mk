@@ -66,7 +66,7 @@ export MACRO_PLACE_HALO = 20 20
 # there is area that the cells, at about 90% of the free rows, can't spare.
 export BICM_MACRO_HALO = 20
 export BICM_MACRO_SIDE_HALO = 5
-export BICM_SOUTH_ROW = 380
+export BICM_SOUTH_ROW = 400
 export BICM_SRAM_CHANNEL = 110
 export BICM_SRAM_GAP = 500
 export BICM_SRAM_WEST_SHARE = 0.4

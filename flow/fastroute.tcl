@@ -8,5 +8,8 @@ set_routing_layers -signal Metal2-Metal5 -clock Metal4-Metal5
 # made it carry most of the overflow at the channel mouths.
 set_global_routing_layer_adjustment Metal2 0.65
 set_global_routing_layer_adjustment Metal3 0.35
-set_global_routing_layer_adjustment Metal4 0.15
-set_global_routing_layer_adjustment Metal5 0.15
+# No cell or SRAM has a signal pin on Metal4 or Metal5, so they keep only
+# 0.1 for the router's jogs. At 0.15 the wires that turn past the SRAMs'
+# corners overflowed by a track.
+set_global_routing_layer_adjustment Metal4 0.10
+set_global_routing_layer_adjustment Metal5 0.10
