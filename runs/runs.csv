@@ -28,3 +28,9 @@ r16,2026-12-24,7a55c7b,place,0.930,0.000,0.084,,,3368907,88.3,soft blockages ove
 r16,2026-12-24,7a55c7b,cts,0.796,0.000,0.097,,,3545784,,hold repair after the tree on the flow's wire values; slow hold 0.228; 817 hold cells; all 22 schedule groups within 150 ps at both corners at this stage
 r16,2026-12-24,7a55c7b,grt,,,,174,,,,151 gcell edges over the adjusted capacity (r13 1153 on 846); 1000 hold buffers added at this stage; detailed routing not started
 r17,2026-12-24,7a55c7b,place,0.826,0.000,0.084,,,3364201,88.1,synthesis trees built to stay (not kept): 83.3% at floorplan with scan flops against 81.8%; slow hold 0.281
+r22,2026-12-24,5128a19,place,1.040,0.000,0.084,,,3365425,88.2,table SRAMs 20 um apart; soft blockages at the frame SRAMs' pin-edge corners; mouth blockages down to the row below; slow hold 0.281
+r22,2026-12-24,5128a19,cts,0.824,0.000,0.052,,,3540803,,fast hold 0.052 at output port cell0_tuser[0] (registers repaired to 0.100); slow hold 0.095
+r22,2026-12-24,5128a19,grt,,,,112,,,,88 gcell edges (r16 174 on 151); 112 on 98 after the stage's repairs; table gaps 42 tracks against 23
+r23,2026-12-24,362918e,place,0.912,0.000,0.084,,,3364921,88.2,south row 400 um in place of 380; Metal4 and Metal5 adjustments 0.10; slow hold 0.282
+r23,2026-12-24,362918e,cts,0.832,0.000,0.093,,,3552920,,slow hold 0.186; all 22 schedule groups within 150 ps at both corners; ring balance +0.239/+0.016
+r23,2026-12-24,362918e,grt,,,,17,,,,16 gcell edges; 42 on 38 after the stage's repairs; detailed routing not started; mouths of 150 um (21 tracks) and corner blockages of 40 um (532) not kept
