@@ -654,10 +654,10 @@ Floorplan
 =============  ===================================  ==============================================
 region         place                                contents
 =============  ===================================  ==============================================
-south row      y below about 380 um                 clock and ring pins and the ring node at the
+south row      y below about 400 um                 clock and ring pins and the ring node at the
                                                     west end, the five table SRAMs with pins up,
                                                     the arbiter beside and above them
-engine         four stripes of about 485 um above   SRAM A and SRAM B side by side with pins down
+engine         four stripes of about 475 um above   SRAM A and SRAM B side by side with pins down
 stripes        the south row, engine 0 lowest       and a gap of about 500 um, a channel of about
                                                     110 um under both, the write side (both
                                                     passes) and the read side in the gap, banks
@@ -668,7 +668,7 @@ east edge                                           each engine's cell pins at i
 north edge                                          scan pins across the width
 =============  ===================================  ==============================================
 
-A stripe is 336.46 um of SRAM, the 110 um channel and some 40 um of rows. Its
+A stripe is 336.46 um of SRAM, the 110 um channel and some 27 um of rows. Its
 width is the 200 um west band, about 180 um of rows, two SRAMs (1,569 um),
 the 500 um gap and about 570 um at the east end. Data registers sit at the
 SRAM pins, bit-sliced along the channel.
@@ -682,7 +682,7 @@ back along the channel to the write queue a cycle of its own. Pass 1 writes
 both SRAMs from the same place, so no read or write bus is longer than one
 SRAM width.
 
-The gap is 500 x 485 um, 0.24 mm2 of rows, which hold 0.15 mm2 of cells at
+The gap is 500 x 475 um, 0.24 mm2 of rows, which hold 0.15 mm2 of cells at
 62%. The write and read sides are planned at 0.28 mm2 together and need
 0.45 mm2 of rows, so about half of them spreads along the channels and, as in
 the layout of run r11, into the next stripe through the channel mouths. A

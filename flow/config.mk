@@ -66,12 +66,17 @@ export MACRO_PLACE_HALO = 20 20
 # there is area that the cells, at about 90% of the free rows, can't spare.
 export BICM_MACRO_HALO = 20
 export BICM_MACRO_SIDE_HALO = 5
-export BICM_SOUTH_ROW = 380
+export BICM_SOUTH_ROW = 400
 export BICM_SRAM_CHANNEL = 110
 export BICM_SRAM_GAP = 500
 export BICM_SRAM_WEST_SHARE = 0.4
 export BICM_TABLE_WEST = 250
 export BICM_CHANNEL_MOUTH = 100
+# Wires that climb past the table SRAMs have only the gaps between them,
+# where the SRAMs block Metal2 and Metal4 on either side. 10 um gaps took up
+# to 32 vertical wires where 22 fit.
+export BICM_TABLE_GAP = 20
+export BICM_SRAM_CORNER = 20
 
 # Scan
 # Flops become scan flops before the grid, which the swap can't follow, and
