@@ -6,6 +6,7 @@
 # long (run r06). Setup is repaired once more on the legal places, with the
 # latencies of flow/ideal_latency.tcl, and the cells are legalized again.
 source $::env(LAYER_PARASITICS_FILE)
+source [file join [file dirname [info script]] port_buffers.tcl]
 estimate_parasitics -placement
 repair_timing -setup -repair_tns 100
 detailed_placement
