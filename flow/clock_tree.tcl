@@ -13,8 +13,8 @@ source [file join [file dirname [info script]] skew_schedule.tcl]
 # Scheduled offsets
 # The tree builder pads every register to match the early groups, which
 # cost run r13 about 0.27 ns of register insertion at slow. The early
-# groups are built at the mean instead, and the hook after the tree takes
-# each of them from an earlier node of the tree.
+# groups are built at the mean instead, and the hook after the tree gives
+# them a branch of their own.
 foreach entry $skew_schedule {
     lassign $entry group instances pin slow fast
     if {$slow == 0.0} continue
@@ -109,8 +109,7 @@ foreach inst [$block getInsts] {
 # back past the clock entry's side of the core. Each gate on the clock
 # root goes to the point of its loads' box (5% to 95% quantiles in x and
 # y) that is nearest to the clock mux. Gates behind gates stay where the
-# placer put them: moving them in the same way made the tree 0.04 to
-# 0.1 ns later.
+# placer put them: moving them too made the tree 0.04 to 0.23 ns later.
 proc quantile {values share} {
     set sorted [lsort -real $values]
     return [lindex $sorted [expr {int($share * ([llength $sorted] - 1))}]]

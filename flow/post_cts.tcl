@@ -106,12 +106,10 @@ puts "Late leaves moved: $moved"
 # groups, and from it a chain of buffers, one every millimetre at most, to
 # the group's pin or to the clock pin of the gate copy in front of it. The
 # root of the seven farthest groups hangs on the clock mux itself, which
-# brings them 0.16 ns earlier for 0.02 ns more on every register, and the
-# others on the first buffer after the mux. The trim below then delays each
-# group to its offset. Buffers of the old branches that drive nothing are
-# removed.
-set block [ord::get_db_block]
-set micron [$block getDbUnitsPerMicron]
+# brought frame SRAM 3b into its fast window for 0.06 ns more on the
+# register mean, and the others on the first buffer after the mux. The trim
+# below then delays each group to its offset. Buffers of the old branches
+# that drive nothing are removed.
 set buffer_master [[ord::get_db] findMaster sg13g2_buf_16]
 set core_root [[[$block findInst u_core_clk_mux.u_mux] findITerm X] getNet]
 set first {}
