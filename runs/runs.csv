@@ -35,3 +35,11 @@ r22,2026-12-24,5128a19,grt,,,,112,,,,88 gcell edges (r16 174 on 151); 112 on 98 
 r23,2026-12-24,362918e,place,0.912,0.000,0.084,,,3364921,88.2,south row 400 um in place of 380; Metal4 and Metal5 adjustments 0.10; slow hold 0.282
 r23,2026-12-24,362918e,cts,0.832,0.000,0.093,,,3552920,,slow hold 0.186; all 22 schedule groups within 150 ps at both corners; ring balance +0.239/+0.016
 r23,2026-12-24,362918e,grt,,,,17,,,,16 gcell edges; 42 on 38 after the stage's repairs; detailed routing not started; mouths of 150 um (21 tracks) and corner blockages of 40 um (532) not kept
+r18,2026-12-24,pre-9c5eab4,cts,,,,,,,,tree step alone on run r13's placement: builder latency 2.010-3.130 ns with the offsets asked of it and 2.597-2.865 without; 2.443-2.737 without offsets and with SRAM gate copies and engine gates moved
+r18,2026-12-24,pre-9c5eab4,cts,0.604,0.000,-0.004,,,,,flow tree step with SRAMs tapped from tree nodes and the ring tree at the core mean: latest register 2.875 mean 2.726 ring_clk 2.731 scan_clk 2.924 ns at slow; every clock check passes at this stage; not routed
+r19,2026-12-24,9c5eab4,cts,-0.023,-0.023,-0.013,,,,,r13 placement; early groups on a branch of their own; latest register 2.822 mean 2.719 ring_clk 2.750 scan_clk 2.856 ns at slow; all 22 groups in window; slow hold 0.021
+r19,2026-12-24,9c5eab4,grt,,,,1055,,,,784 gcell edges over the adjusted capacity; 0 short of tracks
+r19,2026-12-24,9c5eab4,route,0.729,0.000,0.092,,0,,,latest register 3.018 mean 2.761 ring_clk 2.825 scan_clk 3.051 ns at slow; 20 of 22 groups at slow (frame_sram_3a 151 ps and capture_0 192 ps off) and 22 at fast; hold buffers 0.59%
+r20,2026-12-24,94b662d,cts,0.037,0.000,0.007,,,,,94b662d with -apply_ndr full added to CTS_ARGS (not committed); floorplan and placement rebuilt and equal to run r13's; slow hold 0.074
+r20,2026-12-24,94b662d,grt,,,,1999,,,,1522 gcell edges over the adjusted capacity; 3 short of tracks; the rules nearly double the overflow of run r19
+r20,2026-12-24,94b662d,route,0.728,0.000,0.100,,0,,,latest register 2.990 mean 2.749 ring_clk 2.851 scan_clk 3.019 ns at slow; 20 of 22 groups at slow (capture_0 and capture_1 159 ps off); hold buffers 1.16%; setting not kept
