@@ -43,3 +43,5 @@ r19,2026-12-24,9c5eab4,route,0.729,0.000,0.092,,0,,,latest register 3.018 mean 2
 r20,2026-12-24,94b662d,cts,0.037,0.000,0.007,,,,,94b662d with -apply_ndr full added to CTS_ARGS (not committed); floorplan and placement rebuilt and equal to run r13's; slow hold 0.074
 r20,2026-12-24,94b662d,grt,,,,1999,,,,1522 gcell edges over the adjusted capacity; 3 short of tracks; the rules nearly double the overflow of run r19
 r20,2026-12-24,94b662d,route,0.728,0.000,0.100,,0,,,latest register 2.990 mean 2.749 ring_clk 2.851 scan_clk 3.019 ns at slow; 20 of 22 groups at slow (capture_0 and capture_1 159 ps off); hold buffers 1.16%; setting not kept
+r24,2026-12-24,4929cd6,route,0.901,0.000,0.100,193,,,81.6,slimmer write side on the r16 floorplan; 76.0% at floorplan; latest register 3.241 ring 3.278 scan 3.300 ns at slow; sign-off electrical fails on core_rst_n without a port buffer
+r24,2026-12-24,6221c88,route,0.885,0.000,0.114,11,,,81.7,second build with runs r22 and r23 and the port buffers; latest register 3.374 ring 3.545 scan 3.566 ns at slow; hold buffers 1.73%
