@@ -113,7 +113,7 @@ export SKIP_CTS_REPAIR_TIMING = 1
 # Routing
 export MIN_ROUTING_LAYER = Metal2
 export MAX_ROUTING_LAYER = Metal5
-export PRE_GLOBAL_ROUTE_TCL = $(FASTROUTE_TCL)
+export PRE_GLOBAL_ROUTE_TCL = $(BICM_FLOW)/global_route.tcl
 
 # Timing ECO after detailed routing
 # Sign-off reads the slow corner with RC 11% over the rules that the ECO

@@ -3,8 +3,9 @@
 # registers straight on the port, as it did with core_rst_n after the tree
 # in run r24. Each input port that reaches logic other than a buffer, a delay
 # cell or an antenna diode gets a buffer of its own again, ahead of every
-# load, and the port nets are then kept from later repair. Clock inputs are
-# left to the tree.
+# load, and the port nets are then kept from the repairs of placement and
+# the tree (flow/global_route.tcl frees them for the antenna repair). Clock
+# inputs are left to the tree.
 set clock_ports {}
 foreach clock [all_clocks] {
     foreach source [get_property $clock sources] {
