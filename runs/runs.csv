@@ -29,3 +29,6 @@ r16,2026-12-24,7a55c7b,cts,0.796,0.000,0.097,,,3545784,,hold repair after the tr
 r16,2026-12-24,7a55c7b,grt,,,,174,,,,151 gcell edges over the adjusted capacity (r13 1153 on 846); 1000 hold buffers added at this stage; detailed routing not started
 r17,2026-12-24,7a55c7b,place,0.826,0.000,0.084,,,3364201,88.1,synthesis trees built to stay (not kept): 83.3% at floorplan with scan flops against 81.8%; slow hold 0.281
 r21,2026-12-24,1557a12,synth,,,,,,2511889,,write side to its plan: eng_write 13667 to 9207 logic cells and 2373 to 2049 flops an engine; 124982 cells and 3007968 um2 with scan flops in all
+r25,2026-12-24,fc9debe,place,0.820,0.000,0.084,,,3140124,82.3,engines fenced to their stripes and legalized there; every engine cell in its stripe; shared units all in the south row; worst path a table SRAM read; slow hold 0.281; 76.0% at floorplan with scan flops
+r25,2026-12-24,fc9debe,cts,0.699,0.000,0.085,,,3329157,,engine gates in the middle of their stripes' gaps; latest register 3.288 and mean 3.215 ns at slow at this stage; ring_clk 3.461 and scan_clk 3.507; 22 of 22 groups at both corners; slow hold 0.184; routing not started
+r26,2026-12-24,fc9debe,cts,,,,,,,,tree builder alone on the r25 placement: without the SRAM offsets register mean 2.774 and latest 2.848 ns at slow against 3.215 and 3.290 with them; gates at channel height 3.255; SRAM pins on buffers of their own 3.615; not in the flow
