@@ -7,12 +7,22 @@ read_sdc $::env(BICM_SDC)
 source [file join [file dirname [info script]] fastroute.tcl]
 set_wire_rc -clock -layers {Metal5 Metal4}
 
-# Scheduled offsets
-# The tree builder turns a latency set on a clock pin into skew of its own
-# and then drops it, so each early group of the schedule is asked for here.
+# SRAM clock pins off the tree
+# Asked for the schedule's early SRAM clocks, the tree builder padded every
+# register so that the frame SRAMs, which sit behind their engine gates,
+# came 1.00 ns ahead (run r26). The SRAM clock pins are therefore taken off
+# their nets, so that the builder balances the registers alone, and
+# post_cts.tcl hangs them on branches of their own. Both hooks run in one
+# session, so each pin's net is kept in a global.
 source [file join [file dirname [info script]] skew_schedule.tcl]
+set ::sram_clock_nets {}
 foreach entry $skew_schedule {
     lassign $entry group instances pin slow fast
     if {$slow == 0.0} continue
-    set_clock_latency $slow [get_pins -of_objects [get_cells $instances] -filter "name == $pin"]
+    foreach sta_pin [get_pins -of_objects [get_cells $instances] -filter "name == $pin"] {
+        set iterm [sta::sta_to_db_pin $sta_pin]
+        unset_clock_latency $sta_pin
+        lappend ::sram_clock_nets [list $group [[$iterm getInst] getName] $pin [[$iterm getNet] getName]]
+        $iterm disconnect
+    }
 }

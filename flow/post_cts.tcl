@@ -24,15 +24,141 @@ proc group_arrival {pins corner} {
     return [expr {[tcl::mathop::+ {*}$times] / [llength $times]}]
 }
 
+# SRAM clock branches
+# Each SRAM clock pin that clock_tree.tcl took off goes back on its own
+# clock's tree through a buf_16 of its own, and the trim below brings each
+# pin to its window. A frame SRAM's buffer is fed from the first buffer of
+# its engine gate's tree where that is early enough, else from the gate
+# itself. The table SRAMs are clocked by the core clock without a gate, and
+# their buffers form a chain along the table row from a tap at the tree's
+# root buffer, nearest SRAM first.
+set block [ord::get_db_block]
+set mean_slow [mean_clock_arrival core_clk slow]
+
+proc net_driver {net} {
+    foreach term [$net getITerms] {
+        if {[$term isOutputSignal]} { return $term }
+    }
+    return {}
+}
+
+proc term_name {term} {
+    return [[$term getInst] getName]/[[$term getMTerm] getName]
+}
+
+proc clock_buffer {name source x y loads} {
+    set block [ord::get_db_block]
+    set buffer [odb::dbInst_create $block [[ord::get_db] findMaster sg13g2_buf_16] $name]
+    set net [odb::dbNet_create $block $name]
+    $net setSigType CLOCK
+    [$buffer findITerm A] connect $source
+    [$buffer findITerm X] connect $net
+    foreach load $loads { $load connect $net }
+    $buffer setLocation $x $y
+    $buffer setPlacementStatus PLACED
+    return $net
+}
+
+set branches {}
+foreach sram $::sram_clock_nets {
+    lassign $sram group name pin root
+    dict lappend branches $root [list $group [[$block findInst $name] findITerm $pin]]
+}
+dict for {root srams} $branches {
+    set gate_net [$block findNet $root]
+    set gate_out [net_driver $gate_net]
+    set gate [$gate_out getInst]
+
+    # Table SRAMs
+    if {[[$gate getMaster] getName] ne "sg13g2_slgcp_1"} {
+        set tap $gate_out
+        foreach term [$gate_net getITerms] {
+            if {[$term isInputSignal] && [string match sg13g2_buf_* [[[$term getInst] getMaster] getName]]} {
+                set tap [[$term getInst] findITerm X]
+            }
+        }
+        lassign [$tap getAvgXY] found x y
+        set chain [clock_buffer [lindex $srams 0 0]_clock_tap [$tap getNet] $x $y {}]
+        set order {}
+        foreach sram $srams {
+            lassign [[lindex $sram 1] getAvgXY] found pin_x pin_y
+            lappend order [list [expr {abs($pin_x - $x) + abs($pin_y - $y)}] {*}$sram $pin_x $pin_y]
+        }
+        foreach sram [lsort -integer -index 0 $order] {
+            lassign $sram distance group iterm pin_x pin_y
+            set chain [clock_buffer ${group}_clock_branch $chain $pin_x $pin_y [list $iterm]]
+        }
+        estimate_parasitics -placement
+        continue
+    }
+
+    # Frame SRAMs
+    set offset [lindex [lsearch -inline -index 0 $skew_schedule [lindex $srams 0 0]] 3]
+    set target [expr {$mean_slow + $offset}]
+
+    set tree_roots {}
+    foreach term [$gate_net getITerms] {
+        if {[$term isInputSignal]} { lappend tree_roots $term }
+    }
+    set tree_out [[[lindex $tree_roots 0] getInst] findITerm X]
+    set tree_arrival [pin_arrival [term_name $tree_out] slow]
+    set source $tree_out
+
+    # Gate up the tree
+    # Where the tree builder delayed the gate's clock pin to balance a short
+    # gated tree, the gate itself is too late. Its clock pin then moves up
+    # the tree by one buffer or more, until the gate is 0.45 ns ahead of the
+    # offset, and the gate's own tree is held back by buf_4 stages until its
+    # root is where the builder put it. odb refuses to reconnect a dont_touch
+    # instance, so the gate's mark is lifted meanwhile.
+    if {$tree_arrival > $target - 0.20} {
+        set source $gate_out
+        set clock_pin [$gate findITerm CLK]
+        for {set step 0} {$step < 3} {incr step} {
+            if {$step > 0 && [pin_arrival [term_name $gate_out] slow] <= $target - 0.45} break
+            set buffer [[net_driver [$clock_pin getNet]] getInst]
+            if {![string match sg13g2_buf_* [[$buffer getMaster] getName]]} break
+            set keep [$gate isDoNotTouch]
+            $gate setDoNotTouch 0
+            $clock_pin disconnect
+            $clock_pin connect [[$buffer findITerm A] getNet]
+            $gate setDoNotTouch $keep
+            estimate_parasitics -placement
+        }
+    }
+
+    lassign [$source getAvgXY] found x y
+    foreach sram $srams {
+        lassign $sram group iterm
+        clock_buffer ${group}_clock_branch [$source getNet] $x $y [list $iterm]
+    }
+    estimate_parasitics -placement
+
+    if {$source eq $gate_out} {
+        set tree_pins [get_pins [lmap term $tree_roots {term_name $term}]]
+        for {set step 0} {$step < 6} {incr step} {
+            if {[pin_arrival [term_name $tree_out] slow] >= $tree_arrival - 0.05} break
+            insert_buffer -load_pins $tree_pins -buffer_cell sg13g2_buf_4 \
+                -buffer_name ${group}_tree_hold -net_name ${group}_tree_hold
+            estimate_parasitics -placement
+        }
+    }
+    puts [format "%s: branches from %s, gate %.3f ns, its tree %.3f ns (%.3f before)" \
+        [$gate getName] [term_name $source] [pin_arrival [term_name $gate_out] slow] \
+        [pin_arrival [term_name $tree_out] slow] $tree_arrival]
+}
+global_connect
+estimate_parasitics -placement
+set mean_slow [mean_clock_arrival core_clk slow]
+
 # Trim of early groups
 # A group that the tree left more than 50 ps earlier than its slow offset is
 # delayed by buffers on its own pins.
-set mean_slow [mean_clock_arrival core_clk slow]
 foreach entry $skew_schedule {
     lassign $entry group instances pin slow fast
     if {$slow == 0.0} continue
     set pins [get_pins -of_objects [get_cells $instances] -filter "name == $pin"]
-    for {set step 0} {$step < 8} {incr step} {
+    for {set step 0} {$step < 12} {incr step} {
         set offset [expr {[group_arrival $pins slow] - $mean_slow}]
         if {$offset > $slow - 0.05} break
         insert_buffer -load_pins $pins -buffer_cell sg13g2_buf_4 \
