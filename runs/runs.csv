@@ -32,3 +32,5 @@ r21,2026-12-24,1557a12,synth,,,,,,2511889,,write side to its plan: eng_write 136
 r25,2026-12-24,fc9debe,place,0.820,0.000,0.084,,,3140124,82.3,engines fenced to their stripes and legalized there; every engine cell in its stripe; shared units all in the south row; worst path a table SRAM read; slow hold 0.281; 76.0% at floorplan with scan flops
 r25,2026-12-24,fc9debe,cts,0.699,0.000,0.085,,,3329157,,engine gates in the middle of their stripes' gaps; latest register 3.288 and mean 3.215 ns at slow at this stage; ring_clk 3.461 and scan_clk 3.507; 22 of 22 groups at both corners; slow hold 0.184; routing not started
 r26,2026-12-24,fc9debe,cts,,,,,,,,tree builder alone on the r25 placement: without the SRAM offsets register mean 2.774 and latest 2.848 ns at slow against 3.215 and 3.290 with them; gates at channel height 3.255; SRAM pins on buffers of their own 3.615; not in the flow
+r28,2026-12-24,49d796c,cts,0.502,0.000,0.078,,,3296445,,SRAM clock pins off the tree builder's nets and hung on branches of their own after it; core_clk latest register 2.982 and mean 2.831 ns at slow at this stage; ring_clk 3.079 and scan_clk 3.091; 22 of 22 groups at both corners; slow hold 0.233; routing not started
+r29,2026-12-24,edae2ca,cts,0.403,0.000,-0.006,,,3299439,,trials of the r28 hooks on the r25 placement: table SRAMs left to the tree builder padded it again to 3.321 ns; engine 3 hung on its gate without moving the gate gave latest 3.098 and mean 2.907 ns; not in the flow
