@@ -170,22 +170,33 @@ foreach entry $skew_schedule {
 # Ring tree to the core mean
 # In shift mode scan_clk drives both trees, and every scan flop sits on the
 # scan_en port path, so the ring tree is delayed at its root until its mean
-# is 0.12 ns past the core tree's at slow. In shift the ring's output ports
-# count their hold from the mean of all registers, and the delay cells
-# shrink at fast: stopping 0.15 ns short missed that hold by 18 ps at
-# sign-off, and stopping at the core mean left 17 ps (run r13).
-# The mux itself is kept from repair, so each delay cell goes in front of
-# the loads of its output.
+# is within 0.05 ns of the core tree's at slow. The mux itself is kept from
+# repair, so each delay cell goes in front of the loads of its output.
 set ring_root [get_pins u_ring_clk_mux.u_mux/X]
 for {set step 0} {$step < 16} {incr step} {
     set gap [expr {$mean_slow - [mean_clock_arrival ring_clk slow]}]
-    if {$gap <= -0.12} break
+    if {$gap <= 0.05} break
     set cell [expr {$gap > 0.9 ? "sg13g2_dlygate4sd3_1" : "sg13g2_buf_2"}]
     set loads [get_pins -of_objects [get_nets -of_objects $ring_root] -filter "direction == input"]
     insert_buffer -load_pins $loads -buffer_cell $cell \
         -buffer_name ring_clk_balance -net_name ring_clk_balance
     estimate_parasitics -placement
 }
+
+# Hold of the ring's output ports
+# In shift the ring's output ports count their hold from the mean of all
+# registers, and the ring tree's delay cells shrink more from slow to fast
+# than the core tree does. Run r13 kept 17 ps at sign-off only by holding
+# the whole ring tree 0.12 ns past the core mean, which took ring_clk and
+# scan_clk insertion 0.2 ns past the core tree's. Each output port gets a
+# delay cell behind its flop instead, well within the port budgets of 20 ns
+# (func) and 8 ns (shift). The cells carry the hold repair's prefix, so the
+# hold buffer check counts them.
+foreach port [get_ports {ring_out_valid ring_out_data[*]}] {
+    insert_buffer -net [get_nets -of_objects $port] -buffer_cell sg13g2_dlygate4sd3_1 \
+        -buffer_name hold_ring_out -net_name hold_ring_out
+}
+estimate_parasitics -placement
 
 # Schedule as built
 set report [open $::env(REPORTS_DIR)/4_clock_schedule.txt w]
