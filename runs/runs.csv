@@ -40,3 +40,8 @@ r25,2026-12-24,fc9debe,cts,0.699,0.000,0.085,,,3329157,,engine gates in the midd
 r26,2026-12-24,fc9debe,cts,,,,,,,,tree builder alone on the r25 placement: without the SRAM offsets register mean 2.774 and latest 2.848 ns at slow against 3.215 and 3.290 with them; gates at channel height 3.255; SRAM pins on buffers of their own 3.615; not in the flow
 r28,2026-12-24,49d796c,cts,0.502,0.000,0.078,,,3296445,,SRAM clock pins off the tree builder's nets and hung on branches of their own after it; core_clk latest register 2.982 and mean 2.831 ns at slow at this stage; ring_clk 3.079 and scan_clk 3.091; 22 of 22 groups at both corners; slow hold 0.233; routing not started
 r29,2026-12-24,edae2ca,cts,0.403,0.000,-0.006,,,3299439,,trials of the r28 hooks on the r25 placement: table SRAMs left to the tree builder padded it again to 3.321 ns; engine 3 hung on its gate without moving the gate gave latest 3.098 and mean 2.907 ns; not in the flow
+r31,2026-12-24,311a424,cts,0.341,0.000,0.075,,,,,engine stripes and SRAM clock branches as merged; latest register 3.006 and mean 2.879 ns at slow; ring_clk 3.081 and scan_clk 3.114; 22 of 22 groups at both corners; ring balance +0.185/-0.002; slow hold 0.270
+r31,2026-12-24,311a424,route,0.418,0.000,0.100,13729,0,3324507,,first routed layout of the stripes and SRAM branches; latest register 3.038 and mean 2.810 ns at slow; ring_clk 3.152 and scan_clk 3.185; skew 0.423/0.215; 17 of 22 groups at slow and 22 at fast; ring balance +0.325/+0.104 fails; hold buffers 0.51%; trunks detour round the SRAM rows; 6626 gcell edges; one antenna net (scan_en) in the router's log
+r32,2026-12-24,f041bf8,cts,0.466,0.000,0.079,,,,,ring tree to within 0.05 ns of the core mean and a delay cell on each ring output port; ring mean 2.915 against core mean 2.874 ns at slow in the hook; clock checks give latest register 3.007, ring_clk 2.978 and scan_clk 3.066 ns at slow, 22 of 22 groups at both corners, ring balance +0.084/-0.046; slow hold 0.263
+r32,2026-12-24,f041bf8,route,0.404,0.000,0.100,8903,0,3327693,,latest register 3.009 and mean 2.802 ns at slow; ring_clk 3.035 and scan_clk 3.073; skew 0.402/0.216; 20 of 22 groups at slow (table_sram_3 163 ps and capture_0 158 ps late) and 22 at fast; ring balance +0.216/+0.055; hold buffers 0.45%; 5199 gcell edges; route check fails on the scan_en antenna; equivalence proved in 17 s; 32 of 32 chains shift
+r33,2026-12-24,f041bf8,route,0.756,0.000,0.096,8,0,3331687,,trial without the stripe hooks in flow/config.mk (placed WNS 1.071); 7 gcell edges; latest register 3.131 and mean 2.985 ns at slow; ring_clk 3.072 and scan_clk 3.165; skew 0.281/0.140; 21 of 22 groups at slow (frame_sram_0a 164 ps early); ring balance +0.072/-0.011; hold buffers 1.55%; three ring input antennas; not kept
