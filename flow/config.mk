@@ -88,10 +88,6 @@ export POST_GLOBAL_PLACE_TCL = $(BICM_FLOW)/scan_enable.tcl
 export PDN_TCL = $(BICM_FLOW)/pdn.tcl
 
 # Placement
-# Each engine is fenced to its stripe through global and detailed placement.
-export PRE_GLOBAL_PLACE_SKIP_IO_TCL = $(BICM_FLOW)/stripes.tcl
-export PRE_DETAIL_PLACE_TCL = $(BICM_FLOW)/stripes_legalize.tcl
-export BICM_STRIPE_WEST = 0
 export PRE_GLOBAL_PLACE_TCL = $(BICM_FLOW)/place.tcl
 export GPL_TIMING_DRIVEN = 1
 export GPL_ROUTABILITY_DRIVEN = 1
