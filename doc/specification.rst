@@ -751,6 +751,15 @@ pointer registers of each engine, with the offset at slow and at fast, the
 reason, and the arrivals in the routed database, each within 150 ps of its
 corner's figure.
 
+The SRAM clock pins are not part of the balanced tree. A frame SRAM's clock
+comes through its engine's gate, which sits among the engine's registers,
+and the gate's tree reaches the SRAM no earlier than the registers. Balanced
+together, the registers would be padded to 1.00 ns past the SRAMs, about
+0.3 ns over what they need alone. So the tree is built for the registers
+only, and each SRAM clock pin then gets a buffer of its own near the root of
+its engine gate's tree (a table SRAM, which has no gate, on a chain from the
+root buffer), trimmed to its offset.
+
 In ``shift`` every scan flop lies on the ``scan_en`` port path, so the ring
 tree is balanced to the core tree's mean within 0.3 ns, and no scheduled flop
 group sits more than 0.9 ns from the mean. SRAM clock pins are not flops and
