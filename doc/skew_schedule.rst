@@ -1,5 +1,5 @@
 .. doc/gen_skew_schedule.py generated this file from flow/skew_schedule.tcl
-   and the clock check files of run r13, the routed layout of commit f0214e9. Run
+   and the clock check files of run r34, the layout of commit e23155a. Run
    python3 doc/gen_skew_schedule.py --checks DIR --run NAME, with --checks
    once for each stage, to refresh it.
    Do not edit by hand.
@@ -15,10 +15,18 @@ register of core_clk, at one corner. An arrival is taken midway between
 the early and the late arrival, so the 5% derates cancel. The SRAM clock
 pins are not part of the mean.
 
-The flow asks the tree builder for the early groups before the tree
-(``flow/clock_tree.tcl``) and trims any group that comes out more than
-50 ps early with buffers on its own pins after it (``flow/post_cts.tcl``).
-The schedule itself is kept once, in ``flow/skew_schedule.tcl``.
+The tree builder balances the registers alone. Before the tree the flow
+takes the SRAM clock pins off their nets (``flow/clock_tree.tcl``), and
+after it (``flow/post_cts.tcl``) hangs each of them back on a buffer of
+its own: a frame SRAM near the root of its engine gate's tree, a table
+SRAM on a chain along the table row from the root buffer. Any group that
+then comes out more than 50 ps early is trimmed with buffers on its own
+pins. Asked for the early groups directly, the builder delayed every
+register instead, which cost about 0.3 ns of insertion (runs r26 and
+r28). The ring tree is delayed at its root to within 0.05 ns of the core
+tree's mean, and each ring output port has a delay cell behind its flop
+for its hold in shift mode. The schedule itself is kept once, in
+``flow/skew_schedule.tcl``.
 
 Targets
 -------
@@ -132,34 +140,34 @@ repair gives them, so the check fails when no such cell exists.
 Measured on 5_route
 -------------------
 
-These figures come from run r13, the routed layout of commit f0214e9, on
-the 5_route database with extracted parasitics. Times are in ns. Skew and
+These figures come from run r34, the layout of commit e23155a, on the
+5_route database with extracted parasitics. Times are in ns. Skew and
 insertion in shift mode are those of scan_clk, which drives both trees
 there.
 
 ====================================  ==============  ==============  =====
 figure                                slow            fast            limit
 ====================================  ==============  ==============  =====
-core_clk insertion, latest sink       3.293           1.551           3.0
-core_clk registers, mean              3.135           1.447
-core_clk SRAM clock pins              2.100 to 2.201  0.980 to 1.063
-ring_clk insertion, latest sink       3.332           1.472           3.0
-ring_clk registers, mean              3.325           1.468
-scan_clk insertion, latest sink       3.380           1.568           3.0
-scan_clk registers, mean              3.183           1.464
-scan_clk SRAM clock pins              2.146 to 2.247  0.997 to 1.080
-core_clk skew, registers at the mean  0.277           0.177           0.6
-ring_clk skew, registers at the mean  0.067           0.054           0.6
-scan_clk skew, registers at the mean  0.318           0.177           0.6
-ring tree against core tree in shift  +0.192          +0.021          0.3
-groups within 150 ps                  22 of 22        22 of 22        all
+core_clk insertion, latest sink       3.130           1.448           3.0
+core_clk registers, mean              2.987           1.367
+core_clk SRAM clock pins              1.823 to 2.089  0.861 to 0.945
+ring_clk insertion, latest sink       3.078           1.363           3.0
+ring_clk registers, mean              3.063           1.358
+scan_clk insertion, latest sink       3.164           1.460           3.0
+scan_clk registers, mean              3.021           1.379
+scan_clk SRAM clock pins              1.857 to 2.123  0.873 to 0.957
+core_clk skew, registers at the mean  0.273           0.139           0.6
+ring_clk skew, registers at the mean  0.045           0.027           0.6
+scan_clk skew, registers at the mean  0.273           0.139           0.6
+ring tree against core tree in shift  +0.077          -0.009          0.3
+groups within 150 ps                  21 of 22        22 of 22        all
 ====================================  ==============  ==============  =====
 
-The hold repair left 2548 hold buffers of 25,111 um2, 0.70% of the
-3,585,628 um2 of standard cells.
+The hold repair left 6634 hold buffers of 51,719 um2, 1.55% of the
+3,331,732 um2 of standard cells.
 
 Missed at slow: core_clk insertion, ring_clk insertion, scan_clk
-insertion.
+insertion, frame_sram_0a.
 
 Missed at fast: none.
 
@@ -172,26 +180,26 @@ functional mode.
 ==============  =====  ======  ====  ======  =====  ======  ====  ======
 group           slow   built   miss  shift   fast   built   miss  shift
 ==============  =====  ======  ====  ======  =====  ======  ====  ======
-frame_sram_0a   -1.00  -0.934  66    -0.935  -0.50  -0.385  115   -0.385
-frame_sram_0b   -1.00  -1.011  11    -1.013  -0.50  -0.445  55    -0.445
-frame_sram_1a   -1.00  -0.951  49    -0.953  -0.50  -0.433  67    -0.433
-frame_sram_1b   -1.00  -1.011  11    -1.012  -0.50  -0.428  72    -0.428
-frame_sram_2a   -1.00  -1.036  36    -1.037  -0.50  -0.468  32    -0.468
-frame_sram_2b   -1.00  -0.938  62    -0.939  -0.50  -0.439  61    -0.440
-frame_sram_3a   -1.00  -1.009  9     -1.011  -0.50  -0.465  35    -0.465
-frame_sram_3b   -1.00  -1.004  4     -1.006  -0.50  -0.460  40    -0.460
-table_sram_0    -1.00  -0.987  13    -0.988  -0.50  -0.408  92    -0.408
-table_sram_1    -1.00  -0.984  16    -0.985  -0.50  -0.407  93    -0.407
-table_sram_2    -1.00  -0.991  9     -0.993  -0.50  -0.428  72    -0.428
-table_sram_3    -1.00  -0.993  7     -0.994  -0.50  -0.429  71    -0.429
-table_sram_4    -1.00  -1.010  10    -1.011  -0.50  -0.432  68    -0.432
-capture_0       +0.00  +0.067  111   +0.066  +0.00  +0.044  80    +0.044
-capture_1       +0.00  +0.055  116   +0.053  +0.00  +0.021  50    +0.021
-capture_2       +0.00  +0.012  55    +0.011  +0.00  -0.010  44    -0.010
-capture_3       +0.00  -0.016  50    -0.017  +0.00  +0.005  34    +0.005
-capture_tables  +0.00  +0.052  78    +0.051  +0.00  +0.060  79    +0.060
-bit_pointer_0   +0.00  +0.055  92    +0.053  +0.00  +0.031  66    +0.031
-bit_pointer_1   +0.00  +0.088  121   +0.087  +0.00  +0.033  43    +0.033
-bit_pointer_2   +0.00  +0.016  38    +0.015  +0.00  -0.011  34    -0.012
-bit_pointer_3   +0.00  -0.039  72    -0.040  +0.00  -0.043  52    -0.043
+frame_sram_0a   -1.00  -1.163  163   -1.164  -0.50  -0.505  5     -0.505
+frame_sram_0b   -1.00  -1.053  53    -1.054  -0.50  -0.465  35    -0.465
+frame_sram_1a   -1.00  -0.996  4     -0.996  -0.50  -0.424  76    -0.424
+frame_sram_1b   -1.00  -0.976  24    -0.976  -0.50  -0.439  61    -0.439
+frame_sram_2a   -1.00  -0.978  22    -0.979  -0.50  -0.435  65    -0.435
+frame_sram_2b   -1.00  -0.947  53    -0.947  -0.50  -0.446  54    -0.446
+frame_sram_3a   -1.00  -1.078  78    -1.078  -0.50  -0.421  79    -0.421
+frame_sram_3b   -1.00  -1.057  57    -1.057  -0.50  -0.454  46    -0.454
+table_sram_0    -1.00  -0.949  51    -0.950  -0.50  -0.503  3     -0.503
+table_sram_1    -1.00  -0.928  72    -0.928  -0.50  -0.489  11    -0.489
+table_sram_2    -1.00  -0.907  93    -0.908  -0.50  -0.475  25    -0.475
+table_sram_3    -1.00  -0.898  102   -0.898  -0.50  -0.464  36    -0.464
+table_sram_4    -1.00  -0.930  70    -0.931  -0.50  -0.469  31    -0.469
+capture_0       +0.00  +0.031  73    +0.031  +0.00  +0.019  40    +0.019
+capture_1       +0.00  +0.010  30    +0.010  +0.00  +0.006  31    +0.006
+capture_2       +0.00  +0.049  81    +0.049  +0.00  +0.022  37    +0.022
+capture_3       +0.00  +0.010  57    +0.010  +0.00  +0.011  29    +0.011
+capture_tables  +0.00  -0.058  73    -0.059  +0.00  -0.021  28    -0.021
+bit_pointer_0   +0.00  +0.006  79    +0.005  +0.00  +0.004  35    +0.004
+bit_pointer_1   +0.00  +0.041  55    +0.040  +0.00  +0.028  37    +0.028
+bit_pointer_2   +0.00  +0.037  71    +0.036  +0.00  +0.022  36    +0.022
+bit_pointer_3   +0.00  -0.048  54    -0.048  +0.00  -0.015  18    -0.015
 ==============  =====  ======  ====  ======  =====  ======  ====  ======
