@@ -49,7 +49,7 @@ proc term_name {term} {
 proc clock_buffer {name source x y loads} {
     set block [ord::get_db_block]
     set buffer [odb::dbInst_create $block [[ord::get_db] findMaster sg13g2_buf_16] $name]
-    set net [odb::dbNet_create $block $name]
+    set net [odb::dbNet_create $block ${name}_net]
     $net setSigType CLOCK
     [$buffer findITerm A] connect $source
     [$buffer findITerm X] connect $net
