@@ -1,5 +1,5 @@
 .. doc/gen_skew_schedule.py generated this file from flow/skew_schedule.tcl
-   and the clock check files of run r34, the layout of commit e23155a. Run
+   and the clock check files of run r34, the layout of commit b21202a. Run
    python3 doc/gen_skew_schedule.py --checks DIR --run NAME, with --checks
    once for each stage, to refresh it.
    Do not edit by hand.
@@ -140,7 +140,7 @@ repair gives them, so the check fails when no such cell exists.
 Measured on 5_route
 -------------------
 
-These figures come from run r34, the layout of commit e23155a, on the
+These figures come from run r34, the layout of commit b21202a, on the
 5_route database with extracted parasitics. Times are in ns. Skew and
 insertion in shift mode are those of scan_clk, which drives both trees
 there.
