@@ -55,3 +55,5 @@ r31,2026-12-24,311a424,route,0.418,0.000,0.100,13729,0,3324507,,first routed lay
 r32,2026-12-24,f041bf8,cts,0.466,0.000,0.079,,,,,ring tree to within 0.05 ns of the core mean and a delay cell on each ring output port; ring mean 2.915 against core mean 2.874 ns at slow in the hook; clock checks give latest register 3.007, ring_clk 2.978 and scan_clk 3.066 ns at slow, 22 of 22 groups at both corners, ring balance +0.084/-0.046; slow hold 0.263
 r32,2026-12-24,f041bf8,route,0.404,0.000,0.100,8903,0,3327693,,latest register 3.009 and mean 2.802 ns at slow; ring_clk 3.035 and scan_clk 3.073; skew 0.402/0.216; 20 of 22 groups at slow (table_sram_3 163 ps and capture_0 158 ps late) and 22 at fast; ring balance +0.216/+0.055; hold buffers 0.45%; 5199 gcell edges; route check fails on the scan_en antenna; equivalence proved in 17 s; 32 of 32 chains shift
 r33,2026-12-24,f041bf8,route,0.756,0.000,0.096,8,0,3331687,,trial without the stripe hooks in flow/config.mk (placed WNS 1.071); 7 gcell edges; latest register 3.131 and mean 2.985 ns at slow; ring_clk 3.072 and scan_clk 3.165; skew 0.281/0.140; 21 of 22 groups at slow (frame_sram_0a 164 ps early); ring balance +0.072/-0.011; hold buffers 1.55%; three ring input antennas; not kept
+r34,2026-12-24,b21202a,route,0.758,0.000,0.092,8,0,,,release 1.1 layout from a clean clone; latest register 3.130 ring 3.078 scan 3.164 ns at slow; 21 of 22 groups at slow and 22 of 22 at fast; hold buffers 1.55%
+r34,2026-12-24,b21202a,signoff,0.585,0.000,0.079,8,0,3331732,89,whole sign-off: SIGNOFF PASS with 29 checks; setup is shift at slow (reset recovery through the bypass); func setup 0.974; hold is shift at fast; power 85.5 mW; IR drop 0.09%
