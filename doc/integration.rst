@@ -8,8 +8,8 @@ Metal5, its supply pins are TopMetal1 straps, and TopMetal2 is left to the
 chip over the whole block. The outline and the pins have been fixed since RTL
 freeze.
 
-Unless a figure says otherwise, it comes from run r13, the routed layout of
-commit f0214e9 and of release 1.0.
+Unless a figure says otherwise, it comes from run r34, the routed layout of
+commit b21202a and of release 1.1.
 
 Signal pins
 -----------
@@ -33,7 +33,7 @@ north   Metal4  ``scan_in[i]`` and ``scan_out[i]`` side by side          64     
 ======  ======  =======================================================  ======  ============================================
 
 The positions are those that ``flow/pins.tcl`` asks for on the outline fixed
-at RTL freeze, which runs r06 and r13 used. The abstract gives the exact pin shapes.
+at RTL freeze, which runs r06, r13 and r34 used. The abstract gives the exact pin shapes.
 The south edge carries every clock and the ring, with ``core_clk`` first so
 that it enters at the southwest corner:
 
@@ -71,9 +71,9 @@ routed DEF (``make power-sources``). The chip must keep TopMetal2 at this
 pitch or closer over the block. On the layout of run r06, feeding every
 151.2 um raised the worst drop from 0.129% to 0.133%, and feeding each strap
 along its whole length gave 0.127%, so most of the drop lies in the Metal1
-rails between the TopMetal1 straps. The sign-off of run r13 read 0.11%
-(1.3 mV) at the typical corner with the bench workload's 112.8 mW, against
-the limit of 3% a rail.
+rails between the TopMetal1 straps. The sign-off of run r34 read 0.09%
+(1.1 mV) at the typical corner with the bench workload's 85.5 mW, against
+the limit of 3% a rail (run r13: 0.11% at 112.8 mW).
 
 Clock entry and insertion delay
 -------------------------------
@@ -95,17 +95,17 @@ block.
 ==================================  ==============  ==============
 arrival from the clock pin (ns)     slow            fast
 ==================================  ==============  ==============
-``core_clk``, register mean         3.135           1.447
-``core_clk``, latest sink           3.293           1.551
-``core_clk``, SRAM clock pins       2.100 to 2.201  0.980 to 1.063
-``core_clk``, skew of registers     0.277           0.177
-``ring_clk``, register mean         3.325           1.468
-``ring_clk``, latest sink           3.332           1.472
-``scan_clk``, register mean         3.183           1.464
-``scan_clk``, latest sink           3.380           1.568
+``core_clk``, register mean         2.987           1.367
+``core_clk``, latest sink           3.130           1.448
+``core_clk``, SRAM clock pins       1.823 to 2.089  0.861 to 0.945
+``core_clk``, skew of registers     0.273           0.139
+``ring_clk``, register mean         3.063           1.358
+``ring_clk``, latest sink           3.078           1.363
+``scan_clk``, register mean         3.021           1.379
+``scan_clk``, latest sink           3.164           1.460
 ==================================  ==============  ==============
 
-These are the routed figures of run r13 from the *Skew schedule*, section
+These are the routed figures of run r34 from the *Skew schedule*, section
 Measured on 5_route. The clock checks are made at slow and fast only, so the
 typical arrivals are not given. The SRAM clock pins are
 scheduled about 1 ns early at slow and 0.5 ns at fast, and they are not part
@@ -152,7 +152,7 @@ no hold check.
 Every input was timed driven by ``sg13g2_buf_4`` and every output with a
 load of 20 fF, with a setup uncertainty of 0.26 ns, a hold uncertainty of
 0.05 ns and derates of 5% early and late. The registers on port paths lay
-within 0.208 ns of the mean at sign-off (its port skew, run r13).
+within 0.178 ns of the mean at sign-off (its port skew, run r34).
 
 Resets
 ------
@@ -233,20 +233,21 @@ layout.
 =================================  =====================================================  =========
 item                               value                                                  run
 =================================  =====================================================  =========
-chains                             32, balanced, each starting and ending at the north    r13
+chains                             32, balanced, each starting and ending at the north    r34
                                    edge within its own strip of the width
-flops per chain                    1,108 or 1,109 (35,468 in all)                         r13
-lockup latches                     24 (``scan_lockup_*``), where a chain passes between   r13
+flops per chain                    1,067 or 1,068 (34,172 in all)                         r34
+lockup latches                     22 (``scan_lockup_*``), where a chain passes between   r34
                                    the ring and the core tree
 shift clock                        ``scan_clk``, 40 ns (25 MHz)
-one load or unload                 1,109 cycles, 44.36 us at 25 MHz                       r13
-setup slack in ``shift``, slow     +1.047 ns                                              r13 sign-off
+one load or unload                 1,068 cycles, 42.72 us at 25 MHz                       r34
+setup slack in ``shift``, slow     +0.585 ns, the reset path through the synchronizer's   r34 sign-off
+                                   bypass, against its 8.0 ns bound
 =================================  =====================================================  =========
 
 A lockup latch is open while the launching clock is low and holds the bit
 for half a scan cycle, which covers the skew between the two trees. Capture
 is timed at 25 MHz as well, with ``scan_en`` as an input. All 32 chains were
-seen to shift in the simulation of the stitched netlist of run r13.
+seen to shift in the simulation of the stitched netlist of run r34.
 
 Hand-off views
 --------------
@@ -297,15 +298,15 @@ What the timing models leave out
 
 A Liberty model holds arcs between the ports and the clock pins. It can't
 carry a clock-domain exception, an exception with ``-through`` or ``-to``, or
-the case analysis of a mode. In run r13 the sign-off counted 15 exceptions
-covering 6,508 endpoints.
+the case analysis of a mode. In run r34 the sign-off counted 15 exceptions
+covering 6,544 endpoints.
 
 ============================================  ===================================================
 left out of the model                         what the chip does
 ============================================  ===================================================
 ring-to-core and core-to-ring crossings,      Connect each port to logic of its own clock, so
 bounded by ``set_max_delay 8.0``              that every crossing stays inside the block, where
-``-ignore_clock_latency`` with                run r13 signed them off. When the block is timed
+``-ignore_clock_latency`` with                run r34 signed them off. When the block is timed
 ``set_false_path -hold``                      flat from its netlist and SPEF, apply the block's
                                               crossing bounds from its SDC at the top.
 the reset ports' 8.0 ns bound, no hold check  Treat both resets as asynchronous inputs that meet
