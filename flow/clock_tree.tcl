@@ -26,3 +26,6 @@ foreach entry $skew_schedule {
         $iterm disconnect
     }
 }
+
+# Trunk, and the nets below it for the builder
+source [file join [file dirname [info script]] clock_trunk.tcl]

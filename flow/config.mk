@@ -109,6 +109,8 @@ export POST_CTS_TCL = $(BICM_FLOW)/post_cts.tcl
 export CTS_ARGS = -sink_clustering_size 8 -max_skew 0.3 -latency_as_skew \
                   -buf_list {sg13g2_buf_8 sg13g2_buf_16} -root_buf sg13g2_buf_16 -max_slew 0.15
 export SKIP_CTS_REPAIR_TIMING = 1
+# One buf_16 stage of the trunk a 1,000 um of Metal4 or Metal5 path
+export BICM_TRUNK_SPACING = 1000
 
 # Routing
 export MIN_ROUTING_LAYER = Metal2

@@ -1,0 +1,129 @@
+# Clock trunk of core_clk, laid from the floorplan ahead of the tree builder
+
+set block [ord::get_db_block]
+set ::trunk_master [[ord::get_db] findMaster sg13g2_buf_16]
+
+proc box_um {inst} {
+    set box [$inst getBBox]
+    return [lmap value [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]] {ord::dbu_to_microns $value}]
+}
+
+# Where wires can go
+# The frame SRAMs block Metal1 to Metal4, so the trunk climbs only in the
+# middle gap between the a and b SRAMs. It meets each engine in the channel
+# below that engine's SRAM row, and the south band above the table SRAMs
+# carries it east from the clock pins.
+set frame_rows {}
+set table_boxes {}
+foreach inst [$block getInsts] {
+    if {![[$inst getMaster] isBlock]} continue
+    if {[regexp {^g_eng\\?\[(\d+)\\?\][./]u_eng[./]u_buffer[./]u_ram_([ab])[./]u_sram$} [$inst getName] -> engine side]} {
+        dict set frame_rows $engine $side [box_um $inst]
+    } else {
+        lappend table_boxes [box_um $inst]
+    }
+}
+set gap_x [expr {([lindex [dict get $frame_rows 0 a] 2] + [lindex [dict get $frame_rows 0 b] 0]) / 2}]
+set floor [tcl::mathfunc::max {*}[lmap box $table_boxes {lindex $box 3}]]
+set channels {}
+foreach engine [lsort -integer [dict keys $frame_rows]] {
+    dict set channels $engine [expr {($floor + [lindex [dict get $frame_rows $engine a] 1]) / 2}]
+    set floor [lindex [dict get $frame_rows $engine a] 3]
+}
+
+# Loads of the clock mux
+set mux_out [[$block findInst u_core_clk_mux.u_mux] findITerm X]
+set root_net [$mux_out getNet]
+set engine_gates {}
+set ungated {}
+foreach term [$root_net getITerms] {
+    if {![$term isInputSignal]} continue
+    if {[regexp {^g_eng\\?\[(\d+)\\?\][./]u_eng[./]u_clock_gate[./]u_icg$} [[$term getInst] getName] -> engine]} {
+        dict set engine_gates $engine $term
+    } else {
+        lappend ungated $term
+    }
+}
+if {[dict size $engine_gates] != [dict size $channels]} {
+    utl::error FLW 970 "found [dict size $engine_gates] engine clock gates on [$root_net getName], where [dict size $channels] are planned"
+}
+
+proc trunk_buffer {name x y input} {
+    set block [ord::get_db_block]
+    set buffer [odb::dbInst_create $block $::trunk_master $name]
+    set net [odb::dbNet_create $block ${name}_net]
+    $net setSigType CLOCK
+    [$buffer findITerm A] connect $input
+    [$buffer findITerm X] connect $net
+    $buffer setLocation [ord::microns_to_dbu $x] [ord::microns_to_dbu $y]
+    $buffer setPlacementStatus PLACED
+    $buffer setDoNotTouch 1
+    return $net
+}
+
+# Trunk path
+# From the mux the trunk rises to the south band, runs east in it on Metal5
+# and climbs the middle gap on Metal4, with buf_16 stages evenly spaced at
+# most BICM_TRUNK_SPACING um apart along the path.
+lassign [$mux_out getAvgXY] found mux_x mux_y
+set mux_x [ord::dbu_to_microns $mux_x]
+set mux_y [ord::dbu_to_microns $mux_y]
+set south [dict get $channels 0]
+set north [dict get $channels [lindex [lsort -integer [dict keys $channels]] end]]
+set path [list [list $mux_x $mux_y] [list $mux_x $south] [list $gap_x $south] [list $gap_x $north]]
+
+proc path_point {path distance} {
+    foreach from [lrange $path 0 end-1] to [lrange $path 1 end] {
+        lassign $from x0 y0
+        lassign $to x1 y1
+        set length [expr {abs($x1 - $x0) + abs($y1 - $y0)}]
+        if {$distance <= $length} {
+            set share [expr {$length > 0 ? $distance / $length : 0.0}]
+            return [list [expr {$x0 + $share * ($x1 - $x0)}] [expr {$y0 + $share * ($y1 - $y0)}]]
+        }
+        set distance [expr {$distance - $length}]
+    }
+    return [lindex $path end]
+}
+
+set length [expr {abs($south - $mux_y) + abs($gap_x - $mux_x) + abs($north - $south)}]
+set stages [expr {int(ceil($length / $::env(BICM_TRUNK_SPACING)))}]
+set net $root_net
+set trunk {}
+for {set stage 0} {$stage < $stages} {incr stage} {
+    set at [expr {$stage * $length / $stages}]
+    lassign [path_point $path $at] x y
+    set net [trunk_buffer clock_trunk_$stage $x $y $net]
+    lappend trunk [list $net $at]
+}
+
+# Engine gates at their taps
+# Each gate moves to the gap at its channel and hangs on the last trunk net
+# that starts before that point.
+dict for {engine term} $engine_gates {
+    set tap [expr {abs($south - $mux_y) + abs($gap_x - $mux_x) + [dict get $channels $engine] - $south}]
+    foreach entry $trunk {
+        lassign $entry net at
+        if {$at <= $tap} { set tap_net $net }
+    }
+    set gate [$term getInst]
+    set keep [$gate isDoNotTouch]
+    $gate setDoNotTouch 0
+    $term disconnect
+    $term connect $tap_net
+    $gate setDoNotTouch $keep
+    $gate setLocation [ord::microns_to_dbu [expr {$gap_x + 10}]] [ord::microns_to_dbu [dict get $channels $engine]]
+    $gate setPlacementStatus PLACED
+    puts [format "clock trunk: engine %d gate at %.0f um of path on %s" $engine $tap [$tap_net getName]]
+}
+
+# Registers without a gate
+# They hang on a root of their own beside the mux. The builder keeps the
+# trunk and this root, since both are marked dont_touch, and builds and
+# balances everything below them.
+set ungated_net [trunk_buffer clock_ungated_root [expr {$mux_x + 5}] [expr {$mux_y + 5}] $root_net]
+foreach term $ungated {
+    $term disconnect
+    $term connect $ungated_net
+}
+puts [format "clock trunk: %.0f um of path in %d stages, %d registers without a gate" $length $stages [llength $ungated]]
