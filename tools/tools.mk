@@ -47,7 +47,7 @@ FLOORPLAN_INPUTS = $(SYNTH_NETLIST) constraints/func.sdc flow/config.mk tools/pa
 PLACE_INPUTS = $(STAMPS)/floorplan.sha256 flow/place.tcl flow/place_repair.tcl \
                flow/port_buffers.tcl flow/scan_chains.tcl flow/scan_enable.tcl \
                flow/report_stage.tcl flow/read_corner.tcl
-CTS_INPUTS = $(STAMPS)/place.sha256 flow/clock_tree.tcl flow/post_cts.tcl flow/skew_schedule.tcl
+CTS_INPUTS = $(STAMPS)/place.sha256 flow/clock_tree.tcl flow/clock_trunk.tcl flow/post_cts.tcl flow/skew_schedule.tcl
 ROUTE_INPUTS = $(STAMPS)/cts.sha256 flow/fastroute.tcl flow/global_route.tcl
 DETAIL_ROUTE_INPUTS = $(STAMPS)/route.sha256 tools/route_eco.tcl flow/eco_crossings.tcl
 
