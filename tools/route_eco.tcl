@@ -19,3 +19,10 @@ restore_crossing_exceptions
 extract_parasitics -for_timing -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
 report_worst_slack -max
 report_worst_slack -min
+
+# Skew schedule trim
+# It runs last, so that the schedule is judged on the wires that go to fill
+# and GDS; the repair's own routing moves the SRAM branches too. A trim moves
+# an SRAM pin by 0.1 to 0.2 ns, against 0.65 ns of hold and 1.25 ns of read
+# setup at frame_sram_0a at slow in run r34, so the repair is not needed again.
+source [file join [file dirname [info script]] .. flow schedule_trim.tcl]

@@ -49,7 +49,7 @@ PLACE_INPUTS = $(STAMPS)/floorplan.sha256 flow/place.tcl flow/place_repair.tcl \
                flow/report_stage.tcl flow/read_corner.tcl
 CTS_INPUTS = $(STAMPS)/place.sha256 flow/clock_tree.tcl flow/post_cts.tcl flow/skew_schedule.tcl
 ROUTE_INPUTS = $(STAMPS)/cts.sha256 flow/fastroute.tcl flow/global_route.tcl
-DETAIL_ROUTE_INPUTS = $(STAMPS)/route.sha256 tools/route_eco.tcl flow/eco_crossings.tcl
+DETAIL_ROUTE_INPUTS = $(STAMPS)/route.sha256 tools/route_eco.tcl flow/eco_crossings.tcl flow/schedule_trim.tcl
 
 $(STAMPS)/synth.sha256: FORCE
 	$(call stamp,$(SYNTH_INPUTS))
@@ -131,8 +131,9 @@ $(GRT_ODB): $(CTS_ODB) $(STAMPS)/route.sha256
 	@grep -E "overflow|Total wire" $(LOGS)/5_1_grt.log | tail -n 4
 
 $(ROUTE_ODB): $(GRT_ODB) $(STAMPS)/detail_route.sha256
-	rm -f $(RESULTS)/5_2_* $(RESULTS)/5_3_* $(RESULTS)/5_route.*
+	rm -f $(RESULTS)/5_2_* $(RESULTS)/5_3_* $(RESULTS)/5_route.* $(REPORTS)/5_schedule_trim.txt
 	$(call TIMED,detailed route) $(ORFS) route
+	@grep -E "MISS|groups within" $(REPORTS)/5_schedule_trim.txt
 	$(call report_stage,5_route)
 
 # GDS by the flow's merge, and the DEF of the final database
