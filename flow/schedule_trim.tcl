@@ -141,6 +141,43 @@ proc remove_trim_cell {inst} {
     return $input
 }
 
+# Worst slack of the paths that end at the SRAM's inputs and of those that
+# start at its outputs, with the clock pin left out
+proc sram_slacks {pin} {
+    set slacks {in_setup Inf in_hold Inf out_setup Inf out_hold Inf}
+    foreach data_pin [get_pins -of_objects [get_cells -of_objects $pin]] {
+        if {[get_full_name $data_pin] eq [get_full_name $pin]} continue
+        set side [expr {[get_property $data_pin direction] eq "input" ? "in" : "out"}]
+        foreach {check property} {setup slack_max hold slack_min} {
+            set slack [get_property $data_pin $property]
+            if {[string is double -strict $slack] && $slack < [dict get $slacks ${side}_$check]} {
+                dict set slacks ${side}_$check $slack
+            }
+        }
+    }
+    return $slacks
+}
+
+# A later SRAM clock takes hold from its inputs and setup from its read
+# paths, an earlier one the other two. A move may not take them below the
+# routed ECO's margins, or below what they are where that is less already.
+# The larger shift of the two corners is taken, against slacks over both.
+proc trim_allowed {slacks trial offsets} {
+    set slow [expr {[dict get $trial slow] - [dict get $offsets slow]}]
+    set fast [expr {[dict get $trial fast] - [dict get $offsets fast]}]
+    set shift [expr {max(abs($slow), abs($fast))}]
+    if {$slow > 0} {
+        set checks [list in_hold $::env(BICM_ECO_HOLD_MARGIN) out_setup $::env(BICM_ECO_SETUP_MARGIN)]
+    } else {
+        set checks [list in_setup $::env(BICM_ECO_SETUP_MARGIN) out_hold $::env(BICM_ECO_HOLD_MARGIN)]
+    }
+    foreach {name margin} $checks {
+        set slack [dict get $slacks $name]
+        if {$slack - $shift < min($slack, $margin)} { return 0 }
+    }
+    return 1
+}
+
 # The move that leaves the group nearest its offsets at both corners:
 # resize a trim cell, remove the one nearest the pin, or add one there
 proc choose_trim {entry offsets} {
@@ -149,6 +186,7 @@ proc choose_trim {entry offsets} {
     set iterm [sta::sta_to_db_pin $pin]
     set chain [trim_chain $group $iterm]
     set best [list none {} {} [schedule_miss $entry $offsets] $offsets]
+    set slacks [sram_slacks $pin]
     foreach scene {slow fast} {
         dict set before $scene [clock_arrival $pin $scene]
     }
@@ -163,7 +201,8 @@ proc choose_trim {entry offsets} {
                 dict set trial $scene [expr {[dict get $offsets $scene] + [clock_arrival $pin $scene] - [dict get $before $scene]}]
             }
             set miss [schedule_miss $entry $trial]
-            if {$miss < [lindex $best 3] && [get_property $pin slew_max] <= $::trim_max_slew} {
+            if {$miss < [lindex $best 3] && [get_property $pin slew_max] <= $::trim_max_slew
+                && [trim_allowed $slacks $trial $offsets]} {
                 set best [list resize [$inst getName] $cell $miss $trial]
             }
             replace_cell $inst $master
@@ -178,7 +217,7 @@ proc choose_trim {entry offsets} {
             dict set trial $scene [expr {[dict get $offsets $scene] - [dict get $before $scene] + [clock_arrival $input $scene]}]
         }
         set miss [schedule_miss $entry $trial]
-        if {$miss < [lindex $best 3]} {
+        if {$miss < [lindex $best 3] && [trim_allowed $slacks $trial $offsets]} {
             set best [list remove [$last getName] {} $miss $trial]
         }
     }
@@ -200,7 +239,8 @@ proc choose_trim {entry offsets} {
             dict set trial $scene [expr {[dict get $offsets $scene] + $delay}]
         }
         set miss [schedule_miss $entry $trial]
-        if {$miss < [lindex $best 3] - 0.005 && [get_property [pin_of $inst X] slew_max] <= $::trim_max_slew} {
+        if {$miss < [lindex $best 3] - 0.005 && [get_property [pin_of $inst X] slew_max] <= $::trim_max_slew
+            && [trim_allowed $slacks $trial $offsets]} {
             set best [list insert {} $cell $miss $trial]
         }
     }
@@ -243,7 +283,7 @@ for {set round 1} {$round <= $trim_rounds} {incr round} {
         set pin [group_pins $entry]
         switch $action {
             none {
-                utl::warn FLW 966 "schedule trim: no move brings $group nearer its offsets"
+                utl::warn FLW 966 "schedule trim: no move within the slack of its SRAM's paths brings $group nearer its offsets"
                 continue
             }
             resize {
@@ -348,6 +388,11 @@ foreach entry $skew_schedule {
         $slow [dict get $old slow] [dict get $new slow] $fast [dict get $old fast] [dict get $new fast] $result]
     puts $report $line
     puts "schedule trim: $line"
+}
+foreach check {setup hold} before [lrange $slacks_before 0 1] after [lrange $slacks_after 0 1] {
+    if {$after < $before - 0.005} {
+        utl::warn FLW 967 "schedule trim: worst $check in this session fell from $before to $after ns"
+    }
 }
 set elapsed [expr {([clock milliseconds] - $trim_started) / 1000.0}]
 puts $report [format "%d of %d groups within the window, %d changes, %.0f s" \
