@@ -57,3 +57,4 @@ r32,2026-12-24,f041bf8,route,0.404,0.000,0.100,8903,0,3327693,,latest register 3
 r33,2026-12-24,f041bf8,route,0.756,0.000,0.096,8,0,3331687,,trial without the stripe hooks in flow/config.mk (placed WNS 1.071); 7 gcell edges; latest register 3.131 and mean 2.985 ns at slow; ring_clk 3.072 and scan_clk 3.165; skew 0.281/0.140; 21 of 22 groups at slow (frame_sram_0a 164 ps early); ring balance +0.072/-0.011; hold buffers 1.55%; three ring input antennas; not kept
 r34,2026-12-24,b21202a,route,0.758,0.000,0.092,8,0,,,release 1.1 layout from a clean clone; latest register 3.130 ring 3.078 scan 3.164 ns at slow; 21 of 22 groups at slow and 22 of 22 at fast; hold buffers 1.55%
 r34,2026-12-24,b21202a,signoff,0.585,0.000,0.079,8,0,3331732,89,whole sign-off: SIGNOFF PASS with 29 checks; setup is shift at slow (reset recovery through the bypass); func setup 0.974; hold is shift at fast; power 85.5 mW; IR drop 0.09%
+r35,2026-12-24,1b93158,route,0.758,0.000,0.092,8,0,,,r34 layout with the schedule trim after the routed ECO; one buf_1 on frame_sram_0a (-1.163 to -1.016 ns at slow); 22 of 22 groups at slow and fast; trim 19 to 27 s
