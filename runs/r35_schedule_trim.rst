@@ -44,8 +44,9 @@ Slack does not agree (worst hold +0.121 ns in the two-corner session,
 slack before and after, and the stage reports stay the judge.
 
 A trial cell takes the routed wires off the SRAM pin's net even once it is
-removed (GRT-1347), so the trials run inside the incremental routing session,
-and every net of a tried branch that has lost its wires is routed again.
+removed, as the router warns, so the trials run inside the incremental
+routing session, and every net of a tried branch that has lost its wires is
+routed again.
 
 On run r34's design one round added a buf_1 in front of frame_sram_0a's
 clock pin::
