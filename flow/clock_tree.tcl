@@ -27,5 +27,5 @@ foreach entry $skew_schedule {
     }
 }
 
-# Trunk, and the nets below it for the builder
+# Trunk
 source [file join [file dirname [info script]] clock_trunk.tcl]

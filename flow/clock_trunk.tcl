@@ -127,3 +127,29 @@ foreach term $ungated {
     $term connect $ungated_net
 }
 puts [format "clock trunk: %.0f um of path in %d stages, %d registers without a gate" $length $stages [llength $ungated]]
+
+# Inner gates at the middle of their registers
+# A gate behind an engine gate stays where placement put it, often by its
+# enable logic, and the builder starts the gate's own tree at the middle of
+# its registers, up to 270 um away. The weak sg13g2_slgcp_1 drives that wire
+# 0.15 ns slower routed than estimated, so each such gate moves to the middle
+# of its loads before the tree is built.
+set moved 0
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] ne "sg13g2_slgcp_1" || [string match *u_clock_gate* [$inst getName]]} continue
+    set xs {}
+    set ys {}
+    foreach term [[[$inst findITerm GCLK] getNet] getITerms] {
+        if {![$term isInputSignal]} continue
+        lassign [[$term getInst] getLocation] x y
+        lappend xs $x
+        lappend ys $y
+    }
+    if {![llength $xs]} continue
+    set keep [$inst isDoNotTouch]
+    $inst setDoNotTouch 0
+    $inst setLocation [expr {[tcl::mathop::+ {*}$xs] / [llength $xs]}] [expr {[tcl::mathop::+ {*}$ys] / [llength $ys]}]
+    $inst setDoNotTouch $keep
+    incr moved
+}
+puts "clock trunk: $moved inner gates moved to the middle of their registers"
