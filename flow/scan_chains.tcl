@@ -22,6 +22,8 @@ foreach cell [all_registers -clock ring_clk -cells] {
     dict set ring_flops [sta::sta_to_db_inst $cell] 1
 }
 
+# A flop's branch is its clock net before the tree is built, which is the
+# output of one of the 400 clock gates or of a clock mux.
 set flops {}
 set first_stages {}
 foreach inst [$block getInsts] {
@@ -32,7 +34,8 @@ foreach inst [$block getInsts] {
         continue
     }
     lassign [place_of $inst] x y
-    lappend flops [list $x $y $inst [dict exists $ring_flops $inst]]
+    set branch [[[$inst findITerm CLK] getNet] getName]
+    lappend flops [list $x $y $inst [dict exists $ring_flops $inst] $branch]
 }
 
 # A synchronizer's first stage may feed nothing but its second stage, and
@@ -47,57 +50,143 @@ dict for {name inst} $first_stages {
     dict set second_stages $partner $inst
 }
 
-# Strips of equal flop count
-# The flops are cut into 32 strips from west to east. Each chain starts at
-# its scan_in pin on the north edge, runs south through the west half of its
-# strip and comes back north through the east half to its scan_out pin.
 # A second stage counts twice, for the first stage that joins it, so that
 # the chains that hold synchronizers come out no longer than the rest.
-set flops [lsort -integer -index 0 $flops]
+proc weight_of {second_stages flop} {
+    return [expr {[dict exists $second_stages [lindex $flop 2]] ? 2 : 1}]
+}
+
 set total [expr {[llength $flops] + [dict size $first_stages]}]
-set bounds {0}
+set by_branch {}
+set branch_weight {}
+foreach flop $flops {
+    dict lappend by_branch [lindex $flop 4] $flop
+    dict incr branch_weight [lindex $flop 4] [weight_of $second_stages $flop]
+}
+
+# Chains by clock branch
+# The routed hold repair buffers nearly every scan hop between two gated
+# branches at fast, because the clock paths part above the gates. A branch
+# of less than half a chain therefore goes whole into one chain. Branches
+# larger than that (the mux roots and the four engine gates) cover the die,
+# so their flops are taken one by one and cut into bands of 600 um.
+set spread_limit [expr {$total / $chain_count / 2}]
+set band_height [expr {600 * [$block getDbUnitsPerMicron]}]
+set items {}
+dict for {branch members} $by_branch {
+    if {[dict get $branch_weight $branch] > $spread_limit} {
+        foreach flop $members {
+            lappend items [list [lindex $flop 0] [list $flop]]
+        }
+    } else {
+        set sum 0
+        foreach flop $members { incr sum [lindex $flop 0] }
+        lappend items [list [expr {$sum / [llength $members]}] $members]
+    }
+}
+
+# The items run west to east, a small branch at its mean x, and are cut
+# into 32 pieces of equal flop count.
+set sequence {}
+foreach item [lsort -integer -index 0 $items] {
+    lappend sequence {*}[lindex $item 1]
+}
+set pieces {}
 set count 0
 set index 0
-for {set chain 1} {$chain < $chain_count} {incr chain} {
+for {set chain 1} {$chain <= $chain_count} {incr chain} {
     set goal [expr {$chain * $total / $chain_count}]
+    set piece {}
     while {$count < $goal} {
-        incr count [expr {[dict exists $second_stages [lindex $flops $index 2]] ? 2 : 1}]
+        set flop [lindex $sequence $index]
+        lappend piece $flop
+        incr count [weight_of $second_stages $flop]
         incr index
     }
-    lappend bounds $index
+    lappend pieces $piece
 }
-lappend bounds [llength $flops]
 
+proc centre_of {members} {
+    set x 0
+    set y 0
+    foreach flop $members {
+        incr x [lindex $flop 0]
+        incr y [lindex $flop 1]
+    }
+    return [list [expr {$x / [llength $members]}] [expr {$y / [llength $members]}]]
+}
+
+# A group's flops in vertical columns, each taken in the other direction
+# from the last. The column count keeps the path short for the group's shape.
+proc snake {members direction} {
+    set xs [lmap flop $members {lindex $flop 0}]
+    set ys [lmap flop $members {lindex $flop 1}]
+    set west [tcl::mathfunc::min {*}$xs]
+    set width [expr {[tcl::mathfunc::max {*}$xs] - $west + 1}]
+    set height [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys] + 1}]
+    set columns [expr {max(1, round(sqrt(double([llength $members]) * $width / (3.0 * $height))))}]
+    if {$columns % 2 == 0} { incr columns }
+    set by_column {}
+    foreach flop $members {
+        set column [expr {min($columns - 1, ([lindex $flop 0] - $west) * $columns / $width)}]
+        dict lappend by_column $column $flop
+    }
+    set order {}
+    for {set column 0} {$column < $columns} {incr column} {
+        if {![dict exists $by_column $column]} continue
+        set sense [expr {($column % 2 == 0) == ($direction < 0) ? "-decreasing" : "-increasing"}]
+        lappend order {*}[lsort -integer $sense -index 1 [dict get $by_column $column]]
+    }
+    return $order
+}
+
+# Each chain starts at its scan_in pin on the north edge, runs south
+# through the groups west of its middle and comes back north through the
+# rest to its scan_out pin. A group is one branch, or one band of a large
+# branch.
 set chains {}
-for {set chain 0} {$chain < $chain_count} {incr chain} {
-    set first [lindex $bounds $chain]
-    set last [expr {[lindex $bounds [expr {$chain + 1}]] - 1}]
-    set strip [lrange $flops $first $last]
-    set half [expr {[llength $strip] / 2}]
-    set south [lsort -integer -decreasing -index 1 [lrange $strip 0 [expr {$half - 1}]]]
-    set north [lsort -integer -index 1 [lrange $strip $half end]]
-    set order [concat $south $north]
-
-    # Ring flops of a chain go together where the first of them falls, so
-    # that the chain changes clock tree at most twice.
-    set ring_at -1
-    set core_order {}
-    set ring_order {}
-    foreach flop $order {
-        if {[lindex $flop 3]} {
-            if {$ring_at < 0} { set ring_at [llength $core_order] }
-            lappend ring_order $flop
+set branch_changes 0
+foreach piece $pieces {
+    set groups {}
+    foreach flop $piece {
+        set branch [lindex $flop 4]
+        if {[dict get $branch_weight $branch] > $spread_limit} {
+            set branch "$branch/[expr {[lindex $flop 1] / $band_height}]"
+        }
+        dict lappend groups $branch $flop
+    }
+    set xs [lsort -integer [lmap flop $piece {lindex $flop 0}]]
+    set middle [lindex $xs [expr {[llength $xs] / 2}]]
+    set south {}
+    set north {}
+    dict for {key members} $groups {
+        lassign [centre_of $members] x y
+        if {$x < $middle} {
+            lappend south [list $y $members]
         } else {
-            lappend core_order $flop
+            lappend north [list $y $members]
         }
     }
-    if {$ring_at >= 0} {
-        set order [linsert $core_order $ring_at {*}$ring_order]
+    if {![llength $south]} {
+        set south [lrange $north 0 0]
+        set north [lrange $north 1 end]
+    }
+    set order {}
+    foreach group [lsort -integer -decreasing -index 0 $south] {
+        lappend order {*}[snake [lindex $group 1] -1]
+    }
+    foreach group [lsort -integer -index 0 $north] {
+        lappend order {*}[snake [lindex $group 1] 1]
     }
 
     set chain_flops {}
+    set previous_branch {}
     foreach flop $order {
         set inst [lindex $flop 2]
+        if {$previous_branch ne "" && [lindex $flop 4] ne $previous_branch} {
+            incr branch_changes
+        }
+        set previous_branch [lindex $flop 4]
         if {[dict exists $second_stages $inst]} {
             lappend chain_flops [list [dict get $second_stages $inst] [lindex $flop 3]]
         }
@@ -202,7 +291,11 @@ set shortest [tcl::mathfunc::min {*}$lengths]
 if {[tcl::mathop::+ {*}$lengths] != $total} {
     utl::error FLW 942 "chains hold [tcl::mathop::+ {*}$lengths] flops of $total"
 }
-puts "Scan: $total flops in $chain_count chains of $shortest to $longest, $latches lockup latches"
+if {$longest - $shortest > 1} {
+    utl::error FLW 943 "chains of $shortest to $longest flops differ by more than one"
+}
+puts "Scan: $total flops in $chain_count chains of $shortest to $longest, [dict size $by_branch] clock branches,\
+    $branch_changes branch changes, $latches lockup latches"
 
 # The constraints are read again for the paths through the lockup latches.
 read_sdc $::env(BICM_SDC)
