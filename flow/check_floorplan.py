@@ -303,23 +303,34 @@ def check(args):
         return report.failed
     report.item("scan/balance", max(lengths) - min(lengths) <= 1, f"lengths {min(lengths)} to {max(lengths)} flops")
 
-    # Strips
-    # Chain i is stitched in the i-th strip from the west, between its two
-    # ports on the north edge, so the chains' median flops run west to east.
-    medians, off_north = [], []
+    # Order by clock branch
+    # A branch is a flop's clock net before the tree. The routed hold repair
+    # buffers most hops between branches, so at most 3% of the hops may
+    # change branch. Chains are cut west to east at the first placement only,
+    # and the timing-driven placement may shift their medians past each other.
+    clock_net = {}
+    for net, connections in placed["nets"].items():
+        for component, pin in connections:
+            if pin == "CLK":
+                clock_net[component] = net
+    hops = changes = 0
+    off_north = []
     for port, chain in sorted(chains.items(), key=lambda item: port_index(item[0])):
+        branches = [clock_net.get(flop) for flop in chain["flops"]]
+        chain_changes = sum(1 for west, east in zip(branches, branches[1:]) if west != east)
+        hops += len(branches) - 1
+        changes += chain_changes
         xs = sorted(placed["components"][flop][1][0] for flop in chain["flops"] if placed["components"][flop][1])
-        medians.append(xs[len(xs) // 2] if xs else float("nan"))
         ends = [placed["pins"].get(name, (None, None))[1] for name in (chain["scan_in"], port)]
         if any(end is None or abs(end[1] - y1) > 1.0 for end in ends):
             off_north.append(port)
-        span = f"x {xs[0]:.0f} to {xs[-1]:.0f} um (median {medians[-1]:.0f})" if xs else "no placed flops"
+        span = f"x {xs[0]:.0f} to {xs[-1]:.0f} um (median {xs[len(xs) // 2]:.0f})" if xs else "no placed flops"
         print(f"NOTE scan/chain/{port_index(port)}: {len(chain['flops'])} flops, {chain['latches']} lockup latches"
-              f"{', inverted' if chain['inverted'] else ''}, {span}")
-    ordered = all(west < east for west, east in zip(medians, medians[1:]))
-    report.item("scan/strips", ordered and not off_north,
-                f"median flops {'in' if ordered else 'out of'} port order west to east"
-                + (f", ports off the north edge: {off_north[:4]}" if off_north else ", every chain starts and ends on the north edge"))
+              f"{', inverted' if chain['inverted'] else ''}, {chain_changes} branch changes, {span}")
+    share = 100 * changes / max(hops, 1)
+    report.item("scan/branches", share <= 3.0, f"{changes} of {hops} hops change clock branch, {share:.1f}% (limit 3%)")
+    report.item("scan/ports", not off_north,
+                f"ports off the north edge: {off_north[:4]}" if off_north else "every chain starts and ends on the north edge")
     return report.failed
 
 
