@@ -233,10 +233,11 @@ layout.
 =================================  =====================================================  =========
 item                               value                                                  run
 =================================  =====================================================  =========
-chains                             32, balanced, each starting and ending at the north    r34
-                                   edge within its own strip of the width
-flops per chain                    1,067 or 1,068 (34,172 in all)                         r34
-lockup latches                     22 (``scan_lockup_*``), where a chain passes between   r34
+chains                             32, balanced, each starting and ending at the north    r36
+                                   edge, cut west to east and ordered by clock branch
+flops per chain                    1,067 or 1,068 (34,172 in all)                         r36
+branch changes                     578 of 34,140 hops                                     r36
+lockup latches                     2 (``scan_lockup_*``), where a chain passes between    r36
                                    the ring and the core tree
 shift clock                        ``scan_clk``, 40 ns (25 MHz)
 one load or unload                 1,068 cycles, 42.72 us at 25 MHz                       r34
@@ -244,10 +245,20 @@ setup slack in ``shift``, slow     +0.585 ns, the reset path through the synchro
                                    bypass, against its 8.0 ns bound
 =================================  =====================================================  =========
 
+The flops of a chain follow each other by clock branch, the clock net of a
+flop before the tree is built, which is the output of one of the 400 clock
+gates or of a clock mux. A branch of at most half a chain (533 flops) goes
+whole into one chain. The core mux's own branch and the four engine gates'
+branches cover the die, and their flops are taken in bands of 600 um. The
+chains are cut west to east at the first placement, so after the
+timing-driven placement neighbouring chains can overlap. Each change of
+branch is a hold path whose clocks part above the gates, and the routed
+hold repair buffers many of them at fast (run r36).
+
 A lockup latch is open while the launching clock is low and holds the bit
 for half a scan cycle, which covers the skew between the two trees. Capture
 is timed at 25 MHz as well, with ``scan_en`` as an input. All 32 chains were
-seen to shift in the simulation of the stitched netlist of run r34.
+seen to shift in the simulation of the stitched netlist of run r36.
 
 Hand-off views
 --------------
