@@ -65,11 +65,12 @@ foreach flop $flops {
 }
 
 # Chains by clock branch
-# The routed hold repair buffers nearly every scan hop between two gated
-# branches at fast, because the clock paths part above the gates. A branch
-# of less than half a chain therefore goes whole into one chain. Branches
-# larger than that (the mux roots and the four engine gates) cover the die,
-# so their flops are taken one by one and cut into bands of 600 um.
+# The routed hold repair buffers a third to two thirds of the scan hops
+# between two branches at fast, because their clock paths part above the
+# gates, and hardly any hop within a branch. A branch of at most half a
+# chain therefore goes whole into one chain. Branches larger than that (the
+# core mux's own branch and the four engine gates) cover the die, so their
+# flops are taken one by one and cut into bands of 600 um.
 set spread_limit [expr {$total / $chain_count / 2}]
 set band_height [expr {600 * [$block getDbUnitsPerMicron]}]
 set items {}
