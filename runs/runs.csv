@@ -57,3 +57,6 @@ r32,2026-12-24,f041bf8,route,0.404,0.000,0.100,8903,0,3327693,,latest register 3
 r33,2026-12-24,f041bf8,route,0.756,0.000,0.096,8,0,3331687,,trial without the stripe hooks in flow/config.mk (placed WNS 1.071); 7 gcell edges; latest register 3.131 and mean 2.985 ns at slow; ring_clk 3.072 and scan_clk 3.165; skew 0.281/0.140; 21 of 22 groups at slow (frame_sram_0a 164 ps early); ring balance +0.072/-0.011; hold buffers 1.55%; three ring input antennas; not kept
 r34,2026-12-24,b21202a,route,0.758,0.000,0.092,8,0,,,release 1.1 layout from a clean clone; latest register 3.130 ring 3.078 scan 3.164 ns at slow; 21 of 22 groups at slow and 22 of 22 at fast; hold buffers 1.55%
 r34,2026-12-24,b21202a,signoff,0.585,0.000,0.079,8,0,3331732,89,whole sign-off: SIGNOFF PASS with 29 checks; setup is shift at slow (reset recovery through the bypass); func setup 0.974; hold is shift at fast; power 85.5 mW; IR drop 0.09%
+r36,2026-12-24,f1b3816,place,1.032,0.000,0.085,,,,,scan chains ordered by clock branch: 578 of 34140 hops change branch (12276 with the strip order) and 2 lockup latches; slow hold 0.285
+r36,2026-12-24,f1b3816,cts,0.643,0.000,0.039,,,,,slow hold 0.154; 202 hold buffers (0.06%); frame_sram_3a 382 ps late at slow and 452 at fast at this stage
+r36,2026-12-24,f1b3816,route,0.678,0.000,0.137,7,0,3283739,,hold buffers 1484 cells 0.39% (6634 and 1.55% in r34); latest register 2.997 mean 2.832 ring 2.978 scan 3.005 ns at slow; 21 of 22 groups at slow (frame_sram_0a 201 ps early) and 22 at fast; ring balance +0.135/+0.008; 7 gcell edges; route check 7 of 7; equivalence proved in 22 s; 32 of 32 chains shift; repeat build identical
