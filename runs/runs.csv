@@ -58,3 +58,6 @@ r33,2026-12-24,f041bf8,route,0.756,0.000,0.096,8,0,3331687,,trial without the st
 r34,2026-12-24,b21202a,route,0.758,0.000,0.092,8,0,,,release 1.1 layout from a clean clone; latest register 3.130 ring 3.078 scan 3.164 ns at slow; 21 of 22 groups at slow and 22 of 22 at fast; hold buffers 1.55%
 r34,2026-12-24,b21202a,signoff,0.585,0.000,0.079,8,0,3331732,89,whole sign-off: SIGNOFF PASS with 29 checks; setup is shift at slow (reset recovery through the bypass); func setup 0.974; hold is shift at fast; power 85.5 mW; IR drop 0.09%
 r35,2026-12-24,1b93158,route,0.758,0.000,0.092,8,0,,,r34 layout with the schedule trim after the routed ECO; one buf_1 on frame_sram_0a (-1.163 to -1.016 ns at slow); 22 of 22 groups at slow and fast; trim 19 to 27 s
+r36,2026-12-24,f1b3816,place,1.032,0.000,0.085,,,,,scan chains ordered by clock branch: 578 of 34140 hops change branch (12276 with the strip order) and 2 lockup latches; slow hold 0.285
+r36,2026-12-24,f1b3816,cts,0.643,0.000,0.039,,,,,slow hold 0.154; 202 hold buffers (0.06%); frame_sram_3a 382 ps late at slow and 452 at fast at this stage
+r36,2026-12-24,f1b3816,route,0.678,0.000,0.137,7,0,3283739,,hold buffers 1484 cells 0.39% (6634 and 1.55% in r34); latest register 2.997 mean 2.832 ring 2.978 scan 3.005 ns at slow; 21 of 22 groups at slow (frame_sram_0a 201 ps early) and 22 at fast; ring balance +0.135/+0.008; 7 gcell edges; route check 7 of 7; equivalence proved in 22 s; 32 of 32 chains shift; repeat build identical
