@@ -46,9 +46,9 @@ proc term_name {term} {
     return [[$term getInst] getName]/[[$term getMTerm] getName]
 }
 
-proc clock_buffer {name source x y loads} {
+proc clock_buffer {name source x y loads {master sg13g2_buf_16}} {
     set block [ord::get_db_block]
-    set buffer [odb::dbInst_create $block [[ord::get_db] findMaster sg13g2_buf_16] $name]
+    set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $master] $name]
     set net [odb::dbNet_create $block ${name}_net]
     $net setSigType CLOCK
     [$buffer findITerm A] connect $source
@@ -115,7 +115,7 @@ dict for {root srams} $branches {
         set source $gate_out
         set clock_pin [$gate findITerm CLK]
         for {set step 0} {$step < 3} {incr step} {
-            if {$step > 0 && [pin_arrival [term_name $gate_out] slow] <= $target - 0.45} break
+            if {[pin_arrival [term_name $gate_out] slow] <= $target - 0.45} break
             set buffer [[net_driver [$clock_pin getNet]] getInst]
             if {![string match sg13g2_buf_* [[$buffer getMaster] getName]]} break
             set keep [$gate isDoNotTouch]
@@ -127,10 +127,16 @@ dict for {root srams} $branches {
         }
     }
 
+    # A gate's output feeds both branches through one buf_4, so that the weak
+    # gate sees a small load and its own tree is not held back by them.
     lassign [$source getAvgXY] found x y
+    set branch_net [$source getNet]
+    if {$source eq $gate_out} {
+        set branch_net [clock_buffer [lindex $srams 0 0]_clock_split $branch_net $x $y {} sg13g2_buf_4]
+    }
     foreach sram $srams {
         lassign $sram group iterm
-        clock_buffer ${group}_clock_branch [$source getNet] $x $y [list $iterm]
+        clock_buffer ${group}_clock_branch $branch_net $x $y [list $iterm]
     }
     estimate_parasitics -placement
 
