@@ -738,13 +738,53 @@ count scales with the area of the first synthesis.
 Clock tree and schedule
 -----------------------
 
-``core_clk`` enters at the southwest corner, where ``bicm_clock_mux`` and the
-root buffer are placed. A trunk runs north along the west edge on Metal4 and
-Metal5 and branches east along each engine stripe, and at most eight loads
-hang on a buffer at the leaves. Insertion is at most 3.0 ns with offsets, and
-unscheduled skew at most 0.6 ns. The farthest sinks (engine 3, northeast) are
-near 2.8 ns at slow (estimate, with the trunk on Metal4 and Metal5), so
-offsets there can only be early.
+``core_clk`` enters at the southwest corner, where ``bicm_clock_mux`` sits.
+Insertion is at most 3.0 ns with offsets, and unscheduled skew at most
+0.6 ns. After the mux a trunk of ``sg13g2_buf_16`` stages is laid from the
+floorplan before the tree is built. The frame SRAMs block Metal1 to Metal4,
+so a vertical wire can cross an SRAM row only in the gaps. The trunk
+therefore rises on Metal4 to the south band, runs east above the table
+SRAMs on Metal5 and climbs the 500 um middle gap on Metal4. Each engine gate
+is placed in the gap at its engine's channel, the band below the engine's
+SRAM row, and hangs on the trunk there. The registers without a gate hang
+on a root buffer of their own beside the mux. The tree builder keeps the
+trunk and this root, and builds and balances everything below them with at
+most eight loads a buffer. Each gate behind an engine gate is first moved
+to the middle of its registers, because ``sg13g2_slgcp_1`` is weak and a
+long wire to its own tree costs more once routed than the estimate shows.
+
+The trunk's spacing follows from the slow corner. A ``sg13g2_buf_16`` has
+about 0.11 ns of intrinsic delay, 0.31 kOhm of drive and 0.016 pF of input
+there. The flow's wire values are 0.63 Ohm and 0.166 fF a um on Metal4 and
+0.68 Ohm and 0.086 fF a um on Metal5. A stage of L um with wire R and C
+then takes about 0.11 + 0.31 (C + 0.016) + R (C / 2 + 0.016) ns, which is
+0.16 ns for 800 um of Metal5 and 0.20 ns for 800 um of Metal4. The delay a
+um is least near 1,500 um of Metal4, but the edge at the next stage is then
+slower than the 0.15 ns that the tree is built to, which about 1,000 um of
+Metal4 reaches. The stages are therefore at most 1,000 um apart, and the
+3,240 um from the mux to engine 3's gate take four stages of 810 um.
+
+Below the taps, the latest registers are those behind a second gate (a
+column, row or table group) in the engine whose gate comes last. The
+budget at slow is as follows.
+
+==============================================  ======
+step at slow                                    ns
+==============================================  ======
+port buffer and ``bicm_clock_mux``              0.34
+trunk, four stages to engine 3's gate           0.75
+engine gate                                     0.22
+engine tree across half the 3,000 um band       0.90
+second gate and its tree, two levels            0.60
+latest register                                 2.81
+==============================================  ======
+
+The engine tree needs about 0.9 ns because each engine spans the whole
+width of the core and its second gates sit all along it. That leaves
+0.2 ns for skew and for what routing adds, which is thin. Run r37 gives
+2.89 ns after the tree and 3.03 ns after routing, and run r38, with the
+scan chains ordered by clock branch and a buf_16 behind the scan_clk port,
+2.97 ns after routing.
 
 The schedule lists each SRAM clock pin, each capture group and the bit
 pointer registers of each engine, with the offset at slow and at fast, the
@@ -768,11 +808,15 @@ may go further.
 Scan
 ----
 
-Scan has 32 chains of equal length, stitched by location in 32 strips of equal
-flop count that start and end at the north edge. With the 34,172 flops of
-run r21's synthesis a chain is some 1,068 flops, 43 us of shift at 25 MHz. A
-chain that passes between the ring tree and the core tree does so through a
-lockup latch.
+Scan has 32 chains of equal length that start and end at the north edge.
+With the 34,172 flops of run r21's synthesis a chain is some 1,068 flops,
+43 us of shift at 25 MHz. The chains are ordered by clock branch, the
+flop's clock net before the tree, because a hop between registers of
+different gated branches needs hold cells at fast. A branch of at most half
+a chain goes whole into one chain, and the large branches of the core mux
+and the engine gates are taken in bands of 600 um. About 2% of the hops
+then change branch (run r36). A chain that passes between the ring tree and
+the core tree does so through a lockup latch.
 
 Verification
 ------------

@@ -107,7 +107,7 @@ dict for {root srams} $branches {
     # Gate up the tree
     # Where the tree builder delayed the gate's clock pin to balance a short
     # gated tree, the gate itself is too late. Its clock pin then moves up
-    # the tree by one buffer or more, until the gate is 0.45 ns ahead of the
+    # the tree a buffer at a time, until the gate is 0.45 ns ahead of the
     # offset, and the gate's own tree is held back by buf_4 stages until its
     # root is where the builder put it. odb refuses to reconnect a dont_touch
     # instance, so the gate's mark is lifted meanwhile.
