@@ -1,5 +1,5 @@
 .. doc/gen_skew_schedule.py generated this file from flow/skew_schedule.tcl
-   and the clock check files of run r34, the layout of commit b21202a. Run
+   and the clock check files of run r38, the layout of commit 60e8ab7. Run
    python3 doc/gen_skew_schedule.py --checks DIR --run NAME, with --checks
    once for each stage, to refresh it.
    Do not edit by hand.
@@ -7,9 +7,10 @@
 Skew schedule
 =============
 
-core_clk reaches every register of bicm through one balanced tree, and
-the tree is built so that every register sees the same arrival, except
-for the groups of the schedule below. An offset is the arrival at a
+core_clk reaches every register of bicm through a trunk laid from the
+floorplan and a balanced tree below it, and the tree is built so that
+every register sees the same arrival, except for the groups of the
+schedule below. An offset is the arrival at a
 group's clock pins less the mean arrival over every edge-triggered
 register of core_clk, at one corner. An arrival is taken midway between
 the early and the late arrival, so the 5% derates cancel. The SRAM clock
@@ -21,7 +22,10 @@ after it (``flow/post_cts.tcl``) hangs each of them back on a buffer of
 its own: a frame SRAM near the root of its engine gate's tree, a table
 SRAM on a chain along the table row from the root buffer. Any group that
 then comes out more than 50 ps early is trimmed with buffers on its own
-pins. Asked for the early groups directly, the builder delayed every
+pins. Routing moves the SRAM branches again, so after the routed timing
+ECO ``flow/schedule_trim.tcl`` measures every group on the extracted
+wires at both corners and trims any SRAM branch that lies more than
+120 ps off its offset. Asked for the early groups directly, the builder delayed every
 register instead, which cost about 0.3 ns of insertion (runs r26 and
 r28). The ring tree is delayed at its root to within 0.05 ns of the core
 tree's mean, and each ring output port has a delay cell behind its flop
@@ -137,37 +141,36 @@ A check that finds no arrival file, an unread line or an empty group
 fails as well. The hold buffers are found by the names that the hold
 repair gives them, so the check fails when no such cell exists.
 
-Measured on 5_route
--------------------
+Measured after the clock tree
+-----------------------------
 
-These figures come from run r34, the layout of commit b21202a, on the
-5_route database with extracted parasitics. Times are in ns. Skew and
+These figures come from run r38, the layout of commit 60e8ab7, on the
+4_cts database with placement parasitics. Times are in ns. Skew and
 insertion in shift mode are those of scan_clk, which drives both trees
 there.
 
 ====================================  ==============  ==============  =====
 figure                                slow            fast            limit
 ====================================  ==============  ==============  =====
-core_clk insertion, latest sink       3.130           1.448           3.0
-core_clk registers, mean              2.987           1.367
-core_clk SRAM clock pins              1.823 to 2.089  0.861 to 0.945
-ring_clk insertion, latest sink       3.078           1.363           3.0
-ring_clk registers, mean              3.063           1.358
-scan_clk insertion, latest sink       3.164           1.460           3.0
-scan_clk registers, mean              3.021           1.379
-scan_clk SRAM clock pins              1.857 to 2.123  0.873 to 0.957
-core_clk skew, registers at the mean  0.273           0.139           0.6
-ring_clk skew, registers at the mean  0.045           0.027           0.6
-scan_clk skew, registers at the mean  0.273           0.139           0.6
-ring tree against core tree in shift  +0.077          -0.009          0.3
-groups within 150 ps                  21 of 22        22 of 22        all
+core_clk insertion, latest sink       2.848           1.377           3.0
+core_clk registers, mean              2.761           1.299
+core_clk SRAM clock pins              1.737 to 1.833  0.773 to 0.853
+ring_clk insertion, latest sink       2.800           1.268           3.0
+ring_clk registers, mean              2.794           1.261
+scan_clk insertion, latest sink       2.857           1.381           3.0
+scan_clk registers, mean              2.770           1.303
+scan_clk SRAM clock pins              1.746 to 1.841  0.777 to 0.857
+core_clk skew, registers at the mean  0.191           0.165           0.6
+ring_clk skew, registers at the mean  0.026           0.018           0.6
+scan_clk skew, registers at the mean  0.191           0.165           0.6
+ring tree against core tree in shift  +0.031          -0.039          0.3
+groups within 150 ps                  22 of 22        22 of 22        all
 ====================================  ==============  ==============  =====
 
-The hold repair left 6634 hold buffers of 51,719 um2, 1.55% of the
-3,331,732 um2 of standard cells.
+The hold repair left 239 hold buffers of 2,635 um2, 0.08% of the 3,273,270
+um2 of standard cells.
 
-Missed at slow: core_clk insertion, ring_clk insertion, scan_clk
-insertion, frame_sram_0a.
+Missed at slow: none.
 
 Missed at fast: none.
 
@@ -180,26 +183,92 @@ functional mode.
 ==============  =====  ======  ====  ======  =====  ======  ====  ======
 group           slow   built   miss  shift   fast   built   miss  shift
 ==============  =====  ======  ====  ======  =====  ======  ====  ======
-frame_sram_0a   -1.00  -1.163  163   -1.164  -0.50  -0.505  5     -0.505
-frame_sram_0b   -1.00  -1.053  53    -1.054  -0.50  -0.465  35    -0.465
-frame_sram_1a   -1.00  -0.996  4     -0.996  -0.50  -0.424  76    -0.424
-frame_sram_1b   -1.00  -0.976  24    -0.976  -0.50  -0.439  61    -0.439
-frame_sram_2a   -1.00  -0.978  22    -0.979  -0.50  -0.435  65    -0.435
-frame_sram_2b   -1.00  -0.947  53    -0.947  -0.50  -0.446  54    -0.446
-frame_sram_3a   -1.00  -1.078  78    -1.078  -0.50  -0.421  79    -0.421
-frame_sram_3b   -1.00  -1.057  57    -1.057  -0.50  -0.454  46    -0.454
-table_sram_0    -1.00  -0.949  51    -0.950  -0.50  -0.503  3     -0.503
-table_sram_1    -1.00  -0.928  72    -0.928  -0.50  -0.489  11    -0.489
-table_sram_2    -1.00  -0.907  93    -0.908  -0.50  -0.475  25    -0.475
-table_sram_3    -1.00  -0.898  102   -0.898  -0.50  -0.464  36    -0.464
-table_sram_4    -1.00  -0.930  70    -0.931  -0.50  -0.469  31    -0.469
-capture_0       +0.00  +0.031  73    +0.031  +0.00  +0.019  40    +0.019
-capture_1       +0.00  +0.010  30    +0.010  +0.00  +0.006  31    +0.006
-capture_2       +0.00  +0.049  81    +0.049  +0.00  +0.022  37    +0.022
-capture_3       +0.00  +0.010  57    +0.010  +0.00  +0.011  29    +0.011
-capture_tables  +0.00  -0.058  73    -0.059  +0.00  -0.021  28    -0.021
-bit_pointer_0   +0.00  +0.006  79    +0.005  +0.00  +0.004  35    +0.004
-bit_pointer_1   +0.00  +0.041  55    +0.040  +0.00  +0.028  37    +0.028
-bit_pointer_2   +0.00  +0.037  71    +0.036  +0.00  +0.022  36    +0.022
-bit_pointer_3   +0.00  -0.048  54    -0.048  +0.00  -0.015  18    -0.015
+frame_sram_0a   -1.00  -0.929  71    -0.929  -0.50  -0.464  36    -0.464
+frame_sram_0b   -1.00  -0.936  64    -0.936  -0.50  -0.469  31    -0.469
+frame_sram_1a   -1.00  -0.947  53    -0.947  -0.50  -0.455  45    -0.454
+frame_sram_1b   -1.00  -0.953  47    -0.953  -0.50  -0.459  41    -0.458
+frame_sram_2a   -1.00  -1.024  24    -1.024  -0.50  -0.463  37    -0.463
+frame_sram_2b   -1.00  -1.025  25    -1.025  -0.50  -0.464  36    -0.464
+frame_sram_3a   -1.00  -0.995  5     -0.995  -0.50  -0.446  54    -0.445
+frame_sram_3b   -1.00  -0.998  2     -0.999  -0.50  -0.448  52    -0.447
+table_sram_0    -1.00  -0.990  10    -0.990  -0.50  -0.526  26    -0.526
+table_sram_1    -1.00  -0.989  11    -0.989  -0.50  -0.518  18    -0.518
+table_sram_2    -1.00  -0.987  13    -0.988  -0.50  -0.510  10    -0.509
+table_sram_3    -1.00  -0.986  14    -0.986  -0.50  -0.501  1     -0.501
+table_sram_4    -1.00  -1.009  9     -1.009  -0.50  -0.502  2     -0.501
+capture_0       +0.00  -0.027  46    -0.028  +0.00  -0.043  54    -0.043
+capture_1       +0.00  +0.003  44    +0.002  +0.00  -0.032  51    -0.031
+capture_2       +0.00  +0.004  31    +0.003  +0.00  +0.043  59    +0.044
+capture_3       +0.00  +0.009  30    +0.009  +0.00  +0.030  47    +0.030
+capture_tables  +0.00  -0.027  45    -0.027  +0.00  +0.022  33    +0.022
+bit_pointer_0   +0.00  -0.072  96    -0.072  +0.00  -0.069  82    -0.069
+bit_pointer_1   +0.00  -0.006  34    -0.006  +0.00  -0.055  63    -0.054
+bit_pointer_2   +0.00  -0.007  17    -0.007  +0.00  +0.045  52    +0.045
+bit_pointer_3   +0.00  -0.012  33    -0.013  +0.00  -0.011  20    -0.011
+==============  =====  ======  ====  ======  =====  ======  ====  ======
+
+Measured on 5_route
+-------------------
+
+These figures come from run r38, the layout of commit 60e8ab7, on the
+5_route database with extracted parasitics. Times are in ns. Skew and
+insertion in shift mode are those of scan_clk, which drives both trees
+there.
+
+====================================  ==============  ==============  =====
+figure                                slow            fast            limit
+====================================  ==============  ==============  =====
+core_clk insertion, latest sink       2.972           1.327           3.0
+core_clk registers, mean              2.797           1.260
+core_clk SRAM clock pins              1.713 to 1.909  0.761 to 0.842
+ring_clk insertion, latest sink       2.836           1.260           3.0
+ring_clk registers, mean              2.831           1.257
+scan_clk insertion, latest sink       2.979           1.331           3.0
+scan_clk registers, mean              2.805           1.264
+scan_clk SRAM clock pins              1.720 to 1.916  0.765 to 0.846
+core_clk skew, registers at the mean  0.340           0.124           0.6
+ring_clk skew, registers at the mean  0.034           0.023           0.6
+scan_clk skew, registers at the mean  0.340           0.124           0.6
+ring tree against core tree in shift  +0.032          -0.004          0.3
+groups within 150 ps                  22 of 22        22 of 22        all
+====================================  ==============  ==============  =====
+
+The hold repair left 1443 hold buffers of 13,606 um2, 0.41% of the
+3,301,114 um2 of standard cells.
+
+Missed at slow: none.
+
+Missed at fast: none.
+
+Each group below is given with its offset, the mean of its built offsets
+in functional mode, the largest miss of any of its pins in ps, and the
+mean of its built offsets in shift mode, where scan_clk drives the trees
+and offsets count from the scan_clk mean. The window is judged in
+functional mode.
+
+==============  =====  ======  ====  ======  =====  ======  ====  ======
+group           slow   built   miss  shift   fast   built   miss  shift
+==============  =====  ======  ====  ======  =====  ======  ====  ======
+frame_sram_0a   -1.00  -0.888  112   -0.889  -0.50  -0.418  82    -0.418
+frame_sram_0b   -1.00  -0.898  102   -0.898  -0.50  -0.423  77    -0.423
+frame_sram_1a   -1.00  -0.919  81    -0.919  -0.50  -0.419  81    -0.419
+frame_sram_1b   -1.00  -0.920  80    -0.921  -0.50  -0.420  80    -0.420
+frame_sram_2a   -1.00  -1.084  84    -1.084  -0.50  -0.473  27    -0.473
+frame_sram_2b   -1.00  -1.081  81    -1.081  -0.50  -0.472  28    -0.472
+frame_sram_3a   -1.00  -1.042  42    -1.042  -0.50  -0.458  42    -0.458
+frame_sram_3b   -1.00  -1.048  48    -1.048  -0.50  -0.461  39    -0.461
+table_sram_0    -1.00  -1.023  23    -1.023  -0.50  -0.499  1     -0.499
+table_sram_1    -1.00  -1.006  6     -1.006  -0.50  -0.487  13    -0.487
+table_sram_2    -1.00  -0.990  10    -0.990  -0.50  -0.475  25    -0.475
+table_sram_3    -1.00  -0.979  21    -0.979  -0.50  -0.464  36    -0.464
+table_sram_4    -1.00  -1.003  3     -1.004  -0.50  -0.466  34    -0.466
+capture_0       +0.00  +0.065  97    +0.065  +0.00  -0.005  20    -0.005
+capture_1       +0.00  +0.093  120   +0.093  +0.00  +0.012  45    +0.012
+capture_2       +0.00  -0.015  61    -0.016  +0.00  +0.017  27    +0.017
+capture_3       +0.00  -0.004  25    -0.004  +0.00  +0.018  29    +0.018
+capture_tables  +0.00  -0.066  84    -0.067  +0.00  +0.001  8     +0.001
+bit_pointer_0   +0.00  +0.003  68    +0.003  +0.00  -0.034  47    -0.034
+bit_pointer_1   +0.00  +0.067  109   +0.066  +0.00  -0.016  34    -0.016
+bit_pointer_2   +0.00  -0.049  58    -0.049  +0.00  +0.008  15    +0.008
+bit_pointer_3   +0.00  -0.059  79    -0.060  +0.00  -0.026  34    -0.026
 ==============  =====  ======  ====  ======  =====  ======  ====  ======
