@@ -8,8 +8,8 @@ Metal5, its supply pins are TopMetal1 straps, and TopMetal2 is left to the
 chip over the whole block. The outline and the pins have been fixed since RTL
 freeze.
 
-Unless a figure says otherwise, it comes from run r34, the routed layout of
-commit b21202a and of release 1.1.
+Unless a figure says otherwise, it comes from run r38, the routed layout of
+commit 60e8ab7 and of release 1.2.
 
 Signal pins
 -----------
@@ -33,7 +33,7 @@ north   Metal4  ``scan_in[i]`` and ``scan_out[i]`` side by side          64     
 ======  ======  =======================================================  ======  ============================================
 
 The positions are those that ``flow/pins.tcl`` asks for on the outline fixed
-at RTL freeze, which runs r06, r13 and r34 used. The abstract gives the exact pin shapes.
+at RTL freeze, which runs r06, r13, r34 and r38 used. The abstract gives the exact pin shapes.
 The south edge carries every clock and the ring, with ``core_clk`` first so
 that it enters at the southwest corner:
 
@@ -71,19 +71,21 @@ routed DEF (``make power-sources``). The chip must keep TopMetal2 at this
 pitch or closer over the block. On the layout of run r06, feeding every
 151.2 um raised the worst drop from 0.129% to 0.133%, and feeding each strap
 along its whole length gave 0.127%, so most of the drop lies in the Metal1
-rails between the TopMetal1 straps. The sign-off of run r34 read 0.09%
-(1.1 mV) at the typical corner with the bench workload's 85.5 mW, against
-the limit of 3% a rail (run r13: 0.11% at 112.8 mW).
+rails between the TopMetal1 straps. The sign-off of run r38 read 0.11%
+(1.3 mV) at the typical corner with the bench workload's 84.3 mW, against
+the limit of 3% a rail (run r34: 0.09% at 85.5 mW).
 
 Clock entry and insertion delay
 -------------------------------
 
 ``core_clk`` enters at the southwest corner (x = 20.0 um on the south edge),
-where the specification places the clock mux ``u_core_clk_mux`` and the root
-buffer. ``ring_clk`` enters 24 um further east and ``scan_clk`` between the
-two. The ring tree is delayed at its root to 0.12 ns past the core tree's
-mean at slow, because both trees run from ``scan_clk`` in ``shift`` and the
-ring's output ports count their hold there from the mean of all registers.
+where the specification places the clock mux ``u_core_clk_mux``, and a trunk
+of four ``sg13g2_buf_16`` stages carries it east along the south band and up
+the middle gap to the four engine gates. ``ring_clk`` enters 24 um further
+east and ``scan_clk`` between the two. The ring tree is delayed at its root
+to within 0.05 ns of the core tree's mean at slow, because both trees run
+from ``scan_clk`` in ``shift``, and each ring output port has a delay cell
+behind its flop for its hold there.
 
 The chip's clock tree should be balanced against the register mean of each
 clock, because every port budget counts from that arrival (next section). In
@@ -95,22 +97,22 @@ block.
 ==================================  ==============  ==============
 arrival from the clock pin (ns)     slow            fast
 ==================================  ==============  ==============
-``core_clk``, register mean         2.987           1.367
-``core_clk``, latest sink           3.130           1.448
-``core_clk``, SRAM clock pins       1.823 to 2.089  0.861 to 0.945
-``core_clk``, skew of registers     0.273           0.139
-``ring_clk``, register mean         3.063           1.358
-``ring_clk``, latest sink           3.078           1.363
-``scan_clk``, register mean         3.021           1.379
-``scan_clk``, latest sink           3.164           1.460
+``core_clk``, register mean         2.797           1.260
+``core_clk``, latest sink           2.972           1.327
+``core_clk``, SRAM clock pins       1.713 to 1.909  0.761 to 0.842
+``core_clk``, skew of registers     0.340           0.124
+``ring_clk``, register mean         2.831           1.257
+``ring_clk``, latest sink           2.836           1.260
+``scan_clk``, register mean         2.805           1.264
+``scan_clk``, latest sink           2.979           1.331
 ==================================  ==============  ==============
 
-These are the routed figures of run r34 from the *Skew schedule*, section
+These are the routed figures of run r38 from the *Skew schedule*, section
 Measured on 5_route. The clock checks are made at slow and fast only, so the
 typical arrivals are not given. The SRAM clock pins are
 scheduled about 1 ns early at slow and 0.5 ns at fast, and they are not part
-of the mean. The latest sinks miss the specification's 3.0 ns insertion limit
-at slow, and this stands open in the README.
+of the mean. Every sink is within the specification's 3.0 ns insertion
+limit at slow, with 21 ps to spare at scan_clk's latest register.
 
 Port budgets
 ------------
@@ -152,7 +154,7 @@ no hold check.
 Every input was timed driven by ``sg13g2_buf_4`` and every output with a
 load of 20 fF, with a setup uncertainty of 0.26 ns, a hold uncertainty of
 0.05 ns and derates of 5% early and late. The registers on port paths lay
-within 0.178 ns of the mean at sign-off (its port skew, run r34).
+within 0.226 ns of the mean at sign-off (its port skew, run r38).
 
 Resets
 ------
@@ -241,7 +243,7 @@ lockup latches                     2 (``scan_lockup_*``), where a chain passes b
                                    the ring and the core tree
 shift clock                        ``scan_clk``, 40 ns (25 MHz)
 one load or unload                 1,068 cycles, 42.72 us at 25 MHz                       r34
-setup slack in ``shift``, slow     +0.585 ns, the reset path through the synchronizer's   r34 sign-off
+setup slack in ``shift``, slow     +0.740 ns, the reset path through the synchronizer's   r38 sign-off
                                    bypass, against its 8.0 ns bound
 =================================  =====================================================  =========
 
@@ -309,15 +311,15 @@ What the timing models leave out
 
 A Liberty model holds arcs between the ports and the clock pins. It can't
 carry a clock-domain exception, an exception with ``-through`` or ``-to``, or
-the case analysis of a mode. In run r34 the sign-off counted 15 exceptions
-covering 6,544 endpoints.
+the case analysis of a mode. In run r38 the sign-off counted 15 exceptions
+covering 6,504 endpoints.
 
 ============================================  ===================================================
 left out of the model                         what the chip does
 ============================================  ===================================================
 ring-to-core and core-to-ring crossings,      Connect each port to logic of its own clock, so
 bounded by ``set_max_delay 8.0``              that every crossing stays inside the block, where
-``-ignore_clock_latency`` with                run r34 signed them off. When the block is timed
+``-ignore_clock_latency`` with                run r38 signed them off. When the block is timed
 ``set_false_path -hold``                      flat from its netlist and SPEF, apply the block's
                                               crossing bounds from its SDC at the top.
 the reset ports' 8.0 ns bound, no hold check  Treat both resets as asynchronous inputs that meet

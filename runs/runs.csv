@@ -61,3 +61,10 @@ r35,2026-12-24,1b93158,route,0.758,0.000,0.092,8,0,,,r34 layout with the schedul
 r36,2026-12-24,f1b3816,place,1.032,0.000,0.085,,,,,scan chains ordered by clock branch: 578 of 34140 hops change branch (12276 with the strip order) and 2 lockup latches; slow hold 0.285
 r36,2026-12-24,f1b3816,cts,0.643,0.000,0.039,,,,,slow hold 0.154; 202 hold buffers (0.06%); frame_sram_3a 382 ps late at slow and 452 at fast at this stage
 r36,2026-12-24,f1b3816,route,0.678,0.000,0.137,7,0,3283739,,hold buffers 1484 cells 0.39% (6634 and 1.55% in r34); latest register 2.997 mean 2.832 ring 2.978 scan 3.005 ns at slow; 21 of 22 groups at slow (frame_sram_0a 201 ps early) and 22 at fast; ring balance +0.135/+0.008; 7 gcell edges; route check 7 of 7; equivalence proved in 22 s; 32 of 32 chains shift; repeat build identical
+r37,2026-12-24,cfba3a4,cts,,,0.044,,,,,trial a: clock trunk kept by the builder on run r34's placement; latest register 2.887 mean 2.783 ring 2.879 scan 2.933 ns at slow; skew 0.202
+r37,2026-12-24,cfba3a4,route,0.751,0.000,0.098,5,0,,,trial a routed: latest register 3.029 mean 2.801 ring 2.935 scan 3.063 ns at slow; skew 0.399; capture_1 209 ps late; hold buffers 1.74%
+r37,2026-12-24,f06f84a,route,0.630,0.000,0.108,4,0,,,trial f routed (second gates moved to their registers' middle before the tree): latest register 3.035 mean 2.846 scan 3.071 ns; skew 0.316; capture_0 150 ps late; hold buffers 1.36%
+r38,2026-12-24,60e8ab7,place,1.032,0.000,0.085,,,,,release 1.2 layout from a clean clone; slow hold 0.285
+r38,2026-12-24,60e8ab7,cts,0.743,0.000,0.069,,,,,slow hold 0.161; latest register 2.848 mean 2.761 ns at slow; skew 0.191; 22 of 22 groups at both corners
+r38,2026-12-24,60e8ab7,route,0.706,0.000,0.140,6,0,3301114,,latest register 2.972 mean 2.797 ring 2.836 scan 2.979 ns at slow; skew 0.340 slow 0.124 fast; 22 of 22 groups at both corners; hold buffers 1443 cells 0.41%; trunk routed within 4% of its half-perimeter
+r38,2026-12-24,84ada8b,signoff,0.740,0.000,0.051,6,0,3301114,89,whole sign-off: SIGNOFF PASS with 29 checks; setup is shift at slow (reset recovery through the bypass); func setup 0.802 (table broadcast to engine 3); hold at fast from an ungated register to engine 3 behind its gate; power 84.3 mW; IR 0.11%
