@@ -50,8 +50,8 @@ c      as b, each engine gate split into a root for    second gates reached at 2
                                                        the registers were padded to them
 d      as a, second gates moved after the tree next    tree 2.994 ns, routed 3.048 ns: the move spoils
        to their tree's root buffer (194 gates)         the balance that the builder had made
-e      as a, laypnr's clock tree repair on the         its round was undone: it counts the schedule's
-       routed design, ``-max_skew 0.25``               SRAM offsets as skew (1.38 ns)
+e      as a, the layout tool's clock tree              its round was undone: it counts the schedule's
+       repair on the routed design, -max_skew 0.25     SRAM offsets as skew (1.38 ns)
 f      as a, second gates moved before the tree to     routed 3.035 ns, mean 2.846, skew 0.316; hold
        the middle of their registers (396 gates)       buffers 1.36% against 1.74% in a
 =====  ==============================================  =================================================
