@@ -64,13 +64,13 @@ Results
 Offsets in ns against the mean register arrival, as the clock checks read
 them.
 
-==========================  ==========  ==========  ==========  ==========
-group                       r34 slow    r35 slow    r34 fast    r35 fast
-==========================  ==========  ==========  ==========  ==========
-frame_sram_0a (-1.00/-0.50) -1.163      -1.016      -0.505      -0.441
-table_sram_3 (-1.00/-0.50)  -0.898      -0.898      -0.464      -0.464
-frame_sram_3a (-1.00/-0.50) -1.078      -1.078      -0.421      -0.421
-==========================  ==========  ==========  ==========  ==========
+============================  ==========  ==========  ==========  ==========
+group                         r34 slow    r35 slow    r34 fast    r35 fast
+============================  ==========  ==========  ==========  ==========
+frame_sram_0a (-1.00/-0.50)   -1.163      -1.016      -0.505      -0.441
+table_sram_3 (-1.00/-0.50)    -0.898      -0.898      -0.464      -0.464
+frame_sram_3a (-1.00/-0.50)   -1.078      -1.078      -0.421      -0.421
+============================  ==========  ==========  ==========  ==========
 
 ==========================================  ==================  ==================
 figure                                      r34                 r35
