@@ -86,7 +86,8 @@ proc path_point {path distance} {
     return [lindex $path end]
 }
 
-set length [expr {abs($south - $mux_y) + abs($gap_x - $mux_x) + abs($north - $south)}]
+set gap_foot [expr {abs($south - $mux_y) + abs($gap_x - $mux_x)}]
+set length [expr {$gap_foot + abs($north - $south)}]
 set stages [expr {int(ceil($length / $::env(BICM_TRUNK_SPACING)))}]
 set net $root_net
 set trunk {}
@@ -101,7 +102,7 @@ for {set stage 0} {$stage < $stages} {incr stage} {
 # Each gate moves to the gap at its channel and hangs on the last trunk net
 # that starts before that point.
 dict for {engine term} $engine_gates {
-    set tap [expr {abs($south - $mux_y) + abs($gap_x - $mux_x) + [dict get $channels $engine] - $south}]
+    set tap [expr {$gap_foot + [dict get $channels $engine] - $south}]
     foreach entry $trunk {
         lassign $entry net at
         if {$at <= $tap} { set tap_net $net }
