@@ -18,6 +18,32 @@ model:
 bench:
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench
 
+# Revision 2 (ECO on the release 1.2 layout)
+# The patches in eco/ are applied to a copy of the RTL and testbench under
+# build/eco/src, which is made again whenever a patch or a source changes.
+# A patch that no longer applies exactly (no fuzz) stops the build.
+ECO_CONFIG := signoff/bicm_eco1.toml
+ECO_BUILD := build/eco
+ECO_SRC := $(ECO_BUILD)/src
+ECO_PATCHES := eco/rev2_rtl.patch $(wildcard eco/rev2_tb.patch)
+ECO_SOURCES := $(sort $(wildcard rtl/*.v rtl/*.vh tb/*.sv tb/*.vh)) $(ECO_PATCHES)
+
+.PHONY: eco-sources eco-bench
+eco-sources: $(ECO_BUILD)/stamps/sources.sha256
+	@test -f $(ECO_SRC)/rtl/bicm_tables.v
+
+$(ECO_BUILD)/stamps/sources.sha256: FORCE
+	@mkdir -p $(@D)
+	@sha256sum $(ECO_SOURCES) > $@.new
+	@if cmp -s $@.new $@ && test -d $(ECO_SRC); then rm $@.new; else \
+	    rm -rf $(ECO_SRC) && mkdir -p $(ECO_SRC) && cp -r rtl tb $(ECO_SRC)/ && \
+	    for patch in $(ECO_PATCHES); do \
+	        patch -d $(ECO_SRC) -p1 -F0 -N --no-backup-if-mismatch -s < $$patch || { echo "$$patch does not apply"; rm -f $@.new; exit 1; }; \
+	    done && mv $@.new $@ && echo "$(ECO_SRC): patched"; fi
+
+eco-bench: eco-sources
+	signoff run $(ECO_CONFIG) --only lock,design,bench --out build/signoff/eco1-bench
+
 # Continuous integration: the sources' checks, the model, the flow as far as
 # it goes, the constraints on the placed design and the project's own checks
 
