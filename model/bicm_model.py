@@ -6,6 +6,12 @@ FRAME_WORDS = 1024
 TABLE_WORDS = 5120
 DIRECTORY_WORDS = 144
 RING_NODE = 1
+
+# Revision of the block: 1 for releases 1.0 to 1.2, 2 for release 1.3 (an ECO
+# on the release 1.2 layout). Functions that take a revision use this one
+# when given none.
+REVISION = 1
+REVISIONS = (1, 2)
 POINT_ENTRIES = (1, 4, 16, 64, 8, 16)
 
 WORD_MASK = (1 << 64) - 1
@@ -563,6 +569,78 @@ def ring_read_packet(addr):
 def ring_fields(packet):
     data = (packet[3] << 24) | (packet[4] << 16) | (packet[5] << 8) | packet[6]
     return packet[0] >> 4, packet[0] & 0xF, (packet[1] << 8) | packet[2], data
+
+
+# Registers and the boot load
+
+ENGINE_ENABLE = 0x8000
+ERROR_STATUS = 0x8001
+ERROR_COUNT = 0x8002
+ID = 0x8003
+ALL_ENGINES = 0xF
+
+# A write and its response take seven ring cycles each, one transaction at a time.
+RING_CYCLES_PER_WRITE = 14
+
+# name, bits written or read, reset value (ID: the value read) by revision
+REGISTERS = {
+    ENGINE_ENABLE: ("ENGINE_ENABLE", 0xF, {1: 0xF, 2: 0x0}),
+    ERROR_STATUS: ("ERROR_STATUS", 0x7, {1: 0, 2: 0}),
+    ERROR_COUNT: ("ERROR_COUNT", 0xFFFF, {1: 0, 2: 0}),
+    ID: ("ID", 0xFFFFFFFF, {1: 0x42490001, 2: 0x42490002}),
+}
+
+
+def revision_of(revision):
+    revision = REVISION if revision is None else revision
+    if revision not in REVISIONS:
+        raise ValueError("revision %r is not one of %s" % (revision, REVISIONS))
+    return revision
+
+
+def register_resets(revision=None):
+    """{address: value} of the registers after a core reset, alone or with
+    the ring reset. A ring reset alone changes none of them."""
+    revision = revision_of(revision)
+    return {addr: resets[revision] for addr, (_, _, resets) in REGISTERS.items()}
+
+
+def boot_writes(image, revision=None, tables=True, enables=ALL_ENGINES):
+    """Ring writes (address, data) that load a table image after a core reset:
+    the table words, then every directory word, then in revision 2 the write
+    of ENGINE_ENABLE, which resets to 0 there. With tables=False only the
+    directory (and the enables) are written, as after a core reset alone."""
+    revision = revision_of(revision)
+    writes = []
+    if tables:
+        writes.extend((addr, image[addr]) for addr in sorted(image) if addr >= DIRECTORY_WORDS)
+    writes.extend((mode, image.get(mode, 0)) for mode in range(DIRECTORY_WORDS))
+    if revision >= 2:
+        writes.append((ENGINE_ENABLE, enables))
+    return writes
+
+
+def boot_packets(image, revision=None, tables=True, enables=ALL_ENGINES):
+    return [ring_write_packet(addr, data)
+            for addr, data in boot_writes(image, revision, tables, enables)]
+
+
+def apply_writes(writes, revision=None, image=None):
+    """The table words and registers after ring writes that follow a core
+    reset. The table words start from image (the SRAMs are not reset) with
+    every directory entry invalid, and the registers from their reset values.
+    No codewords are modelled, so the error registers stay 0. ID and the
+    addresses that are not decoded ignore writes."""
+    words = dict(image or {})
+    for mode in range(DIRECTORY_WORDS):
+        words[mode] = words.get(mode, 0) & 0x7FFFFFFF
+    registers = register_resets(revision)
+    for addr, data in writes:
+        if addr < TABLE_WORDS:
+            words[addr] = data & 0xFFFFFFFF
+        elif addr == ENGINE_ENABLE:
+            registers[addr] = data & REGISTERS[addr][1]
+    return words, registers
 
 
 # Random stimulus

@@ -80,6 +80,46 @@ def check_ring():
             raise AssertionError("read packet fields")
 
 
+def check_boot(image):
+    """The boot load of each revision, from a core reset to every mode readable
+    and every engine enabled. Returns {revision: (writes, directory-only writes)}."""
+    counts = {}
+    for revision in bm.REVISIONS:
+        resets = bm.register_resets(revision)
+        name = "revision %d" % revision
+        if resets[bm.ID] != 0x42490000 | revision:
+            raise AssertionError("%s: ID reads 0x%08x" % (name, resets[bm.ID]))
+        writes = bm.boot_writes(image, revision)
+        reload = bm.boot_writes(image, revision, tables=False)
+        last_table = max(i for i, (addr, _) in enumerate(writes) if bm.DIRECTORY_WORDS <= addr < bm.TABLE_WORDS)
+        first_directory = min(i for i, (addr, _) in enumerate(writes) if addr < bm.DIRECTORY_WORDS)
+        if first_directory < last_table:
+            raise AssertionError("%s: a directory word is written before a table word" % name)
+        packets = bm.boot_packets(image, revision)
+        if [bm.ring_fields(packet) for packet in packets] != [(1, 1, a, d) for a, d in writes]:
+            raise AssertionError("%s: boot packets differ from the boot writes" % name)
+
+        # From a core reset with unknown tables, and after a core reset alone
+        stale = {addr: 0x5A5A5A5A for addr in image}
+        for sequence, start in ((writes, stale), (reload, image)):
+            words, registers = bm.apply_writes(sequence, revision, start)
+            if registers[bm.ENGINE_ENABLE] != bm.ALL_ENGINES:
+                raise AssertionError("%s: ENGINE_ENABLE is 0x%x after the boot load"
+                                     % (name, registers[bm.ENGINE_ENABLE]))
+            for mode in range(bm.DIRECTORY_WORDS):
+                if bm.read_tables(words, mode) != bm.read_tables(image, mode):
+                    raise AssertionError("%s: mode %d does not read back after the boot load" % (name, mode))
+        # The enables are what revision 2 adds: without them no engine runs.
+        if revision >= 2:
+            _, registers = bm.apply_writes(writes[:-1], revision, stale)
+            if registers[bm.ENGINE_ENABLE] != 0:
+                raise AssertionError("%s: an engine is enabled without the enable write" % name)
+        counts[revision] = (len(writes), len(reload))
+    if counts[2][0] != counts[1][0] + 1 or counts[2][1] != counts[1][1] + 1:
+        raise AssertionError("revision 2 should add exactly one write to each load")
+    return counts
+
+
 def reference(seed):
     rng = random.Random(seed)
     failures = []
@@ -93,8 +133,10 @@ def reference(seed):
             failures.append("mode %d: %s" % (p["mode"], error))
 
     used = None
+    boot = None
     try:
-        used = check_tables(bm.standard_tables(rng))
+        tables = bm.standard_tables(rng)
+        used = check_tables(tables)
         fit = bm.standard_fit_words()
         if used != fit:
             raise AssertionError("%d words loaded, %d expected" % (used, fit))
@@ -102,7 +144,12 @@ def reference(seed):
         check_ring()
     except (AssertionError, ValueError) as error:
         failures.append("tables: %s" % error)
-    return failures, used
+    else:
+        try:
+            boot = check_boot(bm.table_image(tables))
+        except (AssertionError, ValueError) as error:
+            failures.append("boot: %s" % error)
+    return failures, used, boot
 
 
 def main(argv=None):
@@ -114,9 +161,12 @@ def main(argv=None):
     args = parser.parse_args(argv)
 
     start = time.time()
-    failures, table_words = reference(args.seed)
+    failures, table_words, boot = reference(args.seed)
     print("reference: 144 modes, %d failures (%.1f s)" % (len(failures), time.time() - start))
     print("tables: the standard's 120 modes use %s of %d words" % (table_words, bm.TABLE_WORDS))
+    for revision, (load, reload) in sorted((boot or {}).items()):
+        print("boot, revision %d: %d writes (%d ring cycles), after a core reset alone %d (%d)"
+              % (revision, load, load * bm.RING_CYCLES_PER_WRITE, reload, reload * bm.RING_CYCLES_PER_WRITE))
     for failure in failures:
         print("FAIL", failure)
 
