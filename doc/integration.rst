@@ -11,6 +11,13 @@ freeze.
 Unless a figure says otherwise, it comes from run r38, the routed layout of
 commit 60e8ab7 and of release 1.2.
 
+Releases 1.0, 1.1 and 1.2 are revision 1 of the block. Release 1.3 is
+revision 2, an ECO on the release 1.2 layout that changes only the reset
+value of ``ENGINE_ENABLE`` and the value of ``ID`` (*BICM block interface*,
+section Registers and tables). Its outline, pins and port budgets are those
+given here, and of these notes only the boot load differs. No figure here was
+measured on release 1.3.
+
 Signal pins
 -----------
 
@@ -200,10 +207,13 @@ Loading the tables at boot
 The SRAMs are never reset, and a core reset makes every directory entry
 invalid. At boot the host therefore loads the group order and point tables
 over the 20 MHz ring and then the directory words, since a mode is taken as
-soon as its valid bit is set. Each word is one write packet of seven bytes,
-one byte a ring cycle, and the node answers with seven bytes. The host keeps
-one transaction on the ring at a time, so a word costs at least 14 ring
-cycles (700 ns).
+soon as its valid bit is set. In revision 2 ``ENGINE_ENABLE`` resets to 0, so
+the host then writes it (0xF enables all four engines), and until that write
+no codeword reaches an engine (*BICM block interface*, section Requests that
+meet). Revision 1 resets it to 0xF and needs no write. Each word is one write
+packet of seven bytes, one byte a ring cycle, and the node answers with seven
+bytes. The host keeps one transaction on the ring at a time, so a word costs
+at least 14 ring cycles (700 ns).
 
 =================================================  =====  ======================  ==============
 load                                               words  ring cycles, at least   time, at least
@@ -211,15 +221,19 @@ load                                               words  ring cycles, at least 
 the standard's 120 modes (group orders 3,816,      4,944  69,216                  3.46 ms
 points 984, directory 144)
 directory only, after a core reset alone           144    2,016                   100.8 us
+``ENGINE_ENABLE``, revision 2 only, after either   1      14                      0.7 us
+load
 =================================================  =====  ======================  ==============
 
-The word counts are those of the *BICM block specification*, section Table
-memory. The time that the node takes to pass each command into the core and
-back is not given there, nor is the ring's latency between the host and the
-block, and both add to each word. The 24 modes of 1024 and 4096 points at
-16,200 bits have no tables of their own, and their directory words point at
-stored tables or stay invalid. ``ENGINE_ENABLE`` resets to 0xF and needs no
-write.
+In revision 2 the full load is thus 4,945 words (69,230 ring cycles, 3.46 ms)
+and the directory reload 145 words (2,030 ring cycles, 101.5 us). The word
+counts are those of the *BICM block specification*, section Table memory,
+and ``make model`` prints both loads of both revisions from the reference
+model's boot sequence. The time that the node takes to pass each command into
+the core and back is not counted, nor is the ring's latency between the host
+and the block, and both add to each word. The 24 modes of 1024 and 4096
+points at 16,200 bits have no tables of their own, and their directory words
+point at stored tables or stay invalid.
 
 Scan
 ----
