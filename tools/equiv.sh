@@ -1,5 +1,5 @@
 #!/usr/bin/env bash
-# Equivalence of a netlist to the RTL of design.json: tools/equiv.sh NETLIST OUT_DIR
+# Equivalence of a netlist to the RTL of design.json (or BICM_DESIGN): tools/equiv.sh NETLIST OUT_DIR
 set -u
 
 netlist=$1
@@ -22,8 +22,9 @@ work=$(realpath -m "$out")
 rm -rf "$work"
 mkdir -p "$work/in"
 
-mapfile -t sources < <(python3 -c 'import json; print("\n".join(json.load(open("design.json"))["files"]))')
-include=$(python3 -c 'import json; print(json.load(open("design.json"))["inc"][0])')
+design=${BICM_DESIGN:-design.json}
+mapfile -t sources < <(python3 -c 'import json, sys; print("\n".join(json.load(open(sys.argv[1]))["files"]))' "$design")
+include=$(python3 -c 'import json, sys; print(json.load(open(sys.argv[1]))["inc"][0])' "$design")
 sources=("${sources[@]/#/$PWD/}")
 
 # Scan ports

@@ -5,6 +5,7 @@ set -u
 out=$1
 netlist=${2:-}
 rtl_dir=${RESET_X_RTL:-rtl}
+testbench=$(realpath "${RESET_X_TB:-tb/reset_x_tb.sv}")
 seed=${RESET_X_SEED:-1}
 status=0
 
@@ -32,7 +33,7 @@ run() {
     local name=$1
     shift
     local plusargs=("+name=$name")
-    printf '%s\n' "$@" "${models[@]}" "$PWD/tb/reset_x_tb.sv" > "$out/$name.f"
+    printf '%s\n' "$@" "${models[@]}" "$testbench" > "$out/$name.f"
     if [ "$name" = netlist ] && grep -Eq '\(\s*scan_in\s*\[' "$netlist"; then
         plusargs+=("+stitched")
         echo "reset-x: $netlist is scan-stitched, scan_out is not judged"

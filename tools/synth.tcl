@@ -43,7 +43,9 @@ set_keep_registers
 set_keep_hierarchy -all -across -min_size 20
 
 # Design
-read_rtl -top $top -include $root/rtl [glob $root/rtl/*.v]
+# BICM_RTL_DIR names a patched copy of rtl/ for an ECO
+set rtl_dir [expr {[info exists ::env(BICM_RTL_DIR)] ? [file normalize $::env(BICM_RTL_DIR)] : "$root/rtl"}]
+read_rtl -top $top -include $rtl_dir [glob $rtl_dir/*.v]
 if {$top eq "bicm"} {
     read_sdc -read_dir /opt/signoff $root/constraints/func.sdc
 } else {

@@ -1,0 +1,70 @@
+# Revision 2 as an ECO on the release 1.2 layout (included after tools/tools.mk)
+
+ECO_SYNTH_DIR := $(ECO_BUILD)/synth
+ECO_SYNTH_NETLIST := $(ECO_SYNTH_DIR)/bicm.v
+ECO_FLOW := $(CURDIR)/$(ECO_BUILD)/flow
+ECO_RESULTS := $(ECO_FLOW)/results
+ECO_REPORTS := $(ECO_FLOW)/reports
+ECO_PATCH := $(ECO_BUILD)/patch.tcl
+ECO_DB := $(ECO_RESULTS)/6_final.odb
+ECO_FINAL_DEF := $(ECO_RESULTS)/final.def
+ECO_FINAL_GDS := $(ECO_RESULTS)/final.gds
+ECO_LIBERTY := $(PLATFORM_DIR)/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
+               $(SRAM_DIR)/lib/RM_IHPSG13_1P_1024x64_c2_bm_bist_slow_1p08V_125C.lib \
+               $(SRAM_DIR)/lib/RM_IHPSG13_1P_1024x32_c2_bm_bist_slow_1p08V_125C.lib
+
+.PHONY: eco-synth eco-layout eco-gds
+
+eco-synth: $(ECO_SYNTH_NETLIST)
+
+eco-layout: $(ECO_DB)
+
+eco-gds: $(ECO_FINAL_GDS)
+
+# The patched copy, with the frozen synthesis script and constraints
+$(ECO_BUILD)/stamps/synth.sha256: $(ECO_BUILD)/stamps/sources.sha256 FORCE
+	$(call stamp,$(ECO_BUILD)/stamps/sources.sha256 tools/synth.tcl constraints/func.sdc)
+
+$(ECO_SYNTH_NETLIST): $(ECO_BUILD)/stamps/synth.sha256
+	@mkdir -p $(ECO_SYNTH_DIR)
+	set -o pipefail; BICM_RTL_DIR=$(ECO_SRC)/rtl PLATFORM_DIR=$(PLATFORM_DIR) SRAM_DIR=$(SRAM_DIR) NUM_CORES=$(NUM_CORES) \
+	    $(GATESYN) tools/synth.tcl $(ECO_SYNTH_DIR) 2>&1 | tee $(ECO_SYNTH_DIR)/synth.log
+	@tail -n 2 $(ECO_SYNTH_DIR)/cells_by_unit.txt
+
+# The ECO stage on the routed release 1.2 database
+# The patch is worked out from the two synthesized netlists and the routed
+# netlist, then laypnr applies it, places the new cells and routes the nets
+# that changed. Both corners are then timed, one a session.
+ECO_LAYOUT_INPUTS = $(ECO_BUILD)/stamps/synth.sha256 $(SYNTH_NETLIST) $(RESULTS)/6_final.v \
+                    flow/eco_netlist.py flow/eco_layout.tcl tools/eco_route.tcl flow/read_corner.tcl flow/fastroute.tcl \
+                    tools/parasitics.tcl constraints/func.sdc
+
+$(ECO_BUILD)/stamps/layout.sha256: $(FINAL_GDS) $(ECO_SYNTH_NETLIST) FORCE
+	$(call stamp,$(ECO_LAYOUT_INPUTS))
+
+$(ECO_DB): $(ECO_BUILD)/stamps/layout.sha256
+	rm -rf $(ECO_FLOW)
+	mkdir -p $(ECO_RESULTS) $(ECO_REPORTS) $(ECO_FLOW)/logs
+	$(PYTHON) flow/eco_netlist.py --old $(SYNTH_NETLIST) --new $(ECO_SYNTH_NETLIST) --routed $(RESULTS)/6_final.v \
+	    --liberty $(ECO_LIBERTY) --patch $(ECO_PATCH) --report $(ECO_REPORTS)/eco_patch.txt
+	set -o pipefail; PLATFORM_DIR=$(PLATFORM_DIR) SRAM_DIR=$(SRAM_DIR) RESULTS_DIR=$(ECO_RESULTS) REPORTS_DIR=$(ECO_REPORTS) \
+	    ECO_START_DB=$(RESULTS)/6_final.odb ECO_PATCH=$(CURDIR)/$(ECO_PATCH) BICM_SDC=constraints/func.sdc \
+	    ECO_ROUTE_TCL=$(CURDIR)/tools/eco_route.tcl \
+	    $(LAYPNR) -threads $(NUM_CORES) -exit flow/eco_layout.tcl 2>&1 | tee $(ECO_FLOW)/logs/6_eco.log
+	$(MAKE) --no-print-directory eco-report
+
+.PHONY: eco-report
+eco-report:
+	$(FLOW_ENV) RESULTS_DIR=$(ECO_RESULTS) REPORTS_DIR=$(ECO_REPORTS) STAGE=6_final CORNER=slow \
+	    $(LAYPNR) -threads $(NUM_CORES) -exit flow/report_stage.tcl > $(ECO_REPORTS)/6_final_timing_slow.txt 2>&1
+	$(FLOW_ENV) RESULTS_DIR=$(ECO_RESULTS) REPORTS_DIR=$(ECO_REPORTS) STAGE=6_final CORNER=fast \
+	    $(LAYPNR) -threads $(NUM_CORES) -exit flow/report_stage.tcl > $(ECO_REPORTS)/6_final_timing_fast.txt 2>&1
+	@grep -H -E "^(wns|tns|hold_wns)" $(ECO_REPORTS)/6_final_timing_slow.txt $(ECO_REPORTS)/6_final_timing_fast.txt
+
+# GDS by the flow's merge, from the ECO's own build folder
+$(ECO_FINAL_GDS): $(ECO_DB)
+	rm -f $(ECO_RESULTS)/6_1_merged.gds $(ECO_RESULTS)/6_final.gds $(ECO_FINAL_GDS) $(ECO_FINAL_DEF)
+	$(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(CURDIR)/eco/config.mk \
+	    OPENROAD_EXE=$(LAYPNR) NUM_CORES=$(NUM_CORES) do-gds
+	cp $(ECO_RESULTS)/6_final.gds $(ECO_FINAL_GDS)
+	cp $(ECO_RESULTS)/6_final.def $(ECO_FINAL_DEF)
