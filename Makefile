@@ -142,6 +142,7 @@ include tools/checks.mk
 include tools/clock_checks.mk
 include tools/handoff.mk
 include tools/area.mk
+include tools/eco.mk
 
 .PHONY: synth floorplan place cts grt route gds check-floorplan
 

@@ -96,3 +96,45 @@ reason = "The ring command is held in ring flops from the flip of req_toggle unt
 scheme = "qualified"
 from = ["u_ring_cdc.rdata_hold"]
 reason = "Read data is held in core flops from before ack_toggle flips. The ring half loads cmd_rdata only on ring_complete, which follows the acknowledge synchronizer."
+
+# The ECO against the routed release 1.2 database that make rebuilds
+# Metal5 is not kept: eleven nets whose pins change ran on it in release 1.2,
+# and the router lays their wires anew. New nets keep to Metal2 to Metal4.
+[frozen]
+start = "build/flow/results/final.def"
+keep = ["ports", "pins", "pin_order", "outline", "placement", "clock_tree"]
+layers = ["TopMetal1"]
+reason = "revision 2: the dead gates of the old cones of u_tables.acc_rdata[1:0] and u_tables.engine_enable[3:0] are taken out; their new cones and four inverters stand in free row sites, where filler was taken out"
+except = [
+    "u_tables._05146_",
+    "u_tables._05149_",
+    "u_tables._05150_",
+    "u_tables._05151_",
+    "u_tables._05153_",
+    "u_tables._05162_",
+    "u_tables._05170_",
+    "u_tables._05171_",
+    "u_tables._05172_",
+    "u_tables._05173_",
+]
+
+# Targets of the ECO: what this change needs, and release 1.2's slack less 20 ps
+[[goal]]
+figure = "cells_moved"
+max = 0
+
+[[goal]]
+figure = "cells_added"
+max = 19
+
+[[goal]]
+figure = "cells_removed"
+max = 10
+
+[[goal]]
+figure = "setup_slack_ns"
+min = 0.720
+
+[[goal]]
+figure = "hold_slack_ns"
+min = 0.031
