@@ -34,18 +34,19 @@ eco-sources: $(ECO_BUILD)/stamps/sources.sha256
 
 $(ECO_BUILD)/stamps/sources.sha256: FORCE
 	@mkdir -p $(@D)
-	@sha256sum $(ECO_SOURCES) > $@.new
-	@if cmp -s $@.new $@ && test -d $(ECO_SRC); then rm $@.new; else \
+	@sha256sum $(ECO_SOURCES) > $@.$$$$; \
+	if cmp -s $@.$$$$ $@ && test -d $(ECO_SRC); then rm $@.$$$$; else \
 	    rm -rf $(ECO_SRC) && mkdir -p $(ECO_SRC) && cp -r rtl tb $(ECO_SRC)/ && \
 	    for patch in $(ECO_PATCHES); do \
-	        patch -d $(ECO_SRC) -p1 -F0 -N --no-backup-if-mismatch -s < $$patch || { echo "$$patch does not apply"; rm -f $@.new; exit 1; }; \
-	    done && mv $@.new $@ && echo "$(ECO_SRC): patched"; fi
+	        patch -d $(ECO_SRC) -p1 -F0 -N --no-backup-if-mismatch -s < $$patch || { echo "$$patch does not apply"; rm -f $@.$$$$; exit 1; }; \
+	    done && mv $@.$$$$ $@ && echo "$(ECO_SRC): patched"; fi
 
 eco-bench: eco-sources
 	signoff run $(ECO_CONFIG) --only lock,design,bench --out build/signoff/eco1-bench
 
 # Continuous integration: the sources' checks, the model, the flow as far as
-# it goes, the constraints on the placed design and the project's own checks
+# it goes, the constraints on the placed design and the project's own checks,
+# then revision 2's testbench and its ECO stage on the database CI routed
 
 CI_OUT := build/ci
 
@@ -92,6 +93,7 @@ CI_FUNCTION_JOBS ?= 8
 .PHONY: ci-function ci-flow
 ci:
 	@mkdir -p $(CI_OUT)
+	$(MAKE) --no-print-directory eco-sources
 	$(MAKE) --no-print-directory ci-function > $(CI_OUT)/function.log 2>&1 & function_pid=$$!; \
 	    $(MAKE) --no-print-directory ci-flow; flow_rc=$$?; \
 	    wait $$function_pid; function_rc=$$?; \
@@ -101,6 +103,8 @@ ci:
 
 ci-function:
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants -j $(CI_FUNCTION_JOBS) --out build/signoff/ci-function
+	$(MAKE) --no-print-directory eco-sources
+	signoff run $(ECO_CONFIG) --only lock,design,bench -j $(CI_FUNCTION_JOBS) --out build/signoff/ci-eco1-bench
 
 ci-flow:
 	@mkdir -p $(CI_OUT)
@@ -117,6 +121,11 @@ ci-flow:
 	$(call gated_check,grt,$(PYTHON) flow/check_overflow.py $(LOGS)/5_1_grt.log)
 	$(MAKE) route
 	$(routed_checks)
+	$(MAKE) gds eco-layout
+	$(call gated_check,eco_route,$(MAKE) --no-print-directory route-check ROUTE_ODB=$(ECO_DB) REPORTS=$(ECO_REPORTS))
+	$(call gated_check,eco_slow,$(PYTHON) flow/check_slack.py eco_slow $(ECO_REPORTS)/6_final_timing_slow.txt)
+	$(call gated_check,eco_fast,$(PYTHON) flow/check_slack.py eco_fast $(ECO_REPORTS)/6_final_timing_fast.txt)
+	BICM_DESIGN=eco/design.json $(MAKE) equiv NETLIST=$(ECO_RESULTS)/6_final.v CHECKS_DIR=$(ECO_CHECKS_DIR)
 
 # Everything from the sources to GDS and the hand-off views, the whole
 # sign-off, and the project's own checks on the same layout (outside CI)
@@ -133,7 +142,49 @@ signoff:
 	$(floorplan_check)
 	$(routed_checks)
 	$(call gated_check,model,$(MAKE) --no-print-directory model-check)
-	@exit $$(cat $(CI_OUT)/signoff.rc)
+	$(MAKE) eco-gds eco-handoff
+	signoff run $(ECO_CONFIG) --out $(ECO_SIGNOFF_OUT) $(SIGNOFF_FLAGS); echo $$? > $(CI_OUT)/signoff_eco1.rc
+	$(MAKE) eco-checks
+	$(call gated_check,eco_model,$(MAKE) --no-print-directory model-check HANDOFF_DB=$(ECO_DB) \
+	    HANDOFF_DIR=$(ECO_HANDOFF_DIR) MODEL_CHECK_DIR=$(ECO_BUILD)/checks/model)
+	@exit $$(( $$(cat $(CI_OUT)/signoff.rc) | $$(cat $(CI_OUT)/signoff_eco1.rc) ))
+
+# Revision 2: its hand-off views beside release 1.2's, and the project's own
+# checks on the ECO database, each held to signoff/pending like the base's
+ECO_SIGNOFF_OUT := build/signoff/bicm_eco1
+ECO_HANDOFF_DIR := $(ECO_BUILD)/handoff
+ECO_CHECKS_DIR := $(ECO_BUILD)/checks
+ECO_CLOCK_CHECKS := insertion_final_slow insertion_final_fast skew_final_slow skew_final_fast \
+                    schedule_final_slow schedule_final_fast ring_balance_final_slow ring_balance_final_fast \
+                    hold_buffers_final
+
+# Pictures of revision 2: the whole block, and its new cells highlighted,
+# which needs the GUI's selection
+.PHONY: eco-images
+eco-images:
+	QT_QPA_PLATFORM=offscreen PLATFORM_DIR=$(PLATFORM_DIR) SRAM_DIR=$(SRAM_DIR) DEF_FILE=$(ECO_FINAL_DEF) \
+	    IMAGE_FILE=doc/layout_rev2.png openroad -exit -no_init flow/eco_image.tcl
+	QT_QPA_PLATFORM=offscreen PLATFORM_DIR=$(PLATFORM_DIR) SRAM_DIR=$(SRAM_DIR) DEF_FILE=$(ECO_FINAL_DEF) \
+	    CLOSEUP_FILE=doc/layout_rev2_cells.png openroad -gui -no_init flow/eco_image.tcl
+
+.PHONY: eco-handoff eco-checks
+eco-handoff: eco-gds
+	$(MAKE) --no-print-directory handoff HANDOFF_DB=$(ECO_DB) HANDOFF_GDS=$(ECO_FINAL_GDS) HANDOFF_DIR=$(ECO_HANDOFF_DIR)
+
+eco-checks:
+	@mkdir -p $(CI_OUT)
+	$(call gated_check,eco_route,$(MAKE) --no-print-directory route-check ROUTE_ODB=$(ECO_DB) REPORTS=$(ECO_REPORTS))
+	$(call gated_check,eco_slow,$(PYTHON) flow/check_slack.py eco_slow $(ECO_REPORTS)/6_final_timing_slow.txt)
+	$(call gated_check,eco_fast,$(PYTHON) flow/check_slack.py eco_fast $(ECO_REPORTS)/6_final_timing_fast.txt)
+	-$(MAKE) --no-print-directory clock-checks STAGE=6_final CLOCK_RESULTS=$(ECO_RESULTS)
+	for check in $(ECO_CLOCK_CHECKS); do \
+	    $(PYTHON) flow/pending_gate.py $$check build/checks/clock_6_final/$$check.txt \
+	        $$(cat build/checks/clock_6_final/$$check.rc || echo 2) || exit 1; \
+	done
+	BICM_DESIGN=eco/design.json $(MAKE) equiv NETLIST=$(ECO_RESULTS)/6_final.v CHECKS_DIR=$(ECO_CHECKS_DIR)
+	RESET_X_RTL=$(ECO_SRC)/rtl RESET_X_TB=$(ECO_SRC)/tb/reset_x_tb.sv \
+	    $(MAKE) reset-x NETLIST=$(ECO_RESULTS)/6_final.v CHECKS_DIR=$(ECO_CHECKS_DIR)
+	$(MAKE) scan-shift SCAN_NETLIST=$(ECO_RESULTS)/6_final.v CHECKS_DIR=$(ECO_CHECKS_DIR)
 
 # Synthesis, floorplan and placement (tools/tools.mk names the tools)
 

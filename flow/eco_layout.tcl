@@ -297,9 +297,10 @@ global_connect
 set ::eco_new_nets [lsearch -all -inline [dict keys $touched_nets] eco_*]
 source $::env(ECO_ROUTE_TCL)
 global_route -end_incremental
+# The router's reports take the names that the route check reads
 detailed_route -bottom_routing_layer Metal2 -top_routing_layer Metal5 -verbose 1 \
-    -output_drc $reports/eco_route_drc.rpt
-check_antennas -report_file $reports/eco_antennas.log
+    -output_drc $reports/5_route_drc.rpt
+check_antennas -report_file $reports/drt_antennas.log
 
 # What changed, for the sign-off's frozen check and the run record
 set changes [open $reports/eco_changes.txt w]

@@ -132,9 +132,26 @@ figure = "cells_removed"
 max = 10
 
 [[goal]]
+figure = "nets_rerouted"
+max = 73
+
+[[goal]]
 figure = "setup_slack_ns"
 min = 0.720
 
 [[goal]]
 figure = "hold_slack_ns"
 min = 0.031
+
+# hand-off views of revision 2, committed as make eco-handoff writes them from the ECO database
+[[rebuilt]]
+committed = "views/rev2/bicm.lef"
+built = "build/eco/handoff/bicm.lef"
+
+[[rebuilt]]
+committed = "views/rev2/bicm_*.lib"
+built = "build/eco/handoff/bicm_*.lib"
+
+[[rebuilt]]
+committed = "views/rev2/bicm_*.sdc"
+built = "build/eco/handoff/bicm_*.sdc"
