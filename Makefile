@@ -142,12 +142,19 @@ signoff:
 	$(floorplan_check)
 	$(routed_checks)
 	$(call gated_check,model,$(MAKE) --no-print-directory model-check)
+	$(MAKE) signoff-eco
+	@exit $$(cat $(CI_OUT)/signoff.rc)
+
+# The half of make signoff that signs off revision 2 on the ECO database
+.PHONY: signoff-eco
+signoff-eco:
+	@mkdir -p $(CI_OUT)
 	$(MAKE) eco-gds eco-handoff
 	signoff run $(ECO_CONFIG) --out $(ECO_SIGNOFF_OUT) $(SIGNOFF_FLAGS); echo $$? > $(CI_OUT)/signoff_eco1.rc
 	$(MAKE) eco-checks
 	$(call gated_check,eco_model,$(MAKE) --no-print-directory model-check HANDOFF_DB=$(ECO_DB) \
 	    HANDOFF_DIR=$(ECO_HANDOFF_DIR) MODEL_CHECK_DIR=$(ECO_BUILD)/checks/model)
-	@exit $$(( $$(cat $(CI_OUT)/signoff.rc) | $$(cat $(CI_OUT)/signoff_eco1.rc) ))
+	@exit $$(cat $(CI_OUT)/signoff_eco1.rc)
 
 # Revision 2: its hand-off views beside release 1.2's, and the project's own
 # checks on the ECO database, each held to signoff/pending like the base's

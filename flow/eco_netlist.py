@@ -359,9 +359,11 @@ def main():
     parser.add_argument('--liberty', nargs='+', required=True)
     parser.add_argument('--patch', required=True, help='Tcl patch for the layout stage')
     parser.add_argument('--report', required=True)
+    parser.add_argument('--max-fanout', type=int, default=8, help="the library's fanout limit")
     args = parser.parse_args()
 
     outputs, sequential, functions = read_liberty(args.liberty)
+    output_pins = {(cell, pin) for cell, pins in outputs.items() for pin in pins}
     old = Netlist(args.old, outputs, sequential)
     new = Netlist(args.new, outputs, sequential)
     routed = Netlist(args.routed, outputs, sequential)
@@ -457,56 +459,82 @@ def main():
             matches.setdefault(trial[0], (trial[1], trial[2]))
 
     # Copy the cones of the rewired pins
-    copied = {}
-    cells = []
-    nets = {}
-    reused = set()
+    # A gate of the layout is reused only while its output stays within the
+    # fanout limit with the new sinks; past it, its copy is made instead.
+    def build(barred):
+        copied = {}
+        cells = []
+        nets = {}
+        reused = set()
 
-    def reference(net):
-        if net in nets:
-            return nets[net]
-        if re.match(r"\d+'", net):
-            ref = ['const', '1' if int(net.split("'")[1][1:], 16 if "'h" in net else 2) else '0']
-        elif net not in new.drivers:
-            ref = ['port', net]
-        else:
-            instance, pin = new.drivers[net]
-            function = function_of(new.cells[instance])
-            signature = new_sigs.of(net)
-            if new.is_state(instance):
-                base = register_base(instance)
-                if base not in routed_state:
-                    raise SystemExit('register %s is not in the routed netlist' % base)
-                ref = ['pin', routed_state[base], pin]
-            elif function in ('sg13g2_tiehi', 'sg13g2_tielo'):
-                ref = ['const', '1' if function == 'sg13g2_tiehi' else '0']
-            elif function == 'sg13g2_buf':
-                ref = reference(new.pins[instance]['A'])
-            elif signature in reusable:
-                ref = ['pin'] + list(reusable[signature])
-                reused.add(reusable[signature][0])
-            elif net in matches:
-                ref = ['pin'] + list(matches[net])
-                reused.add(matches[net][0])
+        def reference(net):
+            if net in nets:
+                return nets[net]
+            if re.match(r"\d+'", net):
+                ref = ['const', '1' if int(net.split("'")[1][1:], 16 if "'h" in net else 2) else '0']
+            elif net not in new.drivers:
+                ref = ['port', net]
             else:
-                if instance not in copied:
-                    copied[instance] = 'eco_net_%d' % len(copied)
-                    connections = []
-                    for pin_name, pin_net in sorted(new.pins[instance].items()):
-                        if new.drivers.get(pin_net) == (instance, pin_name):
-                            connections.append([pin_name, ['new', copied[instance]]])
-                        else:
-                            connections.append([pin_name, reference(pin_net)])
-                    cells.append(['eco_cell_%d' % len(cells), new.cells[instance], connections, instance])
-                ref = ['new', copied[instance]]
-        nets[net] = ref
-        return ref
+                instance, pin = new.drivers[net]
+                function = function_of(new.cells[instance])
+                signature = new_sigs.of(net)
+                if new.is_state(instance):
+                    base = register_base(instance)
+                    if base not in routed_state:
+                        raise SystemExit('register %s is not in the routed netlist' % base)
+                    ref = ['pin', routed_state[base], pin]
+                elif function in ('sg13g2_tiehi', 'sg13g2_tielo'):
+                    ref = ['const', '1' if function == 'sg13g2_tiehi' else '0']
+                elif function == 'sg13g2_buf':
+                    ref = reference(new.pins[instance]['A'])
+                elif signature in reusable and tuple(reusable[signature]) not in barred:
+                    ref = ['pin'] + list(reusable[signature])
+                    reused.add(reusable[signature][0])
+                elif net in matches and tuple(matches[net]) not in barred:
+                    ref = ['pin'] + list(matches[net])
+                    reused.add(matches[net][0])
+                else:
+                    if instance not in copied:
+                        copied[instance] = 'eco_net_%d' % len(copied)
+                        connections = []
+                        for pin_name, pin_net in sorted(new.pins[instance].items()):
+                            if new.drivers.get(pin_net) == (instance, pin_name):
+                                connections.append([pin_name, ['new', copied[instance]]])
+                            else:
+                                connections.append([pin_name, reference(pin_net)])
+                        cells.append(['eco_cell_%d' % len(cells), new.cells[instance], connections, instance])
+                    ref = ['new', copied[instance]]
+            nets[net] = ref
+            return ref
 
-    rewires = []
-    for _, base, pin in rewired:
-        if base not in routed_state:
-            raise SystemExit('register %s is not in the routed netlist' % base)
-        rewires.append([routed_state[base], pin, reference(new.pins[new_state[base]][pin]), new_state[base]])
+        rewires = []
+        for _, base, pin in rewired:
+            if base not in routed_state:
+                raise SystemExit('register %s is not in the routed netlist' % base)
+            rewires.append([routed_state[base], pin, reference(new.pins[new_state[base]][pin]), new_state[base]])
+        return cells, rewires, reused
+
+    barred = set()
+    while True:
+        cells, rewires, reused = build(barred)
+        added = defaultdict(int)
+        for cell in cells:
+            for pin_name, ref in cell[2]:
+                if ref[0] == 'pin' and (cell[1], pin_name.split('[')[0]) not in output_pins:
+                    added[(ref[1], ref[2])] += 1
+        for rewire in rewires:
+            if rewire[2][0] == 'pin':
+                added[(rewire[2][1], rewire[2][2])] += 1
+        over = []
+        for (instance, pin), count in added.items():
+            fanout = len(routed.sinks[routed.pins[instance][pin]]) + count
+            if fanout > args.max_fanout:
+                if routed.is_state(instance):
+                    raise SystemExit('%s/%s would drive %d pins, over the limit of %d' % (instance, pin, fanout, args.max_fanout))
+                over.append((instance, pin))
+        if not over:
+            break
+        barred.update(over)
     inversions = [routed_state[base] for base in flipped]
 
     # Tcl lists for the layout stage
@@ -543,6 +571,8 @@ def main():
             handle.write('  %s/%s\n' % (rewire[0], rewire[1]))
         handle.write('cells copied %d, inverters added %d, gates of the layout reused %d\n'
                      % (len(cells), len(inversions), len(reused)))
+        for instance, pin in sorted(barred):
+            handle.write('  not reused, its output would pass %d sinks: %s/%s\n' % (args.max_fanout, instance, pin))
         for cell in cells:
             handle.write('  %s %s (as %s)\n' % (cell[0], cell[1], cell[3]))
         for instance in sorted(reused):

@@ -125,7 +125,7 @@ max = 0
 
 [[goal]]
 figure = "cells_added"
-max = 19
+max = 20
 
 [[goal]]
 figure = "cells_removed"
@@ -133,7 +133,7 @@ max = 10
 
 [[goal]]
 figure = "nets_rerouted"
-max = 73
+max = 74
 
 [[goal]]
 figure = "setup_slack_ns"
