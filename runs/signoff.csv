@@ -13,3 +13,17 @@ bicm,setup_slack_ns,0.739643
 bicm,synth_cells,124982
 bicm,timed_endpoints,180138
 bicm,wire_length_um,1.02719e+07
+bicm_eco1,bench_mcells_per_s,452.6
+bicm_eco1,cell_area_um2,3.30116e+06
+bicm_eco1,core_area_um2,6.87457e+06
+bicm_eco1,die_area_um2,6.98924e+06
+bicm_eco1,excepted_endpoints,6504
+bicm_eco1,exceptions,15
+bicm_eco1,hold_slack_ns,0.050689
+bicm_eco1,max_delays_ns,8
+bicm_eco1,period_ns,8.772
+bicm_eco1,power_mw,84.1897
+bicm_eco1,setup_slack_ns,0.739643
+bicm_eco1,synth_cells,125010
+bicm_eco1,timed_endpoints,180138
+bicm_eco1,wire_length_um,1.02742e+07
