@@ -68,3 +68,12 @@ $(ECO_FINAL_GDS): $(ECO_DB)
 	    OPENROAD_EXE=$(LAYPNR) NUM_CORES=$(NUM_CORES) do-gds
 	cp $(ECO_RESULTS)/6_final.gds $(ECO_FINAL_GDS)
 	cp $(ECO_RESULTS)/6_final.def $(ECO_FINAL_DEF)
+
+# Global-route overflow of the ECO database, from a fresh global route of
+# every net in a session that saves nothing
+.PHONY: eco-overflow
+eco-overflow:
+	@mkdir -p $(ECO_FLOW)/logs
+	PLATFORM_DIR=$(PLATFORM_DIR) SRAM_DIR=$(SRAM_DIR) ECO_DB=$(ECO_DB) \
+	    $(LAYPNR) -threads $(NUM_CORES) -exit flow/eco_overflow.tcl > $(ECO_FLOW)/logs/eco_overflow.log 2>&1
+	@grep -E "Overflow: " $(ECO_FLOW)/logs/eco_overflow.log | tail -n 1
