@@ -183,6 +183,7 @@ eco-checks:
 	$(call gated_check,eco_route,$(MAKE) --no-print-directory route-check ROUTE_ODB=$(ECO_DB) REPORTS=$(ECO_REPORTS))
 	$(call gated_check,eco_slow,$(PYTHON) flow/check_slack.py eco_slow $(ECO_REPORTS)/6_final_timing_slow.txt)
 	$(call gated_check,eco_fast,$(PYTHON) flow/check_slack.py eco_fast $(ECO_REPORTS)/6_final_timing_fast.txt)
+	$(call gated_check,eco_grt,$(MAKE) --no-print-directory eco-overflow && $(PYTHON) flow/check_overflow.py $(ECO_FLOW)/logs/eco_overflow.log)
 	-$(MAKE) --no-print-directory clock-checks STAGE=6_final CLOCK_RESULTS=$(ECO_RESULTS)
 	for check in $(ECO_CLOCK_CHECKS); do \
 	    $(PYTHON) flow/pending_gate.py $$check build/checks/clock_6_final/$$check.txt \
