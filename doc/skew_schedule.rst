@@ -1,5 +1,5 @@
 .. doc/gen_skew_schedule.py generated this file from flow/skew_schedule.tcl
-   and the clock check files of run r38, the layout of commit 60e8ab7. Run
+   and the clock check files of run r41, release 1.3 at 2f841d9 (6_final is the ECO database of revision 2). Run
    python3 doc/gen_skew_schedule.py --checks DIR --run NAME, with --checks
    once for each stage, to refresh it.
    Do not edit by hand.
@@ -144,10 +144,10 @@ repair gives them, so the check fails when no such cell exists.
 Measured after the clock tree
 -----------------------------
 
-These figures come from run r38, the layout of commit 60e8ab7, on the
-4_cts database with placement parasitics. Times are in ns. Skew and
-insertion in shift mode are those of scan_clk, which drives both trees
-there.
+These figures come from run r41, release 1.3 at 2f841d9 (6_final is the
+ECO database of revision 2), on the 4_cts database with placement
+parasitics. Times are in ns. Skew and insertion in shift mode are those of
+scan_clk, which drives both trees there.
 
 ====================================  ==============  ==============  =====
 figure                                slow            fast            limit
@@ -210,10 +210,10 @@ bit_pointer_3   +0.00  -0.012  33    -0.013  +0.00  -0.011  20    -0.011
 Measured on 5_route
 -------------------
 
-These figures come from run r38, the layout of commit 60e8ab7, on the
-5_route database with extracted parasitics. Times are in ns. Skew and
-insertion in shift mode are those of scan_clk, which drives both trees
-there.
+These figures come from run r41, release 1.3 at 2f841d9 (6_final is the
+ECO database of revision 2), on the 5_route database with extracted
+parasitics. Times are in ns. Skew and insertion in shift mode are those of
+scan_clk, which drives both trees there.
 
 ====================================  ==============  ==============  =====
 figure                                slow            fast            limit
@@ -269,6 +269,72 @@ capture_3       +0.00  -0.004  25    -0.004  +0.00  +0.018  29    +0.018
 capture_tables  +0.00  -0.066  84    -0.067  +0.00  +0.001  8     +0.001
 bit_pointer_0   +0.00  +0.003  68    +0.003  +0.00  -0.034  47    -0.034
 bit_pointer_1   +0.00  +0.067  109   +0.066  +0.00  -0.016  34    -0.016
+bit_pointer_2   +0.00  -0.049  58    -0.049  +0.00  +0.008  15    +0.008
+bit_pointer_3   +0.00  -0.059  79    -0.060  +0.00  -0.026  34    -0.026
+==============  =====  ======  ====  ======  =====  ======  ====  ======
+
+Measured on 6_final
+-------------------
+
+These figures come from run r41, release 1.3 at 2f841d9 (6_final is the
+ECO database of revision 2), on the 6_final database with extracted
+parasitics. Times are in ns. Skew and insertion in shift mode are those of
+scan_clk, which drives both trees there.
+
+====================================  ==============  ==============  =====
+figure                                slow            fast            limit
+====================================  ==============  ==============  =====
+core_clk insertion, latest sink       2.972           1.327           3.0
+core_clk registers, mean              2.797           1.260
+core_clk SRAM clock pins              1.713 to 1.909  0.761 to 0.842
+ring_clk insertion, latest sink       2.836           1.260           3.0
+ring_clk registers, mean              2.831           1.257
+scan_clk insertion, latest sink       2.979           1.331           3.0
+scan_clk registers, mean              2.805           1.264
+scan_clk SRAM clock pins              1.720 to 1.916  0.765 to 0.846
+core_clk skew, registers at the mean  0.340           0.124           0.6
+ring_clk skew, registers at the mean  0.034           0.023           0.6
+scan_clk skew, registers at the mean  0.340           0.124           0.6
+ring tree against core tree in shift  +0.032          -0.004          0.3
+groups within 150 ps                  22 of 22        22 of 22        all
+====================================  ==============  ==============  =====
+
+The hold repair left 1443 hold buffers of 13,606 um2, 0.41% of the
+3,301,161 um2 of standard cells.
+
+Missed at slow: none.
+
+Missed at fast: none.
+
+Each group below is given with its offset, the mean of its built offsets
+in functional mode, the largest miss of any of its pins in ps, and the
+mean of its built offsets in shift mode, where scan_clk drives the trees
+and offsets count from the scan_clk mean. The window is judged in
+functional mode.
+
+==============  =====  ======  ====  ======  =====  ======  ====  ======
+group           slow   built   miss  shift   fast   built   miss  shift
+==============  =====  ======  ====  ======  =====  ======  ====  ======
+frame_sram_0a   -1.00  -0.888  112   -0.889  -0.50  -0.418  82    -0.418
+frame_sram_0b   -1.00  -0.898  102   -0.899  -0.50  -0.423  77    -0.423
+frame_sram_1a   -1.00  -0.919  81    -0.919  -0.50  -0.419  81    -0.419
+frame_sram_1b   -1.00  -0.920  80    -0.921  -0.50  -0.420  80    -0.420
+frame_sram_2a   -1.00  -1.084  84    -1.085  -0.50  -0.473  27    -0.473
+frame_sram_2b   -1.00  -1.081  81    -1.081  -0.50  -0.472  28    -0.472
+frame_sram_3a   -1.00  -1.042  42    -1.042  -0.50  -0.458  42    -0.458
+frame_sram_3b   -1.00  -1.048  48    -1.048  -0.50  -0.461  39    -0.461
+table_sram_0    -1.00  -1.023  23    -1.023  -0.50  -0.499  1     -0.499
+table_sram_1    -1.00  -1.006  6     -1.006  -0.50  -0.487  13    -0.487
+table_sram_2    -1.00  -0.990  10    -0.990  -0.50  -0.475  25    -0.475
+table_sram_3    -1.00  -0.979  21    -0.979  -0.50  -0.464  36    -0.464
+table_sram_4    -1.00  -1.003  3     -1.004  -0.50  -0.466  34    -0.466
+capture_0       +0.00  +0.065  97    +0.065  +0.00  -0.004  20    -0.004
+capture_1       +0.00  +0.093  120   +0.093  +0.00  +0.012  45    +0.012
+capture_2       +0.00  -0.015  61    -0.016  +0.00  +0.017  27    +0.017
+capture_3       +0.00  -0.004  25    -0.004  +0.00  +0.018  29    +0.018
+capture_tables  +0.00  -0.066  84    -0.066  +0.00  +0.001  8     +0.001
+bit_pointer_0   +0.00  +0.003  69    +0.003  +0.00  -0.034  47    -0.034
+bit_pointer_1   +0.00  +0.066  109   +0.066  +0.00  -0.016  35    -0.016
 bit_pointer_2   +0.00  -0.049  58    -0.049  +0.00  +0.008  15    +0.008
 bit_pointer_3   +0.00  -0.059  79    -0.060  +0.00  -0.026  34    -0.026
 ==============  =====  ======  ====  ======  =====  ======  ====  ======

@@ -132,8 +132,12 @@ a chip team most often revises.
 Not run or not met
 ------------------
 
-The global-route overflow of the ECO database was not measured: the
-incremental route of the changed nets reports no overflow figure, and the
-other nets keep release 1.2's routes (6 tracks, run r38). The routed
+The incremental route of the changed nets reports no overflow figure. A
+fresh global route of every net of the finished database with the flow's
+layer settings (``make eco-overflow``, ``flow/eco_overflow.tcl``, which
+saves nothing) reads 1 track on 1 gcell edge for revision 2 and 4 tracks
+for release 1.2's database read the same way (run r41), so it is not a
+figure of the routes the layout keeps; it stands in ``signoff/pending`` as
+``eco_grt/overflow``. The routed
 hook's timing repair and schedule trim were not run on the ECO, since its
 flow timing and clock checks matched release 1.2's.
