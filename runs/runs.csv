@@ -68,3 +68,6 @@ r38,2026-12-24,60e8ab7,place,1.032,0.000,0.085,,,,,release 1.2 layout from a cle
 r38,2026-12-24,60e8ab7,cts,0.743,0.000,0.069,,,,,slow hold 0.161; latest register 2.848 mean 2.761 ns at slow; skew 0.191; 22 of 22 groups at both corners
 r38,2026-12-24,60e8ab7,route,0.706,0.000,0.140,6,0,3301114,,latest register 2.972 mean 2.797 ring 2.836 scan 2.979 ns at slow; skew 0.340 slow 0.124 fast; 22 of 22 groups at both corners; hold buffers 1443 cells 0.41%; trunk routed within 4% of its half-perimeter
 r38,2026-12-24,84ada8b,signoff,0.740,0.000,0.051,6,0,3301114,89,whole sign-off: SIGNOFF PASS with 29 checks; setup is shift at slow (reset recovery through the bypass); func setup 0.802 (table broadcast to engine 3); hold at fast from an ungated register to engine 3 behind its gate; power 84.3 mW; IR 0.11%
+r40,2026-12-24,2f841d9,eco,0.706,0.000,0.140,,0,3301161,,revision 2 ECO on release 1.2's routed database: 20 cells added and 10 removed with none moved; 74 nets rerouted; slow hold 0.313; latest register 2.972 ring 2.836 scan 2.979 ns at slow; 22 of 22 groups at both corners; hold buffers 1443 cells 0.41%
+r41,2026-12-24,5d0e9c3,signoff,0.740,0.000,0.051,6,0,3301114,89,release 1.2 rebuilt from a clean clone and signed off: SIGNOFF PASS with 29 checks and the figures of run r38
+r41,2026-12-24,2f841d9,signoff,0.740,0.000,0.051,1,0,3301161,89,revision 2 (bicm_eco1) in the same clone: SIGNOFF PASS with 30 checks; func setup 0.802 at slow; power 84.2 mW; IR 0.11%; frozen 8 of 8; overflow is a fresh global route of the ECO database (4 for release 1.2's read the same way)
