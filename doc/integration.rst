@@ -15,8 +15,10 @@ Releases 1.0, 1.1 and 1.2 are revision 1 of the block. Release 1.3 is
 revision 2, an ECO on the release 1.2 layout that changes only the reset
 value of ``ENGINE_ENABLE`` and the value of ``ID`` (*BICM block interface*,
 section Registers and tables). Its outline, pins and port budgets are those
-given here, and of these notes only the boot load differs. No figure here was
-measured on release 1.3.
+given here, and of these notes only the boot load differs. The figures here
+are release 1.2's. Release 1.3's sign-off (run r41) gave the same port skew
+(0.226 ns), IR drop (0.11%) and clock insertion, and its clock arrivals lie
+within 1 ps of release 1.2's.
 
 Signal pins
 -----------
