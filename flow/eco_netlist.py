@@ -56,6 +56,12 @@ def split_nets(text):
     return re.findall(NET, text)
 
 
+def constant_value(net):
+    """Value of a constant such as 1'b0 or 4'hF."""
+    digits = net.split("'")[1]
+    return int(digits[1:], 16 if digits[0] == 'h' else 2)
+
+
 def clean(name):
     name = name.strip()
     return name[1:] if name.startswith('\\') else name
@@ -158,7 +164,7 @@ class Signatures:
             return self.memo[net]
         netlist = self.netlist
         if re.match(r"\d+'", net):
-            key = ('const', int(net.split("'")[1][1:], 16 if "'h" in net else 2))
+            key = ('const', constant_value(net))
         elif net not in netlist.drivers:
             key = ('port', net) if net in netlist.inputs else ('undriven', net)
         else:
@@ -279,8 +285,7 @@ class Logic:
             return self.memo[net]
         netlist = self.netlist
         if re.match(r"\d+'", net):
-            value = int(net.split("'")[1][1:], 16 if "'h" in net else 2)
-            self.memo[net] = 'true' if value else 'false'
+            self.memo[net] = 'true' if constant_value(net) else 'false'
             return self.memo[net]
         if net not in netlist.drivers:
             if net not in netlist.inputs:
@@ -471,7 +476,7 @@ def main():
             if net in nets:
                 return nets[net]
             if re.match(r"\d+'", net):
-                ref = ['const', '1' if int(net.split("'")[1][1:], 16 if "'h" in net else 2) else '0']
+                ref = ['const', '1' if constant_value(net) else '0']
             elif net not in new.drivers:
                 ref = ['port', net]
             else:
