@@ -169,8 +169,7 @@ ECO_CLOCK_CHECKS := insertion_final_slow insertion_final_fast skew_final_slow sk
 # which needs the GUI's selection
 .PHONY: eco-images
 eco-images:
-	QT_QPA_PLATFORM=offscreen PLATFORM_DIR=$(PLATFORM_DIR) SRAM_DIR=$(SRAM_DIR) DEF_FILE=$(ECO_FINAL_DEF) \
-	    IMAGE_FILE=doc/layout_rev2.png openroad -exit -no_init flow/eco_image.tcl
+	$(MAKE) --no-print-directory layout-image LAYOUT_DEF=$(ECO_FINAL_DEF) LAYOUT_IMAGE=doc/layout_rev2.png
 	QT_QPA_PLATFORM=offscreen PLATFORM_DIR=$(PLATFORM_DIR) SRAM_DIR=$(SRAM_DIR) DEF_FILE=$(ECO_FINAL_DEF) \
 	    CLOSEUP_FILE=doc/layout_rev2_cells.png openroad -gui -no_init flow/eco_image.tcl
 
@@ -221,10 +220,11 @@ gds: $(FINAL_GDS)
 
 # Picture of the layout, from the final DEF unless LAYOUT_DEF names another
 LAYOUT_DEF ?= $(FINAL_DEF)
+LAYOUT_IMAGE ?= doc/layout.png
 .PHONY: layout-image
 layout-image:
 	QT_QPA_PLATFORM=offscreen PLATFORM_DIR=$(PLATFORM_DIR) SRAM_DIR=$(SRAM_DIR) DEF_FILE=$(LAYOUT_DEF) \
-	    IMAGE_FILE=doc/layout.png openroad -exit -no_init flow/layout_image.tcl
+	    IMAGE_FILE=$(LAYOUT_IMAGE) openroad -exit -no_init flow/layout_image.tcl
 
 # Placed design against the floorplan and scan targets
 check-floorplan: $(PLACE_DEF)

@@ -1,4 +1,5 @@
-# Pictures of the ECO's layout: the whole block, and the new cells close up
+# Close-up of the ECO's new cells, highlighted, with 15 um round them
+# Selection needs the GUI, so this runs in openroad -gui.
 
 set platform $::env(PLATFORM_DIR)
 set sram $::env(SRAM_DIR)
@@ -9,14 +10,6 @@ read_lef $sram/lef/RM_IHPSG13_1P_1024x32_c2_bm_bist.lef
 read_def $::env(DEF_FILE)
 set block [ord::get_db_block]
 
-# Supply straps cover the cells at this scale, so they are left out.
-if {[info exists ::env(IMAGE_FILE)]} {
-    save_image -width 800 -display_option {Nets/Power false} -display_option {Nets/Ground false} $::env(IMAGE_FILE)
-    exit
-}
-
-# Close-up of the new cells, highlighted, with 15 um round them
-# Selection needs the GUI, so this part runs in openroad -gui.
 set units [$block getDbUnitsPerMicron]
 set x_low inf
 set y_low inf
