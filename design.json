@@ -74,10 +74,10 @@
       "+test=ring_reset",
       "+test=min_reset +verilator+rand+reset+2 +verilator+seed+5",
       "+test=burst",
-      "+test=review",
+      "+test=review+wide_tail",
       "+test=counts",
       "+test=sweep",
-      "+test=wide_tail"
+      "+test=reset_values+pre_enable"
     ]
   },
   "spec": "doc/specification.rst",
