@@ -8,9 +8,11 @@ the block and release 1.3 is revision 2, which differs in two registers
 (*BICM block interface*, section Registers and tables).
 
 To build a release again, clone the repository, check out its commit and
-run ``make signoff`` there. That commit's own README gives the figures that
-the run must match. Release 1.3 is rebuilt the same way from its commit,
-as its section below explains.
+run ``make signoff`` there (release 1.3 has a second half, given in its
+section). The run must give the figures of the release's run record. Note
+that for releases 1.1 to 1.3 the README at the release's commit still
+describes the release before it, because each release section was written
+after its commit.
 
 Release 1.3
 -----------
