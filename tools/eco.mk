@@ -1,4 +1,4 @@
-# Revision 2 as an ECO on the release 1.2 layout (included after tools/tools.mk)
+# ECO stage on the base layout (included after tools/tools.mk and the Makefile's ECO variables)
 
 ECO_SYNTH_DIR := $(ECO_BUILD)/synth
 ECO_SYNTH_NETLIST := $(ECO_SYNTH_DIR)/bicm.v
@@ -31,7 +31,7 @@ $(ECO_SYNTH_NETLIST): $(ECO_BUILD)/stamps/synth.sha256
 	    $(GATESYN) tools/synth.tcl $(ECO_SYNTH_DIR) 2>&1 | tee $(ECO_SYNTH_DIR)/synth.log
 	@tail -n 2 $(ECO_SYNTH_DIR)/cells_by_unit.txt
 
-# The ECO stage on the routed release 1.2 database
+# The ECO stage on the base's routed database
 # The patch is worked out from the two synthesized netlists and the routed
 # netlist, then laypnr applies it, places the new cells and routes the nets
 # that changed. Both corners are then timed, one a session.
@@ -61,10 +61,10 @@ eco-report:
 	    $(LAYPNR) -threads $(NUM_CORES) -exit flow/report_stage.tcl > $(ECO_REPORTS)/6_final_timing_fast.txt 2>&1
 	@grep -H -E "^(wns|tns|hold_wns)" $(ECO_REPORTS)/6_final_timing_slow.txt $(ECO_REPORTS)/6_final_timing_fast.txt
 
-# GDS by the flow's merge, from the ECO's own build folder
+# GDS by the flow's merge, with the base's settings on the ECO's own build folder
 $(ECO_FINAL_GDS): $(ECO_DB)
 	rm -f $(ECO_RESULTS)/6_1_merged.gds $(ECO_RESULTS)/6_final.gds $(ECO_FINAL_GDS) $(ECO_FINAL_DEF)
-	$(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(CURDIR)/eco/config.mk \
+	$(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(CURDIR)/flow/config.mk BICM_BUILD=$(ECO_FLOW) \
 	    OPENROAD_EXE=$(LAYPNR) NUM_CORES=$(NUM_CORES) do-gds
 	cp $(ECO_RESULTS)/6_final.gds $(ECO_FINAL_GDS)
 	cp $(ECO_RESULTS)/6_final.def $(ECO_FINAL_DEF)
