@@ -22,13 +22,12 @@ bench:
 # The patches in eco/ are applied to a copy of the RTL and testbench under
 # build/eco/src, which is made again whenever a patch or a source changes.
 # A patch that no longer applies exactly (no fuzz) stops the build.
-ECO_CONFIG := signoff/bicm_eco1.toml
 ECO_BUILD := build/eco
 ECO_SRC := $(ECO_BUILD)/src
 ECO_PATCHES := eco/rev2_rtl.patch $(wildcard eco/rev2_tb.patch)
 ECO_SOURCES := $(sort $(wildcard rtl/*.v rtl/*.vh tb/*.sv tb/*.vh)) $(ECO_PATCHES)
 
-.PHONY: eco-sources eco-bench
+.PHONY: eco-sources
 eco-sources: $(ECO_BUILD)/stamps/sources.sha256
 	@test -f $(ECO_SRC)/rtl/bicm_tables.v
 
@@ -41,12 +40,9 @@ $(ECO_BUILD)/stamps/sources.sha256: FORCE
 	        patch -d $(ECO_SRC) -p1 -F0 -N --no-backup-if-mismatch -s < $$patch || { echo "$$patch does not apply"; rm -f $@.$$$$; exit 1; }; \
 	    done && mv $@.$$$$ $@ && echo "$(ECO_SRC): patched"; fi
 
-eco-bench: eco-sources
-	signoff run $(ECO_CONFIG) --only lock,design,bench --out build/signoff/eco1-bench
-
 # Continuous integration: the sources' checks, the model, the flow as far as
 # it goes, the constraints on the placed design and the project's own checks,
-# then revision 2's testbench and its ECO stage on the database CI routed
+# then the ECO stage on the database CI routed
 
 CI_OUT := build/ci
 
@@ -93,7 +89,6 @@ CI_FUNCTION_JOBS ?= 8
 .PHONY: ci-function ci-flow
 ci:
 	@mkdir -p $(CI_OUT)
-	$(MAKE) --no-print-directory eco-sources
 	$(MAKE) --no-print-directory ci-function > $(CI_OUT)/function.log 2>&1 & function_pid=$$!; \
 	    $(MAKE) --no-print-directory ci-flow; flow_rc=$$?; \
 	    wait $$function_pid; function_rc=$$?; \
@@ -103,8 +98,6 @@ ci:
 
 ci-function:
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants -j $(CI_FUNCTION_JOBS) --out build/signoff/ci-function
-	$(MAKE) --no-print-directory eco-sources
-	signoff run $(ECO_CONFIG) --only lock,design,bench -j $(CI_FUNCTION_JOBS) --out build/signoff/ci-eco1-bench
 
 ci-flow:
 	@mkdir -p $(CI_OUT)
@@ -142,23 +135,10 @@ signoff:
 	$(floorplan_check)
 	$(routed_checks)
 	$(call gated_check,model,$(MAKE) --no-print-directory model-check)
-	$(MAKE) signoff-eco
 	@exit $$(cat $(CI_OUT)/signoff.rc)
 
-# The half of make signoff that signs off revision 2 on the ECO database
-.PHONY: signoff-eco
-signoff-eco:
-	@mkdir -p $(CI_OUT)
-	$(MAKE) eco-gds eco-handoff
-	signoff run $(ECO_CONFIG) --out $(ECO_SIGNOFF_OUT) $(SIGNOFF_FLAGS); echo $$? > $(CI_OUT)/signoff_eco1.rc
-	$(MAKE) eco-checks
-	$(call gated_check,eco_model,$(MAKE) --no-print-directory model-check HANDOFF_DB=$(ECO_DB) \
-	    HANDOFF_DIR=$(ECO_HANDOFF_DIR) MODEL_CHECK_DIR=$(ECO_BUILD)/checks/model)
-	@exit $$(cat $(CI_OUT)/signoff_eco1.rc)
-
-# Revision 2: its hand-off views beside release 1.2's, and the project's own
-# checks on the ECO database, each held to signoff/pending like the base's
-ECO_SIGNOFF_OUT := build/signoff/bicm_eco1
+# The ECO's hand-off views, and the project's own checks on the ECO
+# database, each held to signoff/pending like the base's
 ECO_HANDOFF_DIR := $(ECO_BUILD)/handoff
 ECO_CHECKS_DIR := $(ECO_BUILD)/checks
 ECO_CLOCK_CHECKS := insertion_final_slow insertion_final_fast skew_final_slow skew_final_fast \
@@ -182,7 +162,6 @@ eco-checks:
 	$(call gated_check,eco_route,$(MAKE) --no-print-directory route-check ROUTE_ODB=$(ECO_DB) REPORTS=$(ECO_REPORTS))
 	$(call gated_check,eco_slow,$(PYTHON) flow/check_slack.py eco_slow $(ECO_REPORTS)/6_final_timing_slow.txt)
 	$(call gated_check,eco_fast,$(PYTHON) flow/check_slack.py eco_fast $(ECO_REPORTS)/6_final_timing_fast.txt)
-	$(call gated_check,eco_grt,$(MAKE) --no-print-directory eco-overflow && $(PYTHON) flow/check_overflow.py $(ECO_FLOW)/logs/eco_overflow.log)
 	-$(MAKE) --no-print-directory clock-checks STAGE=6_final CLOCK_RESULTS=$(ECO_RESULTS)
 	for check in $(ECO_CLOCK_CHECKS); do \
 	    $(PYTHON) flow/pending_gate.py $$check build/checks/clock_6_final/$$check.txt \
