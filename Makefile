@@ -18,18 +18,29 @@ model:
 bench:
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench
 
-# Revision 2 (ECO on the release 1.2 layout)
-# The patches in eco/ are applied to a copy of the RTL and testbench under
-# build/eco/src, which is made again whenever a patch or a source changes.
-# A patch that no longer applies exactly (no fuzz) stops the build.
+# ECO on the base layout
+# Every patch in ECO_PATCH_DIR is applied, in name order, with -p1 and no
+# fuzz to a copy of rtl/ and tb/ under build/eco/src, which is made again
+# whenever a patch or a source changes. A patch that does not apply stops
+# the build. The set is whatever the folder holds, so a patch deleted by
+# mistake goes unnoticed: the copy's stamp and message list the patches.
+ECO_PATCH_DIR ?= eco
+ECO_PATCHES := $(sort $(wildcard $(ECO_PATCH_DIR)/*.patch))
 ECO_BUILD := build/eco
 ECO_SRC := $(ECO_BUILD)/src
-ECO_PATCHES := eco/rev2_rtl.patch $(wildcard eco/rev2_tb.patch)
-ECO_SOURCES := $(sort $(wildcard rtl/*.v rtl/*.vh tb/*.sv tb/*.vh)) $(ECO_PATCHES)
+ECO_DESIGN := $(ECO_BUILD)/design.json
+ECO_SOURCES := $(sort $(wildcard rtl/*.v rtl/*.vh tb/*.sv tb/*.vh)) design.json flow/eco_design.py $(ECO_PATCHES)
+
+# With no patch set, an ECO would only rebuild the base, so its targets stop
+ifneq ($(filter eco-%,$(MAKECMDGOALS)),)
+ifeq ($(ECO_PATCHES),)
+$(error No patch in $(ECO_PATCH_DIR)/, so there is no ECO to make (ECO_PATCH_DIR names the folder of *.patch files))
+endif
+endif
 
 .PHONY: eco-sources
 eco-sources: $(ECO_BUILD)/stamps/sources.sha256
-	@test -f $(ECO_SRC)/rtl/bicm_tables.v
+	@test -f $(ECO_DESIGN)
 
 $(ECO_BUILD)/stamps/sources.sha256: FORCE
 	@mkdir -p $(@D)
@@ -38,13 +49,18 @@ $(ECO_BUILD)/stamps/sources.sha256: FORCE
 	    rm -rf $(ECO_SRC) && mkdir -p $(ECO_SRC) && cp -r rtl tb $(ECO_SRC)/ && \
 	    for patch in $(ECO_PATCHES); do \
 	        patch -d $(ECO_SRC) -p1 -F0 -N --no-backup-if-mismatch -s < $$patch || { echo "$$patch does not apply"; rm -f $@.$$$$; exit 1; }; \
-	    done && mv $@.$$$$ $@ && echo "$(ECO_SRC): patched"; fi
+	    done && $(PYTHON) flow/eco_design.py design.json $(ECO_SRC) $(ECO_DESIGN) && \
+	    mv $@.$$$$ $@ && echo "$(ECO_SRC): patched with $(ECO_PATCHES)"; fi
 
 # Continuous integration: the sources' checks, the model, the flow as far as
 # it goes, the constraints on the placed design and the project's own checks,
 # then the ECO stage on the database CI routed
 
 CI_OUT := build/ci
+
+# eco/ is empty between changes, so CI makes the ECO of a test patch set
+# (revision 1's register values) to keep the stage in use
+CI_ECO_PATCH_DIR := tests/eco
 
 # A project check whose output is held to signoff/pending: $(1) names the
 # check, $(2) is the command that prints its PASS and FAIL items
@@ -114,11 +130,12 @@ ci-flow:
 	$(call gated_check,grt,$(PYTHON) flow/check_overflow.py $(LOGS)/5_1_grt.log)
 	$(MAKE) route
 	$(routed_checks)
-	$(MAKE) gds eco-layout
+	$(MAKE) gds
+	$(MAKE) eco-layout ECO_PATCH_DIR=$(CI_ECO_PATCH_DIR)
 	$(call gated_check,eco_route,$(MAKE) --no-print-directory route-check ROUTE_ODB=$(ECO_DB) REPORTS=$(ECO_REPORTS))
 	$(call gated_check,eco_slow,$(PYTHON) flow/check_slack.py eco_slow $(ECO_REPORTS)/6_final_timing_slow.txt)
 	$(call gated_check,eco_fast,$(PYTHON) flow/check_slack.py eco_fast $(ECO_REPORTS)/6_final_timing_fast.txt)
-	BICM_DESIGN=eco/design.json $(MAKE) equiv NETLIST=$(ECO_RESULTS)/6_final.v CHECKS_DIR=$(ECO_CHECKS_DIR)
+	BICM_DESIGN=$(ECO_DESIGN) $(MAKE) equiv NETLIST=$(ECO_RESULTS)/6_final.v CHECKS_DIR=$(ECO_CHECKS_DIR)
 
 # Everything from the sources to GDS and the hand-off views, the whole
 # sign-off, and the project's own checks on the same layout (outside CI)
@@ -167,7 +184,7 @@ eco-checks:
 	    $(PYTHON) flow/pending_gate.py $$check build/checks/clock_6_final/$$check.txt \
 	        $$(cat build/checks/clock_6_final/$$check.rc || echo 2) || exit 1; \
 	done
-	BICM_DESIGN=eco/design.json $(MAKE) equiv NETLIST=$(ECO_RESULTS)/6_final.v CHECKS_DIR=$(ECO_CHECKS_DIR)
+	BICM_DESIGN=$(ECO_DESIGN) $(MAKE) equiv NETLIST=$(ECO_RESULTS)/6_final.v CHECKS_DIR=$(ECO_CHECKS_DIR)
 	RESET_X_RTL=$(ECO_SRC)/rtl RESET_X_TB=$(ECO_SRC)/tb/reset_x_tb.sv \
 	    $(MAKE) reset-x NETLIST=$(ECO_RESULTS)/6_final.v CHECKS_DIR=$(ECO_CHECKS_DIR)
 	$(MAKE) scan-shift SCAN_NETLIST=$(ECO_RESULTS)/6_final.v CHECKS_DIR=$(ECO_CHECKS_DIR)

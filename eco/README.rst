@@ -1,0 +1,11 @@
+ECO patches
+===========
+
+This folder holds the patch set of a change that is to be made as an ECO
+on the base layout: one ``.patch`` file for the RTL and, where the tests
+change, one for the testbench, each written with ``diff -u`` from the
+repository root (``a/rtl/...``, ``b/rtl/...``). The ECO targets apply every
+``*.patch`` here, in name order, to a copy of ``rtl/`` and ``tb/`` under
+``build/eco/src`` with ``patch -p1`` and no fuzz, and stop if the folder
+holds none. Between changes the folder is empty, and CI makes the ECO of
+the test patch set in ``tests/eco/`` instead.
