@@ -69,17 +69,22 @@ define gated_check
 	$(PYTHON) flow/pending_gate.py $(1) $(CI_OUT)/$(1).txt $$(cat $(CI_OUT)/$(1).rc)
 endef
 
-# The clock-tree checks of the routed database, each held to signoff/pending
+# The clock-tree checks of a saved stage, each held to signoff/pending:
+# $(1) is the stage, $(2) its results folder and $(3) the checks
+define gated_clock_checks
+	-$(MAKE) --no-print-directory clock-checks STAGE=$(1) CLOCK_RESULTS=$(2)
+	for check in $(3); do \
+	    $(PYTHON) flow/pending_gate.py $$check build/checks/clock_$(1)/$$check.txt \
+	        $$(cat build/checks/clock_$(1)/$$check.rc || echo 2) || exit 1; \
+	done
+endef
+
 ROUTE_CLOCK_CHECKS := insertion_route_slow insertion_route_fast skew_route_slow skew_route_fast \
                       schedule_route_slow schedule_route_fast ring_balance_route_slow ring_balance_route_fast \
                       hold_buffers_route
-define gated_clock_checks
-	-$(MAKE) --no-print-directory clock-checks STAGE=5_route
-	for check in $(ROUTE_CLOCK_CHECKS); do \
-	    $(PYTHON) flow/pending_gate.py $$check build/checks/clock_5_route/$$check.txt \
-	        $$(cat build/checks/clock_5_route/$$check.rc || echo 2) || exit 1; \
-	done
-endef
+ECO_CLOCK_CHECKS := insertion_final_slow insertion_final_fast skew_final_slow skew_final_fast \
+                    schedule_final_slow schedule_final_fast ring_balance_final_slow ring_balance_final_fast \
+                    hold_buffers_final
 
 define floorplan_check
 	$(call gated_check,floorplan,$(PYTHON) flow/check_floorplan.py --config flow/config.mk --floorplan $(FLOORPLAN_DEF) --placed $(PLACE_DEF))
@@ -91,9 +96,19 @@ define routed_checks
 	$(call gated_check,route,$(MAKE) --no-print-directory route-check)
 	$(call gated_check,route_slow,$(PYTHON) flow/check_slack.py route_slow $(REPORTS)/5_route_timing_slow.txt)
 	$(call gated_check,route_fast,$(PYTHON) flow/check_slack.py route_fast $(REPORTS)/5_route_timing_fast.txt)
-	$(gated_clock_checks)
+	$(call gated_clock_checks,5_route,$(RESULTS),$(ROUTE_CLOCK_CHECKS))
 	$(MAKE) equiv NETLIST=$(ROUTE_NETLIST)
 	$(MAKE) reset-x scan-shift
+endef
+
+# The ECO database, its timing, and its netlist against the patched RTL
+ECO_NETLIST = $(ECO_RESULTS)/6_final.v
+ECO_CHECKS_DIR := $(ECO_BUILD)/checks
+define eco_routed_checks
+	$(call gated_check,eco_route,$(MAKE) --no-print-directory route-check ROUTE_ODB=$(ECO_DB) REPORTS=$(ECO_REPORTS))
+	$(call gated_check,eco_slow,$(PYTHON) flow/check_slack.py eco_slow $(ECO_REPORTS)/6_final_timing_slow.txt)
+	$(call gated_check,eco_fast,$(PYTHON) flow/check_slack.py eco_fast $(ECO_REPORTS)/6_final_timing_fast.txt)
+	BICM_DESIGN=$(ECO_DESIGN) $(MAKE) equiv NETLIST=$(ECO_NETLIST) CHECKS_DIR=$(ECO_CHECKS_DIR)
 endef
 
 # The sign-off's function checks run beside the flow, on cores of their own:
@@ -132,10 +147,7 @@ ci-flow:
 	$(routed_checks)
 	$(MAKE) gds
 	$(MAKE) eco-layout ECO_PATCH_DIR=$(CI_ECO_PATCH_DIR)
-	$(call gated_check,eco_route,$(MAKE) --no-print-directory route-check ROUTE_ODB=$(ECO_DB) REPORTS=$(ECO_REPORTS))
-	$(call gated_check,eco_slow,$(PYTHON) flow/check_slack.py eco_slow $(ECO_REPORTS)/6_final_timing_slow.txt)
-	$(call gated_check,eco_fast,$(PYTHON) flow/check_slack.py eco_fast $(ECO_REPORTS)/6_final_timing_fast.txt)
-	BICM_DESIGN=$(ECO_DESIGN) $(MAKE) equiv NETLIST=$(ECO_RESULTS)/6_final.v CHECKS_DIR=$(ECO_CHECKS_DIR)
+	$(eco_routed_checks)
 
 # Everything from the sources to GDS and the hand-off views, the whole
 # sign-off, and the project's own checks on the same layout (outside CI)
@@ -157,37 +169,28 @@ signoff:
 # The ECO's hand-off views, and the project's own checks on the ECO
 # database, each held to signoff/pending like the base's
 ECO_HANDOFF_DIR := $(ECO_BUILD)/handoff
-ECO_CHECKS_DIR := $(ECO_BUILD)/checks
-ECO_CLOCK_CHECKS := insertion_final_slow insertion_final_fast skew_final_slow skew_final_fast \
-                    schedule_final_slow schedule_final_fast ring_balance_final_slow ring_balance_final_fast \
-                    hold_buffers_final
 
-# Pictures of revision 2: the whole block, and its new cells highlighted,
+# Pictures of the ECO: the whole block, and its new cells highlighted,
 # which needs the GUI's selection
+ECO_IMAGE ?= $(ECO_BUILD)/layout.png
+ECO_CLOSEUP ?= $(ECO_BUILD)/layout_cells.png
 .PHONY: eco-images
-eco-images:
-	$(MAKE) --no-print-directory layout-image LAYOUT_DEF=$(ECO_FINAL_DEF) LAYOUT_IMAGE=doc/layout_rev2.png
+eco-images: eco-gds
+	$(MAKE) --no-print-directory layout-image LAYOUT_DEF=$(ECO_FINAL_DEF) LAYOUT_IMAGE=$(ECO_IMAGE)
 	QT_QPA_PLATFORM=offscreen PLATFORM_DIR=$(PLATFORM_DIR) SRAM_DIR=$(SRAM_DIR) DEF_FILE=$(ECO_FINAL_DEF) \
-	    CLOSEUP_FILE=doc/layout_rev2_cells.png openroad -gui -no_init flow/eco_image.tcl
+	    CLOSEUP_FILE=$(ECO_CLOSEUP) openroad -gui -no_init flow/eco_image.tcl
 
 .PHONY: eco-handoff eco-checks
 eco-handoff: eco-gds
 	$(MAKE) --no-print-directory handoff HANDOFF_DB=$(ECO_DB) HANDOFF_GDS=$(ECO_FINAL_GDS) HANDOFF_DIR=$(ECO_HANDOFF_DIR)
 
-eco-checks:
+eco-checks: eco-layout
 	@mkdir -p $(CI_OUT)
-	$(call gated_check,eco_route,$(MAKE) --no-print-directory route-check ROUTE_ODB=$(ECO_DB) REPORTS=$(ECO_REPORTS))
-	$(call gated_check,eco_slow,$(PYTHON) flow/check_slack.py eco_slow $(ECO_REPORTS)/6_final_timing_slow.txt)
-	$(call gated_check,eco_fast,$(PYTHON) flow/check_slack.py eco_fast $(ECO_REPORTS)/6_final_timing_fast.txt)
-	-$(MAKE) --no-print-directory clock-checks STAGE=6_final CLOCK_RESULTS=$(ECO_RESULTS)
-	for check in $(ECO_CLOCK_CHECKS); do \
-	    $(PYTHON) flow/pending_gate.py $$check build/checks/clock_6_final/$$check.txt \
-	        $$(cat build/checks/clock_6_final/$$check.rc || echo 2) || exit 1; \
-	done
-	BICM_DESIGN=$(ECO_DESIGN) $(MAKE) equiv NETLIST=$(ECO_RESULTS)/6_final.v CHECKS_DIR=$(ECO_CHECKS_DIR)
+	$(eco_routed_checks)
+	$(call gated_clock_checks,6_final,$(ECO_RESULTS),$(ECO_CLOCK_CHECKS))
 	RESET_X_RTL=$(ECO_SRC)/rtl RESET_X_TB=$(ECO_SRC)/tb/reset_x_tb.sv \
-	    $(MAKE) reset-x NETLIST=$(ECO_RESULTS)/6_final.v CHECKS_DIR=$(ECO_CHECKS_DIR)
-	$(MAKE) scan-shift SCAN_NETLIST=$(ECO_RESULTS)/6_final.v CHECKS_DIR=$(ECO_CHECKS_DIR)
+	    $(MAKE) reset-x NETLIST=$(ECO_NETLIST) CHECKS_DIR=$(ECO_CHECKS_DIR)
+	$(MAKE) scan-shift SCAN_NETLIST=$(ECO_NETLIST) CHECKS_DIR=$(ECO_CHECKS_DIR)
 
 # Synthesis, floorplan and placement (tools/tools.mk names the tools)
 
