@@ -1,13 +1,7 @@
 # Close-up of the ECO's new cells, highlighted, with 15 um round them
 # Selection needs the GUI, so this runs in openroad -gui.
 
-set platform $::env(PLATFORM_DIR)
-set sram $::env(SRAM_DIR)
-read_lef $platform/lef/sg13g2_tech.lef
-read_lef $platform/lef/sg13g2_stdcell.lef
-read_lef $sram/lef/RM_IHPSG13_1P_1024x64_c2_bm_bist.lef
-read_lef $sram/lef/RM_IHPSG13_1P_1024x32_c2_bm_bist.lef
-read_def $::env(DEF_FILE)
+source [file join [file dirname [info script]] read_layout.tcl]
 set block [ord::get_db_block]
 
 set units [$block getDbUnitsPerMicron]
