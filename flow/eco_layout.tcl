@@ -29,6 +29,10 @@ proc is_state {inst} {
     regexp {^(sg13g2_(s?dfrbp|dll|dlh|slgcp|lgcp)|RM_)} [[$inst getMaster] getName]
 }
 
+proc is_spare {inst} {
+    string match spare_* [$inst getName]
+}
+
 set touched_nets [dict create]
 proc touch {net} {
     dict set ::touched_nets [$net getName] 1
@@ -126,7 +130,8 @@ foreach rewire $eco_rewires {
 
 # Dead gates of the old cones
 # A net that drives nothing any more loses its driver, back to the
-# registers, so that repair buffers on the old cones go too.
+# registers, so that repair buffers on the old cones go too. Spare cells
+# stop the sweep and stay, even one that a metal-only change put to use.
 set removed {}
 proc sweep {net} {
     if {[$net getBTerms] ne ""} {
@@ -143,7 +148,7 @@ proc sweep {net} {
     set inputs {}
     if {$driver ne "NULL"} {
         set inst [$driver getInst]
-        if {[is_state $inst]} {
+        if {[is_state $inst] || [is_spare $inst]} {
             return
         }
         foreach iterm [$inst getITerms] {

@@ -146,6 +146,11 @@ def function_of(master):
     return re.sub(r'_\d+$', '', master)
 
 
+def is_spare(instance):
+    """Spare cells of the layout are kept for metal-only changes and never taken here."""
+    return instance.startswith('spare_')
+
+
 class Signatures:
     """Structural signature of every net: gates by function and pin, buffers
     seen through, registers, macros, ports and constants as leaves. Equal
@@ -379,7 +384,7 @@ def main():
     new_state = {register_base(i): i for i in new.cells if new.is_state(i)}
     routed_state = {}
     for instance in routed.cells:
-        if routed.is_state(instance):
+        if routed.is_state(instance) and not is_spare(instance):
             routed_state.setdefault(register_base(instance), instance)
     if set(old_state) != set(new_state):
         raise SystemExit('registers differ: %s' % sorted(set(old_state) ^ set(new_state))[:10])
@@ -411,7 +416,7 @@ def main():
     # Logic of the frozen netlist that the routed one still holds, by signature
     reusable = {}
     for net, (instance, pin) in old.drivers.items():
-        if old.is_state(instance):
+        if old.is_state(instance) or is_spare(instance):
             continue
         function = function_of(old.cells[instance])
         if function in ('sg13g2_buf', 'sg13g2_tiehi', 'sg13g2_tielo'):
@@ -443,7 +448,7 @@ def main():
     old_memo = {}
     by_support = defaultdict(list)
     for net, (instance, pin) in old.drivers.items():
-        if old.is_state(instance) or instance not in routed.cells:
+        if old.is_state(instance) or instance not in routed.cells or is_spare(instance):
             continue
         function = function_of(old.cells[instance])
         if function in ('sg13g2_buf', 'sg13g2_tiehi', 'sg13g2_tielo') or function_of(routed.cells[instance]) != function:
