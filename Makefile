@@ -23,7 +23,7 @@ bench:
 # fuzz to a copy of rtl/ and tb/ under build/eco/src, which is made again
 # whenever a patch or a source changes. A patch that does not apply stops
 # the build. The set is whatever the folder holds, so a patch deleted by
-# mistake goes unnoticed: the copy's stamp and message list the patches.
+# mistake is not noticed, though the message after patching names each one.
 ECO_PATCH_DIR ?= eco
 ECO_PATCHES := $(sort $(wildcard $(ECO_PATCH_DIR)/*.patch))
 ECO_BUILD := build/eco
@@ -166,10 +166,6 @@ signoff:
 	$(call gated_check,model,$(MAKE) --no-print-directory model-check)
 	@exit $$(cat $(CI_OUT)/signoff.rc)
 
-# The ECO's hand-off views, and the project's own checks on the ECO
-# database, each held to signoff/pending like the base's
-ECO_HANDOFF_DIR := $(ECO_BUILD)/handoff
-
 # Pictures of the ECO: the whole block, and its new cells highlighted,
 # which needs the GUI's selection
 ECO_IMAGE ?= $(ECO_BUILD)/layout.png
@@ -180,6 +176,9 @@ eco-images: eco-gds
 	QT_QPA_PLATFORM=offscreen PLATFORM_DIR=$(PLATFORM_DIR) SRAM_DIR=$(SRAM_DIR) DEF_FILE=$(ECO_FINAL_DEF) \
 	    CLOSEUP_FILE=$(ECO_CLOSEUP) openroad -gui -no_init flow/eco_image.tcl
 
+# The ECO's hand-off views, and the project's own checks on the ECO
+# database, each held to signoff/pending like the base's
+ECO_HANDOFF_DIR := $(ECO_BUILD)/handoff
 .PHONY: eco-handoff eco-checks
 eco-handoff: eco-gds
 	$(MAKE) --no-print-directory handoff HANDOFF_DB=$(ECO_DB) HANDOFF_GDS=$(ECO_FINAL_GDS) HANDOFF_DIR=$(ECO_HANDOFF_DIR)
