@@ -22,8 +22,10 @@ bench:
 # Every patch in ECO_PATCH_DIR is applied, in name order, with -p1 and no
 # fuzz to a copy of rtl/ and tb/ under build/eco/src, which is made again
 # whenever a patch or a source changes. A patch that does not apply stops
-# the build. The set is whatever the folder holds, so a patch deleted by
-# mistake is not noticed, though the message after patching names each one.
+# the build. The copy's stamp is removed before the copy is made again, so
+# that a copy left by a failed patch is never taken for a patched one. The
+# set is whatever the folder holds, so a patch deleted by mistake is not
+# noticed, though the message after patching names each one.
 ECO_PATCH_DIR ?= eco
 ECO_PATCHES := $(sort $(wildcard $(ECO_PATCH_DIR)/*.patch))
 ECO_BUILD := build/eco
@@ -46,7 +48,7 @@ $(ECO_BUILD)/stamps/sources.sha256: FORCE
 	@mkdir -p $(@D)
 	@sha256sum $(ECO_SOURCES) > $@.$$$$; \
 	if cmp -s $@.$$$$ $@ && test -d $(ECO_SRC); then rm $@.$$$$; else \
-	    rm -rf $(ECO_SRC) && mkdir -p $(ECO_SRC) && cp -r rtl tb $(ECO_SRC)/ && \
+	    rm -rf $@ $(ECO_SRC) && mkdir -p $(ECO_SRC) && cp -r rtl tb $(ECO_SRC)/ && \
 	    for patch in $(ECO_PATCHES); do \
 	        patch -d $(ECO_SRC) -p1 -F0 -N --no-backup-if-mismatch -s < $$patch || { echo "$$patch does not apply"; rm -f $@.$$$$; exit 1; }; \
 	    done && $(PYTHON) flow/eco_design.py design.json $(ECO_SRC) $(ECO_DESIGN) && \
