@@ -18,37 +18,51 @@ model:
 bench:
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench
 
-# Revision 2 (ECO on the release 1.2 layout)
-# The patches in eco/ are applied to a copy of the RTL and testbench under
-# build/eco/src, which is made again whenever a patch or a source changes.
-# A patch that no longer applies exactly (no fuzz) stops the build.
-ECO_CONFIG := signoff/bicm_eco1.toml
+# ECO on the base layout
+# Every patch in ECO_PATCH_DIR is applied, in name order, with -p1 and no
+# fuzz to a copy of rtl/ and tb/ under build/eco/src, which is made again
+# whenever a patch or a source changes. A patch that does not apply stops
+# the build. The copy's stamp is removed before the copy is made again, so
+# that a copy left by a failed patch is never taken for a patched one. The
+# set is whatever the folder holds, so a patch deleted by mistake is not
+# noticed, though the message after patching names each one.
+ECO_PATCH_DIR ?= eco
+ECO_PATCHES := $(sort $(wildcard $(ECO_PATCH_DIR)/*.patch))
 ECO_BUILD := build/eco
 ECO_SRC := $(ECO_BUILD)/src
-ECO_PATCHES := eco/rev2_rtl.patch $(wildcard eco/rev2_tb.patch)
-ECO_SOURCES := $(sort $(wildcard rtl/*.v rtl/*.vh tb/*.sv tb/*.vh)) $(ECO_PATCHES)
+ECO_DESIGN := $(ECO_BUILD)/design.json
+ECO_SOURCES := $(sort $(wildcard rtl/*.v rtl/*.vh tb/*.sv tb/*.vh)) design.json flow/eco_design.py $(ECO_PATCHES)
 
-.PHONY: eco-sources eco-bench
+# With no patch set, an ECO would only rebuild the base, so its targets stop
+ifneq ($(filter eco-%,$(MAKECMDGOALS)),)
+ifeq ($(ECO_PATCHES),)
+$(error No patch in $(ECO_PATCH_DIR)/, so there is no ECO to make (ECO_PATCH_DIR names the folder of *.patch files))
+endif
+endif
+
+.PHONY: eco-sources
 eco-sources: $(ECO_BUILD)/stamps/sources.sha256
-	@test -f $(ECO_SRC)/rtl/bicm_tables.v
+	@test -f $(ECO_DESIGN)
 
 $(ECO_BUILD)/stamps/sources.sha256: FORCE
 	@mkdir -p $(@D)
 	@sha256sum $(ECO_SOURCES) > $@.$$$$; \
 	if cmp -s $@.$$$$ $@ && test -d $(ECO_SRC); then rm $@.$$$$; else \
-	    rm -rf $(ECO_SRC) && mkdir -p $(ECO_SRC) && cp -r rtl tb $(ECO_SRC)/ && \
+	    rm -rf $@ $(ECO_SRC) && mkdir -p $(ECO_SRC) && cp -r rtl tb $(ECO_SRC)/ && \
 	    for patch in $(ECO_PATCHES); do \
 	        patch -d $(ECO_SRC) -p1 -F0 -N --no-backup-if-mismatch -s < $$patch || { echo "$$patch does not apply"; rm -f $@.$$$$; exit 1; }; \
-	    done && mv $@.$$$$ $@ && echo "$(ECO_SRC): patched"; fi
-
-eco-bench: eco-sources
-	signoff run $(ECO_CONFIG) --only lock,design,bench --out build/signoff/eco1-bench
+	    done && $(PYTHON) flow/eco_design.py design.json $(ECO_SRC) $(ECO_DESIGN) && \
+	    mv $@.$$$$ $@ && echo "$(ECO_SRC): patched with $(ECO_PATCHES)"; fi
 
 # Continuous integration: the sources' checks, the model, the flow as far as
 # it goes, the constraints on the placed design and the project's own checks,
-# then revision 2's testbench and its ECO stage on the database CI routed
+# then the ECO stage on the database CI routed
 
 CI_OUT := build/ci
+
+# eco/ is empty between changes, so CI makes the ECO of a test patch set
+# (revision 1's register values) to keep the stage in use
+CI_ECO_PATCH_DIR := tests/eco
 
 # A project check whose output is held to signoff/pending: $(1) names the
 # check, $(2) is the command that prints its PASS and FAIL items
@@ -57,17 +71,22 @@ define gated_check
 	$(PYTHON) flow/pending_gate.py $(1) $(CI_OUT)/$(1).txt $$(cat $(CI_OUT)/$(1).rc)
 endef
 
-# The clock-tree checks of the routed database, each held to signoff/pending
+# The clock-tree checks of a saved stage, each held to signoff/pending:
+# $(1) is the stage, $(2) its results folder and $(3) the checks
+define gated_clock_checks
+	-$(MAKE) --no-print-directory clock-checks STAGE=$(1) CLOCK_RESULTS=$(2)
+	for check in $(3); do \
+	    $(PYTHON) flow/pending_gate.py $$check build/checks/clock_$(1)/$$check.txt \
+	        $$(cat build/checks/clock_$(1)/$$check.rc || echo 2) || exit 1; \
+	done
+endef
+
 ROUTE_CLOCK_CHECKS := insertion_route_slow insertion_route_fast skew_route_slow skew_route_fast \
                       schedule_route_slow schedule_route_fast ring_balance_route_slow ring_balance_route_fast \
                       hold_buffers_route
-define gated_clock_checks
-	-$(MAKE) --no-print-directory clock-checks STAGE=5_route
-	for check in $(ROUTE_CLOCK_CHECKS); do \
-	    $(PYTHON) flow/pending_gate.py $$check build/checks/clock_5_route/$$check.txt \
-	        $$(cat build/checks/clock_5_route/$$check.rc || echo 2) || exit 1; \
-	done
-endef
+ECO_CLOCK_CHECKS := insertion_final_slow insertion_final_fast skew_final_slow skew_final_fast \
+                    schedule_final_slow schedule_final_fast ring_balance_final_slow ring_balance_final_fast \
+                    hold_buffers_final
 
 define floorplan_check
 	$(call gated_check,floorplan,$(PYTHON) flow/check_floorplan.py --config flow/config.mk --floorplan $(FLOORPLAN_DEF) --placed $(PLACE_DEF))
@@ -79,9 +98,19 @@ define routed_checks
 	$(call gated_check,route,$(MAKE) --no-print-directory route-check)
 	$(call gated_check,route_slow,$(PYTHON) flow/check_slack.py route_slow $(REPORTS)/5_route_timing_slow.txt)
 	$(call gated_check,route_fast,$(PYTHON) flow/check_slack.py route_fast $(REPORTS)/5_route_timing_fast.txt)
-	$(gated_clock_checks)
+	$(call gated_clock_checks,5_route,$(RESULTS),$(ROUTE_CLOCK_CHECKS))
 	$(MAKE) equiv NETLIST=$(ROUTE_NETLIST)
 	$(MAKE) reset-x scan-shift
+endef
+
+# The ECO database, its timing, and its netlist against the patched RTL
+ECO_NETLIST = $(ECO_RESULTS)/6_final.v
+ECO_CHECKS_DIR := $(ECO_BUILD)/checks
+define eco_routed_checks
+	$(call gated_check,eco_route,$(MAKE) --no-print-directory route-check ROUTE_ODB=$(ECO_DB) REPORTS=$(ECO_REPORTS))
+	$(call gated_check,eco_slow,$(PYTHON) flow/check_slack.py eco_slow $(ECO_REPORTS)/6_final_timing_slow.txt)
+	$(call gated_check,eco_fast,$(PYTHON) flow/check_slack.py eco_fast $(ECO_REPORTS)/6_final_timing_fast.txt)
+	BICM_DESIGN=$(ECO_DESIGN) $(MAKE) equiv NETLIST=$(ECO_NETLIST) CHECKS_DIR=$(ECO_CHECKS_DIR)
 endef
 
 # The sign-off's function checks run beside the flow, on cores of their own:
@@ -93,7 +122,6 @@ CI_FUNCTION_JOBS ?= 8
 .PHONY: ci-function ci-flow
 ci:
 	@mkdir -p $(CI_OUT)
-	$(MAKE) --no-print-directory eco-sources
 	$(MAKE) --no-print-directory ci-function > $(CI_OUT)/function.log 2>&1 & function_pid=$$!; \
 	    $(MAKE) --no-print-directory ci-flow; flow_rc=$$?; \
 	    wait $$function_pid; function_rc=$$?; \
@@ -103,8 +131,6 @@ ci:
 
 ci-function:
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants -j $(CI_FUNCTION_JOBS) --out build/signoff/ci-function
-	$(MAKE) --no-print-directory eco-sources
-	signoff run $(ECO_CONFIG) --only lock,design,bench -j $(CI_FUNCTION_JOBS) --out build/signoff/ci-eco1-bench
 
 ci-flow:
 	@mkdir -p $(CI_OUT)
@@ -121,11 +147,9 @@ ci-flow:
 	$(call gated_check,grt,$(PYTHON) flow/check_overflow.py $(LOGS)/5_1_grt.log)
 	$(MAKE) route
 	$(routed_checks)
-	$(MAKE) gds eco-layout
-	$(call gated_check,eco_route,$(MAKE) --no-print-directory route-check ROUTE_ODB=$(ECO_DB) REPORTS=$(ECO_REPORTS))
-	$(call gated_check,eco_slow,$(PYTHON) flow/check_slack.py eco_slow $(ECO_REPORTS)/6_final_timing_slow.txt)
-	$(call gated_check,eco_fast,$(PYTHON) flow/check_slack.py eco_fast $(ECO_REPORTS)/6_final_timing_fast.txt)
-	BICM_DESIGN=eco/design.json $(MAKE) equiv NETLIST=$(ECO_RESULTS)/6_final.v CHECKS_DIR=$(ECO_CHECKS_DIR)
+	$(MAKE) gds
+	$(MAKE) eco-layout ECO_PATCH_DIR=$(CI_ECO_PATCH_DIR)
+	$(eco_routed_checks)
 
 # Everything from the sources to GDS and the hand-off views, the whole
 # sign-off, and the project's own checks on the same layout (outside CI)
@@ -142,56 +166,32 @@ signoff:
 	$(floorplan_check)
 	$(routed_checks)
 	$(call gated_check,model,$(MAKE) --no-print-directory model-check)
-	$(MAKE) signoff-eco
 	@exit $$(cat $(CI_OUT)/signoff.rc)
 
-# The half of make signoff that signs off revision 2 on the ECO database
-.PHONY: signoff-eco
-signoff-eco:
-	@mkdir -p $(CI_OUT)
-	$(MAKE) eco-gds eco-handoff
-	signoff run $(ECO_CONFIG) --out $(ECO_SIGNOFF_OUT) $(SIGNOFF_FLAGS); echo $$? > $(CI_OUT)/signoff_eco1.rc
-	$(MAKE) eco-checks
-	$(call gated_check,eco_model,$(MAKE) --no-print-directory model-check HANDOFF_DB=$(ECO_DB) \
-	    HANDOFF_DIR=$(ECO_HANDOFF_DIR) MODEL_CHECK_DIR=$(ECO_BUILD)/checks/model)
-	@exit $$(cat $(CI_OUT)/signoff_eco1.rc)
-
-# Revision 2: its hand-off views beside release 1.2's, and the project's own
-# checks on the ECO database, each held to signoff/pending like the base's
-ECO_SIGNOFF_OUT := build/signoff/bicm_eco1
-ECO_HANDOFF_DIR := $(ECO_BUILD)/handoff
-ECO_CHECKS_DIR := $(ECO_BUILD)/checks
-ECO_CLOCK_CHECKS := insertion_final_slow insertion_final_fast skew_final_slow skew_final_fast \
-                    schedule_final_slow schedule_final_fast ring_balance_final_slow ring_balance_final_fast \
-                    hold_buffers_final
-
-# Pictures of revision 2: the whole block, and its new cells highlighted,
+# Pictures of the ECO: the whole block, and its new cells highlighted,
 # which needs the GUI's selection
+ECO_IMAGE ?= $(ECO_BUILD)/layout.png
+ECO_CLOSEUP ?= $(ECO_BUILD)/layout_cells.png
 .PHONY: eco-images
-eco-images:
-	$(MAKE) --no-print-directory layout-image LAYOUT_DEF=$(ECO_FINAL_DEF) LAYOUT_IMAGE=doc/layout_rev2.png
+eco-images: eco-gds
+	$(MAKE) --no-print-directory layout-image LAYOUT_DEF=$(ECO_FINAL_DEF) LAYOUT_IMAGE=$(ECO_IMAGE)
 	QT_QPA_PLATFORM=offscreen PLATFORM_DIR=$(PLATFORM_DIR) SRAM_DIR=$(SRAM_DIR) DEF_FILE=$(ECO_FINAL_DEF) \
-	    CLOSEUP_FILE=doc/layout_rev2_cells.png openroad -gui -no_init flow/eco_image.tcl
+	    CLOSEUP_FILE=$(ECO_CLOSEUP) openroad -gui -no_init flow/eco_image.tcl
 
+# The ECO's hand-off views, and the project's own checks on the ECO
+# database, each held to signoff/pending like the base's
+ECO_HANDOFF_DIR := $(ECO_BUILD)/handoff
 .PHONY: eco-handoff eco-checks
 eco-handoff: eco-gds
 	$(MAKE) --no-print-directory handoff HANDOFF_DB=$(ECO_DB) HANDOFF_GDS=$(ECO_FINAL_GDS) HANDOFF_DIR=$(ECO_HANDOFF_DIR)
 
-eco-checks:
+eco-checks: eco-layout
 	@mkdir -p $(CI_OUT)
-	$(call gated_check,eco_route,$(MAKE) --no-print-directory route-check ROUTE_ODB=$(ECO_DB) REPORTS=$(ECO_REPORTS))
-	$(call gated_check,eco_slow,$(PYTHON) flow/check_slack.py eco_slow $(ECO_REPORTS)/6_final_timing_slow.txt)
-	$(call gated_check,eco_fast,$(PYTHON) flow/check_slack.py eco_fast $(ECO_REPORTS)/6_final_timing_fast.txt)
-	$(call gated_check,eco_grt,$(MAKE) --no-print-directory eco-overflow && $(PYTHON) flow/check_overflow.py $(ECO_FLOW)/logs/eco_overflow.log)
-	-$(MAKE) --no-print-directory clock-checks STAGE=6_final CLOCK_RESULTS=$(ECO_RESULTS)
-	for check in $(ECO_CLOCK_CHECKS); do \
-	    $(PYTHON) flow/pending_gate.py $$check build/checks/clock_6_final/$$check.txt \
-	        $$(cat build/checks/clock_6_final/$$check.rc || echo 2) || exit 1; \
-	done
-	BICM_DESIGN=eco/design.json $(MAKE) equiv NETLIST=$(ECO_RESULTS)/6_final.v CHECKS_DIR=$(ECO_CHECKS_DIR)
+	$(eco_routed_checks)
+	$(call gated_clock_checks,6_final,$(ECO_RESULTS),$(ECO_CLOCK_CHECKS))
 	RESET_X_RTL=$(ECO_SRC)/rtl RESET_X_TB=$(ECO_SRC)/tb/reset_x_tb.sv \
-	    $(MAKE) reset-x NETLIST=$(ECO_RESULTS)/6_final.v CHECKS_DIR=$(ECO_CHECKS_DIR)
-	$(MAKE) scan-shift SCAN_NETLIST=$(ECO_RESULTS)/6_final.v CHECKS_DIR=$(ECO_CHECKS_DIR)
+	    $(MAKE) reset-x NETLIST=$(ECO_NETLIST) CHECKS_DIR=$(ECO_CHECKS_DIR)
+	$(MAKE) scan-shift SCAN_NETLIST=$(ECO_NETLIST) CHECKS_DIR=$(ECO_CHECKS_DIR)
 
 # Synthesis, floorplan and placement (tools/tools.mk names the tools)
 
