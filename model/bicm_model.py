@@ -7,10 +7,9 @@ TABLE_WORDS = 5120
 DIRECTORY_WORDS = 144
 RING_NODE = 1
 
-# Revision of the block: 1 for releases 1.0 to 1.2, 2 for release 1.3 (an ECO
-# on the release 1.2 layout). Functions that take a revision use this one
-# when given none.
-REVISION = 1
+# Revision of the block: 2 from release 1.3 on, 1 for releases 1.0 to 1.2.
+# Functions that take a revision use this one when given none.
+REVISION = 2
 REVISIONS = (1, 2)
 POINT_ENTRIES = (1, 4, 16, 64, 8, 16)
 
@@ -607,9 +606,10 @@ def register_resets(revision=None):
 
 def boot_writes(image, revision=None, tables=True, enables=ALL_ENGINES):
     """Ring writes (address, data) that load a table image after a core reset:
-    the table words, then every directory word, then in revision 2 the write
-    of ENGINE_ENABLE, which resets to 0 there. With tables=False only the
-    directory (and the enables) are written, as after a core reset alone."""
+    the table words, then every directory word, then ENGINE_ENABLE, which
+    resets to 0. Revision 1 resets it to 0xF and leaves that write out. With
+    tables=False only the directory and the enables are written, as after a
+    core reset alone."""
     revision = revision_of(revision)
     writes = []
     if tables:

@@ -164,9 +164,10 @@ def main(argv=None):
     failures, table_words, boot = reference(args.seed)
     print("reference: 144 modes, %d failures (%.1f s)" % (len(failures), time.time() - start))
     print("tables: the standard's 120 modes use %s of %d words" % (table_words, bm.TABLE_WORDS))
-    for revision, (load, reload) in sorted((boot or {}).items()):
-        print("boot, revision %d: %d writes (%d ring cycles), after a core reset alone %d (%d)"
-              % (revision, load, load * bm.RING_CYCLES_PER_WRITE, reload, reload * bm.RING_CYCLES_PER_WRITE))
+    for revision, (load, reload) in sorted((boot or {}).items(), reverse=True):
+        print("boot, revision %d%s: %d writes (%d ring cycles), after a core reset alone %d (%d)"
+              % (revision, " (the block)" if revision == bm.REVISION else "",
+                 load, load * bm.RING_CYCLES_PER_WRITE, reload, reload * bm.RING_CYCLES_PER_WRITE))
     for failure in failures:
         print("FAIL", failure)
 
