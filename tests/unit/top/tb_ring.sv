@@ -6,6 +6,8 @@ module tb_ring;
 
     localparam int ENGINES = 4;
     localparam int WORDS = 5120;
+    localparam logic [31:0] ID_VALUE = 32'h4249_0002;
+    localparam logic [31:0] ENABLE_RESET = 32'h0000_0000;
 
     logic core_clk = 1'b0;
     logic ring_clk = 1'b0;
@@ -493,10 +495,11 @@ module tb_ring;
         after_ring_release();
 
         // Registers
-        expect_read(16'h8003, 32'h4249_0001, "ID");
+        expect_read(16'h8003, ID_VALUE, "ID");
         ring_write(16'h8003, 32'h1234_5678);
-        expect_read(16'h8003, 32'h4249_0001, "ID after a write");
-        expect_read(16'h8000, 32'h0000_000F, "ENGINE_ENABLE reset");
+        expect_read(16'h8003, ID_VALUE, "ID after a write");
+        expect_read(16'h8000, ENABLE_RESET, "ENGINE_ENABLE reset");
+        expect_true(engine_enable == ENABLE_RESET[3:0], "engine_enable port after reset");
         ring_write(16'h8000, 32'hFFFF_FFF5);
         expect_read(16'h8000, 32'h0000_0005, "ENGINE_ENABLE");
         expect_true(engine_enable == 4'h5, "engine_enable port");
@@ -735,7 +738,7 @@ module tb_ring;
         wait_copies(500);
         check_copy(0, 3, "copy in the first cycle after a core reset");
         expect_true(dir_valid == '0, "directory valid flops after a core reset");
-        expect_read(16'h8000, 32'hF, "ENGINE_ENABLE after a core reset");
+        expect_read(16'h8000, ENABLE_RESET, "ENGINE_ENABLE after a core reset");
         expect_read(16'h8001, 32'd0, "ERROR_STATUS after a core reset");
         expect_read(16'h8002, 32'd0, "ERROR_COUNT after a core reset");
         expect_read(16'd1003, shadow[1003], "table word kept over a core reset");
