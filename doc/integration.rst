@@ -8,17 +8,14 @@ Metal5, its supply pins are TopMetal1 straps, and TopMetal2 is left to the
 chip over the whole block. The outline and the pins have been fixed since RTL
 freeze.
 
-Unless a figure says otherwise, it comes from run r38, the routed layout of
-commit 60e8ab7 and of release 1.2.
-
-Releases 1.0, 1.1 and 1.2 are revision 1 of the block. Release 1.3 is
-revision 2, an ECO on the release 1.2 layout that changes only the reset
-value of ``ENGINE_ENABLE`` and the value of ``ID`` (*BICM block interface*,
-section Registers and tables). Its outline, pins and port budgets are those
-given here, and of these notes only the boot load differs. The figures here
-are release 1.2's. Release 1.3's sign-off (run r41) gave the same port skew
-(0.226 ns), IR drop (0.11%) and clock insertion, and its clock arrivals lie
-within 1 ps of release 1.2's.
+The block is revision 2, which release 1.3 delivered as an ECO on the
+release 1.2 layout. The ECO kept the outline, the pins and the port budgets,
+so unless a figure says otherwise it comes from run r38, the routed layout
+of commit 60e8ab7 and of release 1.2. Release 1.3's sign-off (run r41) gave
+the same port skew (0.226 ns), IR drop (0.11%) and clock insertion, and its
+clock arrivals lie within 1 ps of release 1.2's. The few points in which the
+earlier revision 1 differs are listed in the *BICM block interface*, section
+Revision 1.
 
 Signal pins
 -----------
@@ -207,35 +204,31 @@ Loading the tables at boot
 --------------------------
 
 The SRAMs are never reset, and a core reset makes every directory entry
-invalid. At boot the host therefore loads the group order and point tables
-over the 20 MHz ring and then the directory words, since a mode is taken as
-soon as its valid bit is set. In revision 2 ``ENGINE_ENABLE`` resets to 0, so
-the host then writes it (0xF enables all four engines), and until that write
+invalid and clears ``ENGINE_ENABLE``. At boot the host therefore loads the
+group order and point tables over the 20 MHz ring, then the directory words,
+because a mode is taken as soon as its valid bit is set. It writes
+``ENGINE_ENABLE`` last (0xF enables all four engines), and until that write
 no codeword reaches an engine (*BICM block interface*, section Requests that
-meet). Revision 1 resets it to 0xF and needs no write. Each word is one write
-packet of seven bytes, one byte a ring cycle, and the node answers with seven
-bytes. The host keeps one transaction on the ring at a time, so a word costs
-at least 14 ring cycles (700 ns).
+meet). Each word is one write packet of seven bytes, one byte a ring cycle,
+and the node answers with seven bytes. The host keeps one transaction on the
+ring at a time, so a word costs at least 14 ring cycles (700 ns).
 
 =================================================  =====  ======================  ==============
 load                                               words  ring cycles, at least   time, at least
 =================================================  =====  ======================  ==============
-the standard's 120 modes (group orders 3,816,      4,944  69,216                  3.46 ms
-points 984, directory 144)
-directory only, after a core reset alone           144    2,016                   100.8 us
-``ENGINE_ENABLE``, revision 2 only, after either   1      14                      0.7 us
-load
+the standard's 120 modes (group orders 3,816,      4,945  69,230                  3.46 ms
+points 984, directory 144, ``ENGINE_ENABLE`` 1)
+directory and ``ENGINE_ENABLE``, after a core      145    2,030                   101.5 us
+reset alone
 =================================================  =====  ======================  ==============
 
-In revision 2 the full load is thus 4,945 words (69,230 ring cycles, 3.46 ms)
-and the directory reload 145 words (2,030 ring cycles, 101.5 us). The word
-counts are those of the *BICM block specification*, section Table memory,
-and ``make model`` prints both loads of both revisions from the reference
+The table and directory counts are those of the *BICM block specification*,
+section Table memory, and ``make model`` prints both loads from the reference
 model's boot sequence. The time that the node takes to pass each command into
 the core and back is not counted, nor is the ring's latency between the host
-and the block, and both add to each word. The 24 modes of 1024 and 4096
-points at 16,200 bits have no tables of their own, and their directory words
-point at stored tables or stay invalid.
+and the block, and both add to each word. The 24 modes of 1024 and 4096 points
+at 16,200 bits have no tables of their own, and their directory words point at
+stored tables or stay invalid.
 
 Scan
 ----

@@ -2,14 +2,10 @@ BICM block interface
 ====================
 
 This is what the block shows at its ports and registers. The design behind it
-is in ``specification.rst``, and the figures of each mode are in
-``modes.rst``.
-
-The block has two revisions. Releases 1.0, 1.1 and 1.2 are revision 1, and
-release 1.3 is revision 2, an ECO on the release 1.2 layout. They differ only
-in the reset value of ``ENGINE_ENABLE`` and in the value of ``ID``. This
-document describes both, and what it gives without naming a revision holds
-for both.
+is in the *BICM block specification*, and the figures of each mode are in
+*Modes*. The block described here is revision 2, which starts with every
+engine disabled. The few points where the earlier revision 1 differs are
+listed at the end, under Revision 1.
 
 Ports
 -----
@@ -181,19 +177,18 @@ is being sent is lost.
 Registers and tables
 --------------------
 
-================  =============  ========  ======================  ===========  ===========  ======================================
-address           name           bits      access                  reset,       reset,       function
-                                                                   revision 1   revision 2
-================  =============  ========  ======================  ===========  ===========  ======================================
-0x0000 to 0x008F  directory      31, 25:0  read, write             bit 31 is 0  bit 31 is 0  entry of mode m at address m
-0x0090 to 0x13FF  table words    31:0      read, write             not reset    not reset    group orders and points
-0x8000            ENGINE_ENABLE  3:0       read, write             0xF          0x0          bit N lets engine N take new codewords
-0x8001            ERROR_STATUS   2:0       read, write 1 to clear  0            0            sticky error bits
-0x8002            ERROR_COUNT    15:0      read, any write clears  0            0            dropped codewords, saturating
-0x8003            ID             31:0      read only               0x42490001   0x42490002   block identifier, tells the revisions
-                                                                                             apart
+================  =============  ========  ======================  ===========  ======================================
+address           name           bits      access                  reset        function
+================  =============  ========  ======================  ===========  ======================================
+0x0000 to 0x008F  directory      31, 25:0  read, write             bit 31 is 0  entry of mode m at address m
+0x0090 to 0x13FF  table words    31:0      read, write             not reset    group orders and points
+0x8000            ENGINE_ENABLE  3:0       read, write             0x0          bit N lets engine N take new codewords
+0x8001            ERROR_STATUS   2:0       read, write 1 to clear  0            sticky error bits
+0x8002            ERROR_COUNT    15:0      read, any write clears  0            dropped codewords, saturating
+0x8003            ID             31:0      read only               0x42490002   block identifier, tells the revisions
+                                                                                apart
 other                                      read 0, writes ignored
-================  =============  ========  ======================  ===========  ===========  ======================================
+================  =============  ========  ======================  ===========  ======================================
 
 The table words are 5120 words of 32 bits. Words 0 to 143 are the directory,
 word m for mode m (72 len16k + 6 rate + cons). A directory word holds the
@@ -216,13 +211,17 @@ old tables can be reused once every codeword taken before the write has been
 sent, which takes at most about 0.6 ms (two of the longest frame reads, 32,400
 cycles each, and a write side) while the cell streams keep taking cells.
 
-``ENGINE_ENABLE`` applies to codewords whose first beat reaches the dispatcher
-after the write. A codeword already on an engine finishes there. The sideband
-and directory checks are made at the input, before the dispatcher. With all
-four bits 0 a codeword that fails them is still taken and dropped, and the
-first codeword that passes them holds the encoder stream (``enc_tready`` low)
-until an engine is enabled. In revision 2 this is the state after a core
-reset.
+``ENGINE_ENABLE`` resets to 0, so no engine takes a codeword until the host
+writes it. The host does that last in the boot load, after the tables and the
+directory. A write applies to codewords whose first beat reaches the
+dispatcher after it, and a codeword already on an engine finishes there.
+
+The sideband and directory checks are made at the input, before the
+dispatcher, whatever ``ENGINE_ENABLE`` holds. With all four bits 0 a codeword
+that fails them is still taken in full and dropped. The first codeword that
+passes them waits for an engine. The input takes its first 3 beats (one in
+the register in front of the dispatcher and two in the skid buffer), then
+holds ``enc_tready`` low until an engine is enabled.
 
 Errors
 ------
@@ -247,9 +246,10 @@ at 0xFFFF. An error in the same cycle as a write that clears its status bit
 leaves the bit set, and a drop in the same cycle as a write to ``ERROR_COUNT``
 leaves the count at 1.
 
-After a core reset all directory entries are invalid, so in both revisions
-each codeword is dropped with bit 2 until the host writes its mode's
-directory word again.
+After a core reset all directory entries are invalid, so each codeword is
+dropped with bit 2 until the host writes its mode's directory word again.
+Such a codeword is dropped and counted even though no engine is enabled yet.
+Only a codeword that passes the directory check waits for ``ENGINE_ENABLE``.
 
 Requests that meet
 ------------------
@@ -273,10 +273,9 @@ directory write at a first beat of its mode       The order is free, and the cod
                                                   valid bit either before or after the write.
 codeword after a core reset, before any write     Until its mode's directory word is written
 of ``ENGINE_ENABLE``                              again it is dropped, as under Errors. After
-                                                  that, in revision 1 an engine takes it, and in
-                                                  revision 2 it waits at its first beat, holding
-                                                  the encoder stream with ``enc_tready`` low,
-                                                  until the host enables an engine.
+                                                  that it waits with 3 beats taken, holding the
+                                                  encoder stream with ``enc_tready`` low, until
+                                                  the host enables an engine.
 ring command while the core is in reset           It waits in the node and is done when the core
                                                   reset has ended.
 error and clear of the same status bit            The bit stays set.
@@ -310,14 +309,14 @@ cycles after the release before the first byte. All three controls are known
 A core reset alone loses all codewords and frames in the block. Beats already
 taken are dropped, a frame under way on a cell stream stops without ``tlast``,
 and the next frame on each stream starts at cell 0. All channel counts restart
-at 0, ``ENGINE_ENABLE`` returns to its reset value (table below),
-``ERROR_STATUS`` and ``ERROR_COUNT`` to 0, and all directory entries become
-invalid. The table words keep their values. After the reset the encoder must
-start with the first beat of a codeword, because the first beat taken is read
-as one. A ring command for this node that was under way is done again once the core reset has ended, and its
-response is sent then, so each packet for this node still gets exactly one
-response. A write may thus be performed twice with the same data, and a read
-returns the value after the reset.
+at 0, ``ENGINE_ENABLE``, ``ERROR_STATUS`` and ``ERROR_COUNT`` return to 0, and
+all directory entries become invalid. The table words keep their values. After
+the reset the encoder must start with the first beat of a codeword, because
+the first beat taken is read as one. A ring command for this node that was
+under way is done again once the core reset has ended, and its response is
+sent then, so each packet for this node still gets exactly one response. A
+write may thus be performed twice with the same data, and a read returns the
+value after the reset.
 
 A ring reset alone loses the packet being received, forwarded or answered. A
 command that had reached the core is either performed or has no effect, and no
@@ -328,14 +327,6 @@ Both resets together clear both domains. A pending write is either performed
 or has no effect, there is no response, and the host sends the packet again. A
 write that the core reset cuts at the SRAM clock edge itself can leave that
 one table word damaged, which the repeated write mends.
-
-==========================  ===========  ===========
-``ENGINE_ENABLE`` after     revision 1   revision 2
-==========================  ===========  ===========
-``core_rst_n`` alone        0xF          0x0
-both resets                 0xF          0x0
-``ring_rst_n`` alone        unchanged    unchanged
-==========================  ===========  ===========
 
 Test ports
 ----------
@@ -351,3 +342,26 @@ tester must hold ``core_rst_n`` and ``ring_rst_n`` high while ``scan_clk``
 runs, and may change them only with the clock stopped. The netlist can't
 show this rule, so the sign-off configuration lists the reset crossings of
 ``shift`` mode on this reason alone.
+
+Revision 1
+----------
+
+Release 1.3 delivered revision 2 as an ECO of the release 1.2 layout, and
+releases 1.0 to 1.2 are revision 1. Revision 1 starts with every engine
+enabled, and it differs from revision 2 only in these points:
+
+==============================================  ============================  ============================
+item                                            revision 1                    revision 2
+==============================================  ============================  ============================
+``ENGINE_ENABLE`` after a core reset, alone     0xF                           0x0
+or with the ring reset
+``ID``                                          0x42490001                    0x42490002
+boot load                                       tables, then directory        tables, directory, then
+                                                                              ``ENGINE_ENABLE`` (one word,
+                                                                              14 ring cycles more)
+codeword that passes the directory check        an engine takes it            it waits with 3 beats taken
+before ``ENGINE_ENABLE`` is written                                           until an engine is enabled
+==============================================  ============================  ============================
+
+The drop of a codeword that arrives after a core reset before its directory
+word is written is the same in both.
