@@ -71,3 +71,4 @@ r38,2026-12-24,84ada8b,signoff,0.740,0.000,0.051,6,0,3301114,89,whole sign-off: 
 r40,2026-12-24,2f841d9,eco,0.706,0.000,0.140,,0,3301161,,revision 2 ECO on release 1.2's routed database: 20 cells added and 10 removed with none moved; 74 nets rerouted; slow hold 0.313; latest register 2.972 ring 2.836 scan 2.979 ns at slow; 22 of 22 groups at both corners; hold buffers 1443 cells 0.41%
 r41,2026-12-24,5d0e9c3,signoff,0.740,0.000,0.051,6,0,3301114,89,release 1.2 rebuilt from a clean clone and signed off: SIGNOFF PASS with 29 checks and the figures of run r38
 r41,2026-12-24,2f841d9,signoff,0.740,0.000,0.051,1,0,3301161,89,revision 2 (bicm_eco1) in the same clone: SIGNOFF PASS with 30 checks; func setup 0.802 at slow; power 84.2 mW; IR 0.11%; frozen 8 of 8; overflow is a fresh global route of the ECO database (4 for release 1.2's read the same way)
+r42,2026-12-25,21490ab,function,,,,,,,,revision 2 in rtl/ and tb/: lock design bench coverage and mutants pass at -j 4; bench 17 of 17 and 452.6 Mcells/s; lines 99.81% branches 99.75%; mutants 27 of 30 (90%) and 16 of 20 in control (80%); the same seven survivors as r39 argued again
