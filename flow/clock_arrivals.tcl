@@ -7,6 +7,7 @@ set platform $::env(PLATFORM_DIR)
 set flow [file dirname [file normalize [info script]]]
 
 source [file join $flow read_corner.tcl]
+source [file join $flow clock_procs.tcl]
 read_db $::env(RESULTS_DIR)/$stage.odb
 
 set ::clock_tree_built 1
@@ -36,22 +37,6 @@ puts $out "corner $corner"
 puts $out "mode $mode"
 puts $out "parasitics $parasitics"
 
-# Midway between early and late arrival of the rising source edge, in ns
-proc rise_arrival {clock pin} {
-    with_output_to_variable text [list report_arrival -digits 6 $pin]
-    set pattern "\\($clock \\^\\) r (\\S+):(\\S+) f (\\S+):(\\S+)"
-    if {![regexp $pattern $text -> rise_early rise_late fall_early fall_late]} {
-        return none
-    }
-    if {[string is double -strict $rise_early] && [string is double -strict $rise_late]} {
-        return [format %.6f [expr {($rise_early + $rise_late) / 2}]]
-    }
-    if {[string is double -strict $fall_early] && [string is double -strict $fall_late]} {
-        return [format %.6f [expr {($fall_early + $fall_late) / 2}]]
-    }
-    return none
-}
-
 # Clock sinks
 # The SRAM views don't mark their cells as macros, only as memories. Clock
 # gates are kept apart, because the registers behind them are the real ends
@@ -71,7 +56,8 @@ foreach clock [all_clocks] {
         } else {
             set kind register
         }
-        puts $out "sink $name $kind [get_full_name $pin] [rise_arrival $name $pin]"
+        set time [clock_arrival $pin $name]
+        puts $out "sink $name $kind [get_full_name $pin] [expr {$time eq {} ? "none" : [format %.6f $time]}]"
     }
 }
 

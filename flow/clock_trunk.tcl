@@ -48,16 +48,11 @@ if {[dict size $engine_gates] != [dict size $channels]} {
     utl::error FLW 970 "found [dict size $engine_gates] engine clock gates on [$root_net getName], where [dict size $channels] are planned"
 }
 
-proc trunk_buffer {name x y input} {
-    set block [ord::get_db_block]
-    set buffer [odb::dbInst_create $block $::trunk_master $name]
-    set net [odb::dbNet_create $block ${name}_net]
-    $net setSigType CLOCK
-    [$buffer findITerm A] connect $input
-    [$buffer findITerm X] connect $net
-    $buffer setLocation [ord::microns_to_dbu $x] [ord::microns_to_dbu $y]
-    $buffer setPlacementStatus PLACED
-    $buffer setDoNotTouch 1
+source [file join [file dirname [info script]] clock_procs.tcl]
+
+proc trunk_buffer {name x y input {loads {}}} {
+    set net [clock_buffer $name $input [ord::microns_to_dbu $x] [ord::microns_to_dbu $y] $loads]
+    [[ord::get_db_block] findInst $name] setDoNotTouch 1
     return $net
 }
 
@@ -122,11 +117,7 @@ dict for {engine term} $engine_gates {
 # They hang on a root of their own beside the mux. The builder keeps the
 # trunk and this root, since both are marked dont_touch, and builds and
 # balances everything below them.
-set ungated_net [trunk_buffer clock_ungated_root [expr {$mux_x + 5}] [expr {$mux_y + 5}] $root_net]
-foreach term $ungated {
-    $term disconnect
-    $term connect $ungated_net
-}
+trunk_buffer clock_ungated_root [expr {$mux_x + 5}] [expr {$mux_y + 5}] $root_net $ungated
 puts [format "clock trunk: %.0f um of path in %d stages, %d registers without a gate" $length $stages [llength $ungated]]
 
 # Inner gates at the middle of their registers

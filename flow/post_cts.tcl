@@ -1,23 +1,15 @@
 # After the clock tree: schedule check, ring balance, then repair
 
 source [file join [file dirname [info script]] skew_schedule.tcl]
+source [file join [file dirname [info script]] clock_procs.tcl]
 set ::clock_tree_built 1
 read_sdc $::env(BICM_SDC)
 estimate_parasitics -placement
 
-# Midway between early and late arrival of a clock pin at one corner
-proc pin_arrival {pin corner} {
-    with_output_to_variable text [list report_arrival -scene $corner -digits 6 $pin]
-    if {[regexp {\((core_clk|ring_clk) \^\) r ([-0-9.]+):([-0-9.]+)} $text -> clock early late]} {
-        return [expr {($early + $late) / 2}]
-    }
-    return {}
-}
-
 proc group_arrival {pins corner} {
     set times {}
     foreach pin $pins {
-        set time [pin_arrival $pin $corner]
+        set time [clock_arrival $pin {core_clk ring_clk} $corner]
         if {$time ne {}} { lappend times $time }
     }
     if {![llength $times]} { return {} }
@@ -44,19 +36,6 @@ proc net_driver {net} {
 
 proc term_name {term} {
     return [[$term getInst] getName]/[[$term getMTerm] getName]
-}
-
-proc clock_buffer {name source x y loads {master sg13g2_buf_16}} {
-    set block [ord::get_db_block]
-    set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $master] $name]
-    set net [odb::dbNet_create $block ${name}_net]
-    $net setSigType CLOCK
-    [$buffer findITerm A] connect $source
-    [$buffer findITerm X] connect $net
-    foreach load $loads { $load connect $net }
-    $buffer setLocation $x $y
-    $buffer setPlacementStatus PLACED
-    return $net
 }
 
 set branches {}
@@ -101,7 +80,7 @@ dict for {root srams} $branches {
         if {[$term isInputSignal]} { lappend tree_roots $term }
     }
     set tree_out [[[lindex $tree_roots 0] getInst] findITerm X]
-    set tree_arrival [pin_arrival [term_name $tree_out] slow]
+    set tree_arrival [clock_arrival [term_name $tree_out] {core_clk ring_clk} slow]
     set source $tree_out
 
     # Gate up the tree
@@ -115,7 +94,7 @@ dict for {root srams} $branches {
         set source $gate_out
         set clock_pin [$gate findITerm CLK]
         for {set step 0} {$step < 3} {incr step} {
-            if {[pin_arrival [term_name $gate_out] slow] <= $target - 0.45} break
+            if {[clock_arrival [term_name $gate_out] {core_clk ring_clk} slow] <= $target - 0.45} break
             set buffer [[net_driver [$clock_pin getNet]] getInst]
             if {![string match sg13g2_buf_* [[$buffer getMaster] getName]]} break
             set keep [$gate isDoNotTouch]
@@ -143,15 +122,15 @@ dict for {root srams} $branches {
     if {$source eq $gate_out} {
         set tree_pins [get_pins [lmap term $tree_roots {term_name $term}]]
         for {set step 0} {$step < 6} {incr step} {
-            if {[pin_arrival [term_name $tree_out] slow] >= $tree_arrival - 0.05} break
+            if {[clock_arrival [term_name $tree_out] {core_clk ring_clk} slow] >= $tree_arrival - 0.05} break
             insert_buffer -load_pins $tree_pins -buffer_cell sg13g2_buf_4 \
                 -buffer_name ${group}_tree_hold -net_name ${group}_tree_hold
             estimate_parasitics -placement
         }
     }
     puts [format "%s: branches from %s, gate %.3f ns, its tree %.3f ns (%.3f before)" \
-        [$gate getName] [term_name $source] [pin_arrival [term_name $gate_out] slow] \
-        [pin_arrival [term_name $tree_out] slow] $tree_arrival]
+        [$gate getName] [term_name $source] [clock_arrival [term_name $gate_out] {core_clk ring_clk} slow] \
+        [clock_arrival [term_name $tree_out] {core_clk ring_clk} slow] $tree_arrival]
 }
 global_connect
 estimate_parasitics -placement

@@ -9,6 +9,7 @@ if {[info exists ::env(BICM_SKEW_SCHEDULE)]} {
     set schedule_file $::env(BICM_SKEW_SCHEDULE)
 }
 source $schedule_file
+source [file join $flow clock_procs.tcl]
 set trim_window 0.150
 set trim_guard 0.030
 set trim_rounds 3
@@ -36,15 +37,6 @@ proc extract_routed {} {
     file delete $spef
 }
 
-# Midway between early and late rising arrival of core_clk
-proc clock_arrival {pin scene} {
-    with_output_to_variable text [list report_arrival -scene $scene -digits 6 $pin]
-    if {![regexp {\(core_clk \^\) r (\S+):(\S+)} $text -> early late]} {
-        utl::error FLW 962 "schedule trim: no core_clk arrival at [get_full_name $pin]"
-    }
-    return [expr {($early + $late) / 2}]
-}
-
 # Mean over the edge-triggered registers, as the clock checks count it
 proc mean_register_arrival {scene} {
     set clock [get_clocks core_clk]
@@ -55,7 +47,7 @@ proc mean_register_arrival {scene} {
         set cell [$pin instance]
         if {[get_property $cell is_macro] || [get_property $cell is_memory]
             || [get_property $cell is_clock_gate] || $pin in $latches} continue
-        set sum [expr {$sum + [clock_arrival $pin $scene]}]
+        set sum [expr {$sum + [clock_arrival $pin core_clk $scene]}]
         incr count
     }
     return [expr {$sum / $count}]
@@ -81,7 +73,7 @@ proc measure_schedule {} {
             set target [expr {$scene eq "slow" ? $slow : $fast}]
             set worst {}
             foreach member [group_pins $entry] {
-                set offset [expr {[clock_arrival $member $scene] - $mean}]
+                set offset [expr {[clock_arrival $member core_clk $scene] - $mean}]
                 if {$worst eq {} || abs($offset - $target) > abs($worst - $target)} {
                     set worst $offset
                 }
@@ -188,7 +180,7 @@ proc choose_trim {entry offsets} {
     set best [list none {} {} [schedule_miss $entry $offsets] $offsets]
     set slacks [sram_slacks $pin]
     foreach scene {slow fast} {
-        dict set before $scene [clock_arrival $pin $scene]
+        dict set before $scene [clock_arrival $pin core_clk $scene]
     }
 
     foreach inst $chain {
@@ -198,7 +190,7 @@ proc choose_trim {entry offsets} {
             replace_cell $inst $cell
             set trial {}
             foreach scene {slow fast} {
-                dict set trial $scene [expr {[dict get $offsets $scene] + [clock_arrival $pin $scene] - [dict get $before $scene]}]
+                dict set trial $scene [expr {[dict get $offsets $scene] + [clock_arrival $pin core_clk $scene] - [dict get $before $scene]}]
             }
             set miss [schedule_miss $entry $trial]
             if {$miss < [lindex $best 3] && [get_property $pin slew_max] <= $::trim_max_slew
@@ -214,7 +206,7 @@ proc choose_trim {entry offsets} {
         set input [pin_of $last A]
         set trial {}
         foreach scene {slow fast} {
-            dict set trial $scene [expr {[dict get $offsets $scene] - [dict get $before $scene] + [clock_arrival $input $scene]}]
+            dict set trial $scene [expr {[dict get $offsets $scene] - [dict get $before $scene] + [clock_arrival $input core_clk $scene]}]
         }
         set miss [schedule_miss $entry $trial]
         if {$miss < [lindex $best 3] && [trim_allowed $slacks $trial $offsets]} {
@@ -235,7 +227,7 @@ proc choose_trim {entry offsets} {
         replace_cell $inst $cell
         set trial {}
         foreach scene {slow fast} {
-            set delay [expr {[clock_arrival [pin_of $inst X] $scene] - [clock_arrival [pin_of $inst A] $scene]}]
+            set delay [expr {[clock_arrival [pin_of $inst X] core_clk $scene] - [clock_arrival [pin_of $inst A] core_clk $scene]}]
             dict set trial $scene [expr {[dict get $offsets $scene] + $delay}]
         }
         set miss [schedule_miss $entry $trial]
