@@ -27,20 +27,5 @@ foreach entry $skew_schedule {
     }
 }
 
-# scan_clk port buffer
-# Placement's repair sizes the buffer behind the scan_clk port down to
-# buf_1, since scan_clk is no clock in the func constraints, and that took
-# scan_clk 0.05 ns past core_clk at slow (run r38). It drives both clock
-# muxes, so it becomes a buf_16 like core_clk's root and is kept so.
-set scan_driver {}
-foreach term [[[[[ord::get_db_block] findInst u_core_clk_mux.u_mux] findITerm A1] getNet] getITerms] {
-    if {[$term isOutputSignal]} { set scan_driver [$term getInst] }
-}
-if {$scan_driver eq {} || ![string match sg13g2_buf_* [[$scan_driver getMaster] getName]]} {
-    utl::error FLW 971 "no buffer drives u_core_clk_mux.u_mux/A1"
-}
-$scan_driver swapMaster [[ord::get_db] findMaster sg13g2_buf_16]
-$scan_driver setDoNotTouch 1
-
 # Trunk
 source [file join [file dirname [info script]] clock_trunk.tcl]

@@ -41,7 +41,12 @@ foreach inst [$block getInsts] {
     }
 }
 
-# The scan clock meets both clock muxes straight from its pin
-insert_buffer -net scan_clk -buffer_cell sg13g2_buf_8 -buffer_name scan_clk_input -net_name scan_clk_buffered
+# scan_clk port buffer
+# The scan clock meets both clock muxes from this buffer, a buf_16 like
+# core_clk's root. It is kept from repair, which sized it down to buf_1
+# because scan_clk is no clock in the func constraints, and that took
+# scan_clk 0.05 ns past core_clk at slow (run r38).
+insert_buffer -net scan_clk -buffer_cell sg13g2_buf_16 -buffer_name scan_clk_input -net_name scan_clk_buffered
+set_dont_touch [get_cells scan_clk_input*]
 
 source [file join [file dirname [info script]] scan_chains.tcl]
