@@ -88,6 +88,11 @@ ECO_CLOCK_CHECKS := insertion_final_slow insertion_final_fast skew_final_slow sk
                     schedule_final_slow schedule_final_fast ring_balance_final_slow ring_balance_final_fast \
                     hold_buffers_final
 
+# Spare cells of the final layout: reach, area, ties, open outputs, clocks.
+# The lattice puts a group within 250 um of every cell in open rows, and a
+# cell beside an SRAM's edge may be a few um farther, hence 260.
+SPARE_CHECK = $(PYTHON) flow/spare_cells.py --def $(FINAL_DEF) --lef $(STDCELL_LEF) --reach 260 --check
+
 define floorplan_check
 	$(call gated_check,floorplan,$(PYTHON) flow/check_floorplan.py --config flow/config.mk --floorplan $(FLOORPLAN_DEF) --placed $(PLACE_DEF))
 endef
@@ -148,6 +153,7 @@ ci-flow:
 	$(MAKE) route
 	$(routed_checks)
 	$(MAKE) gds
+	$(call gated_check,spares,$(SPARE_CHECK))
 	$(MAKE) eco-layout ECO_PATCH_DIR=$(CI_ECO_PATCH_DIR)
 	$(eco_routed_checks)
 
@@ -164,6 +170,7 @@ signoff:
 	$(MAKE) gds handoff
 	signoff run $(SIGNOFF_CONFIG) --out $(SIGNOFF_OUT) $(SIGNOFF_FLAGS); echo $$? > $(CI_OUT)/signoff.rc
 	$(floorplan_check)
+	$(call gated_check,spares,$(SPARE_CHECK))
 	$(routed_checks)
 	$(call gated_check,model,$(MAKE) --no-print-directory model-check)
 	@exit $$(cat $(CI_OUT)/signoff.rc)
@@ -201,6 +208,14 @@ include tools/clock_checks.mk
 include tools/handoff.mk
 include tools/area.mk
 include tools/eco.mk
+
+# Spare cells for the chip team's metal-only changes, beside the views
+STDCELL_LEF := $(PLATFORM_DIR)/lef/sg13g2_stdcell.lef
+handoff: $(HANDOFF_DIR)/spare_cells.csv
+
+$(HANDOFF_DIR)/spare_cells.csv: $(FINAL_GDS) flow/spare_cells.py
+	@mkdir -p $(@D)
+	$(PYTHON) flow/spare_cells.py --def $(FINAL_DEF) --lef $(STDCELL_LEF) --csv $@
 
 .PHONY: synth floorplan place cts grt route gds check-floorplan
 

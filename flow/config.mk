@@ -78,6 +78,16 @@ export BICM_CHANNEL_MOUTH = 100
 export BICM_TABLE_GAP = 20
 export BICM_SRAM_CORNER = 20
 
+# Spare cells
+# Groups of spare cells go in after the rows are cut and before the grid,
+# so that the floorplan's utilization counts them. Reach and group width
+# are derived in the specification (Floorplan).
+export POST_TAPCELL_TCL = $(BICM_FLOW)/spare_cells.tcl
+export BICM_SPARE_REACH = 250
+export BICM_SPARE_WIDTH = 36
+export BICM_SPARE_CLEARANCE = 40
+export BICM_SPARE_MERGE = 100
+
 # Scan
 # Flops become scan flops before the grid, which the swap can't follow, and
 # are stitched into chains around the first global placement.
