@@ -35,8 +35,13 @@ if {$engines != 4 || [dict size $tables] != 5} {
     utl::error FLW 911 "found $engines engines of frame SRAMs and [dict size $tables] table SRAMs, where 4 and 5 are planned"
 }
 
-# Macros go on whole sites and rows of the core
+# Macros on the gcell grid
 set grid [list $core_x $core_y $site_width $row_height]
+# Each SRAM's west edge and pin edge lie on the global router's gcell
+# grid. A gcell that an SRAM covers in part keeps only part of its tracks,
+# and the gcells at the pin edge's corners, where the channel wires turn,
+# were where global routing overflowed (runs r22 and r38). The gcell pitch
+# is a whole number of sites, so x stays on the site grid.
 proc place_on_grid {inst x y orient grid} {
     lassign $grid core_x core_y site_width row_height
     set x [expr {$core_x + round(($x - $core_x) / $site_width) * $site_width}]
@@ -130,6 +135,19 @@ dict for {engine sides} $frames {
             create_blockage -region [list $x_max $y_min [expr {$core_x + $core_width}] $y_max]
         }
     }
+}
+
+# North strip
+# The rows between the top SRAM row and the core's north edge have only
+# the ends of the SRAMs to route out of, since the SRAMs block Metal2 and
+# Metal4 below them. Cells placed there sent all their wires along the
+# strip, which overflowed by up to 74 tracks at the SRAM corners (run r43).
+# Over each top SRAM the strip gets no cells.
+set top_engine [lindex [lsort -integer [dict keys $frames]] end]
+dict for {side inst} [dict get $frames $top_engine] {
+    set box [$inst getBBox]
+    create_blockage -region [list [ord::dbu_to_microns [$box xMin]] [ord::dbu_to_microns [$box yMax]] \
+        [ord::dbu_to_microns [$box xMax]] [expr {$core_y + $core_height}]]
 }
 
 # Channel mouths
