@@ -114,34 +114,72 @@ dict for {engine term} $engine_gates {
 }
 
 # Registers without a gate
-# They hang on a root of their own beside the mux. The builder keeps the
-# trunk and this root, since both are marked dont_touch, and builds and
-# balances everything below them.
+# They hang on a root of their own beside the mux, spare flops included.
+# The builder keeps the trunk and this root, since both are marked
+# dont_touch, and builds and balances everything below them. Roots of
+# their own at each engine's tap for the registers that feed the engine's
+# gated logic put the engines' trees 0.2 ns apart and moved the hold miss
+# to the input FIFO (run r43), so the hold of those paths is repaired
+# instead (flow/hold_margins.tcl).
 trunk_buffer clock_ungated_root [expr {$mux_x + 5}] [expr {$mux_y + 5}] $root_net $ungated
 puts [format "clock trunk: %.0f um of path in %d stages, %d registers without a gate" $length $stages [llength $ungated]]
 
-# Inner gates at the middle of their registers
+# Inner gates split by region, then moved to the middle of their registers
 # A gate behind an engine gate stays where placement put it, often by its
 # enable logic, and the builder starts the gate's own tree at the middle of
 # its registers, up to 270 um away. The weak sg13g2_slgcp_1 drives that wire
 # 0.15 ns slower routed than estimated, so each such gate moves to the middle
 # of its loads before the tree is built.
+# A few small gates of the read side (take and init, 53 to 74 registers)
+# have their registers spread along the whole engine, up to 2,240 um, and
+# their trees held the latest register at 3.13 ns (run r43). Such a gate is
+# copied, with the same clock and enables, until each copy drives registers
+# within BICM_GATE_SPAN um along x, taken in order of x.
+set gate_master [[ord::get_db] findMaster sg13g2_slgcp_1]
+set span [ord::microns_to_dbu $::env(BICM_GATE_SPAN)]
 set moved 0
+set copies 0
 foreach inst [$block getInsts] {
     if {[[$inst getMaster] getName] ne "sg13g2_slgcp_1" || [string match *u_clock_gate* [$inst getName]]} continue
-    set xs {}
-    set ys {}
+    set loads {}
     foreach term [[[$inst findITerm GCLK] getNet] getITerms] {
         if {![$term isInputSignal]} continue
-        lassign [[$term getInst] getLocation] x y
-        lappend xs $x
-        lappend ys $y
+        lappend loads [list [lindex [[$term getInst] getLocation] 0] $term]
     }
-    if {![llength $xs]} continue
+    if {![llength $loads]} continue
+    set loads [lsort -integer -index 0 $loads]
+    set parts [expr {int(ceil(double([lindex $loads end 0] - [lindex $loads 0 0]) / $span))}]
+    set parts [expr {max(1, min($parts, [llength $loads] / 8))}]
+    set size [expr {int(ceil(double([llength $loads]) / $parts))}]
     set keep [$inst isDoNotTouch]
     $inst setDoNotTouch 0
-    $inst setLocation [expr {[tcl::mathop::+ {*}$xs] / [llength $xs]}] [expr {[tcl::mathop::+ {*}$ys] / [llength $ys]}]
-    $inst setDoNotTouch $keep
+    for {set part 0} {$part < $parts} {incr part} {
+        set members [lmap load [lrange $loads [expr {$part * $size}] [expr {($part + 1) * $size - 1}]] {lindex $load 1}]
+        set gate $inst
+        if {$part > 0} {
+            set gate [odb::dbInst_create $block $gate_master "[$inst getName]_part$part"]
+            foreach pin {CLK GATE SCE} {
+                [$gate findITerm $pin] connect [[$inst findITerm $pin] getNet]
+            }
+            set net [odb::dbNet_create $block "[$inst getName]_part${part}_gclk"]
+            [$gate findITerm GCLK] connect $net
+            foreach term $members {
+                $term disconnect
+                $term connect $net
+            }
+            incr copies
+        }
+        set xs {}
+        set ys {}
+        foreach term $members {
+            lassign [[$term getInst] getLocation] x y
+            lappend xs $x
+            lappend ys $y
+        }
+        $gate setLocation [expr {[tcl::mathop::+ {*}$xs] / [llength $xs]}] [expr {[tcl::mathop::+ {*}$ys] / [llength $ys]}]
+        $gate setPlacementStatus PLACED
+        $gate setDoNotTouch $keep
+    }
     incr moved
 }
-puts "clock trunk: $moved inner gates moved to the middle of their registers"
+puts "clock trunk: $moved inner gates moved to the middle of their registers, $copies copies for spread registers"

@@ -121,6 +121,8 @@ export CTS_ARGS = -sink_clustering_size 8 -max_skew 0.3 -latency_as_skew \
 export SKIP_CTS_REPAIR_TIMING = 1
 # One buf_16 stage of the trunk a 1,000 um of Metal4 or Metal5 path
 export BICM_TRUNK_SPACING = 1000
+# Widest spread of registers along x behind one inner clock gate
+export BICM_GATE_SPAN = 600
 
 # Routing
 export MIN_ROUTING_LAYER = Metal2
