@@ -209,7 +209,9 @@ report_clock_skew
 # the flow's values back first.
 source $::env(LAYER_PARASITICS_FILE)
 estimate_parasitics -placement
+source [file join [file dirname [info script]] reset_bound.tcl]
 repair_timing_helper
+restore_reset_bound
 detailed_placement
 estimate_parasitics -placement
 report_worst_slack -max
