@@ -7,6 +7,8 @@ write_db $::env(RESULTS_DIR)/5_2_route_before_eco.odb
 set ::clock_tree_built 1
 read_sdc -mode func $::env(BICM_SDC)
 source $::env(BICM_ECO_CROSSINGS)
+source [file join [file dirname [info script]] .. flow hold_margins.tcl]
+source [file join [file dirname [info script]] .. flow reset_bound.tcl]
 
 # laypnr's routed repair extracts, repairs setup, hold and limits, routes the
 # touched nets again and keeps a round only if it gains
@@ -16,6 +18,8 @@ repair_routed_timing \
     -hold_margin $::env(BICM_ECO_HOLD_MARGIN)
 
 restore_crossing_exceptions
+restore_hold_margins
+restore_reset_bound
 extract_parasitics -for_timing -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
 report_worst_slack -max
 report_worst_slack -min
