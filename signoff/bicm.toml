@@ -44,12 +44,6 @@ output_ns = [0.0, 8.0]
 driver = "sg13g2_buf_4"
 load_ff = 20
 
-[[inserted]]
-hold = { scan_en = 0, test_mode = 0 }
-ports = ["scan_in*", "scan_out*"]
-stage = "layout"
-reason = "scan chains are stitched after placement; functional mode holds scan_en and test_mode low"
-
 # scan ports in functional mode: they carry no data there, held to the encoder budget
 [[timing.port]]
 name = "scan_*"
