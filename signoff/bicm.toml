@@ -102,3 +102,7 @@ built = "build/handoff/bicm_*.lib"
 [[rebuilt]]
 committed = "views/bicm_*.sdc"
 built = "build/handoff/bicm_*.sdc"
+
+[[rebuilt]]
+committed = "views/spare_cells.csv"
+built = "build/handoff/spare_cells.csv"
