@@ -312,3 +312,110 @@ asked whether pass 2 cuts a pair of 44-bit rows that spans three queue words
 third words, and the specification now says so. The write-side unit
 testbench compares every word of the buffer at Q = 108, with and without
 gaps (run r21).
+
+Third review: spare cells and the ungated registers
+---------------------------------------------------
+
+Release 1.4 adds spare cell groups to the floorplan and, in the plan as
+first written, a root buffer at each engine's trunk tap for the engine's
+registers without a gate. A reviewer who had no part in either change
+worked cases through the changed sections (Spare cells, Clock tree and
+schedule, Timing budgets) on the floorplan and routed database of revision
+2 built with release 1.2's flow. Findings S1 to S9 follow, with what was
+done and the run that shows it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 8 40 32 25
+
+   * - id
+     - severity
+     - failing case
+     - fix
+     - covered by
+   * - S1
+     - high
+     - With the whole ungated set of an engine at its tap, the dispatcher,
+       which stays by the mux, writes the input FIFO across two roots. The
+       shared clock path of those 2,592 endpoints falls from 12 to 17 of
+       18 clock cells to the port buffer and the mux, about 0.07 ns of
+       derate.
+     - Tried with the held registers alone at the taps: the engines' gated
+       trees came out 0.2 ns apart and the worst fast hold moved to the
+       FIFO's read into the write side (-0.044 ns at sign-off). The roots
+       at the taps were dropped. The paths from the held registers get a
+       larger hold repair instead (Timing budgets).
+     - Run r43 (trials with roots at the taps, sign-off slack of each
+       layout). Fast hold of release 1.4 at sign-off (run r44).
+   * - S2
+     - medium
+     - The hold paragraph took the flow-to-sign-off difference as
+       0.05 ns, but on ``held_desc`` to ``desc_b`` run r38 read 0.140 ns
+       in the flow and 0.051 ns at sign-off.
+     - The difference was measured on revision 2 with release 1.2's flow:
+       93 of the 99 endpoints under 0.1 ns came from the held registers,
+       0.07 to 0.09 ns below the repair's target. Those endpoints get
+       0.1 ns more hold uncertainty during the routed repair.
+     - Run r43 (sign-off slack of the baseline layout). Run r44.
+   * - S3
+     - medium
+     - Four buf_16 roots on the trunk nets add about 40 ps to engine 3's
+       clock path, against 21 ps left under 3.0 ns in run r38.
+     - The roots at the taps were dropped (S1). The latest register is
+       now set by the inner gates' trees, which are split by region
+       (Clock tree and schedule).
+     - Clock checks of the routed design in runs r43 and r44.
+   * - S4
+     - medium
+     - Dropping a lattice point within half a pitch of a placed group
+       left the east band up to 336 um from any group.
+     - A lattice point is dropped only within 100 um of a group. The own
+       check of the spares measures the farthest cell (limit 260 um).
+     - Runs r43 and r44 (``make signoff``, check ``spares``).
+   * - S5
+     - medium
+     - Spare flops chose their root by height, so the table node's and
+       the input stage's flops went to engine roots far from their
+       neighbours, and a group had no delay cell for the hold of a new
+       register.
+     - Every spare flop hangs on the root by the mux, with the other
+       registers without a gate. Each group has a ``sg13g2_dlygate4sd3_1``.
+     - Run r44 (clock checks with the spare flops in).
+   * - S6
+     - medium
+     - The chains are ordered by the clock net before the tree, so flops
+       split between the mux root and the engine roots would share chain
+       hops across roots that the floorplan check does not count.
+     - No longer applies: with the roots at the taps dropped, the
+       branches that order the chains are those of release 1.2.
+     - Run r44 (32 of 32 chains shift, hold buffers).
+   * - S7
+     - low
+     - A register made from a spare flop is a plain flop on no chain.
+     - Kept, and stated in the specification: a metal-only change gives
+       up scan of the register it adds.
+     - None needed.
+   * - S8
+     - low
+     - A group had four inverters and none of the ``sg13g2_inv_2``,
+       ``sg13g2_nor4_1`` and ``sg13g2_a221oi_1`` that revision 2's ECO
+       used, while the text said it held that mix.
+     - The group takes run r40's suggested mix (eight inverters, four
+       NAND2, four NOR2, two AOI21, two OAI21) and more, and the text says
+       that revision 2's change would take two groups.
+     - Run r44 (spare list in the hand-off).
+   * - S9
+     - low
+     - The text called a tied D pin a timed endpoint, named cells
+       ``spare_g07_nand2_0`` where the script writes
+       ``spare_g07_nand2_1_0``, mixed the 15 ps of credit with the shared
+       path, and gave 665 ungated flops an engine where there are 662.
+     - Each sentence corrected.
+     - None needed.
+
+The review found the group area, the lattice arithmetic and the share of
+the cell area sound as then planned (28 cells and 321 um2 a group, 53
+groups, 0.57% of the cell area). The larger mix of S5 and S8 and the
+dropping rule of S4 give 60 groups and 0.79% (run r43). A small job of the
+equivalence checker with an unread spare flop and a tied NAND2 came out
+equivalent, and the sign-off's own notes ask no entry for spares.
