@@ -693,12 +693,91 @@ engine closes both (Area and outline).
 Macros keep halos wide enough for the placer and router, and the placer is
 kept out of channels that carry nothing.
 
+The rows between the top SRAM row and the north edge get no cells over the
+SRAMs. Wires from cells there can leave only along the strip, which overflowed
+by up to 74 tracks at the SRAM corners (run r43). The TopMetal1 straps take
+the phase that keeps them farthest from the frame SRAMs' side edges, 21.6 um
+at least, because the via stacks under a strap take a third of the vertical
+tracks of their gcell and the channel wires turn north past the SRAMs' lower
+corners. With these and a Metal3 reserve of 0.30, global routing still ends
+with one or two tracks over on about ten gcell edges at SRAM corners (run
+r43), which is listed as open.
+
 The grid uses Metal5 stripes and TopMetal1 straps about 75 um apart, with
 Metal5 crossing the Metal4 supply pins of each SRAM. The block's supply pins
 are its TopMetal1 straps, and IR drop (3% a rail) is judged with feed points
 where the chip's TopMetal2 straps cross them, at the pitch given in the
 integration notes. Signals route on Metal1 to Metal5, and TopMetal2 belongs to
 the chip.
+
+Spare cells
+~~~~~~~~~~~
+
+Spare cells let the chip team make a small logic change in the metal
+layers alone. They stand in groups that are placed and fixed in the rows
+before global placement, where changes to this block land:
+
+- the table node and ring registers, in the south band by the middle gap,
+  where revision 2's 20 cells went (run r40),
+- the input stage and dispatcher, at the encoder pins on the west edge,
+- each engine's write and read control (address generators, bit pointer,
+  state machines), in the gap at its channel,
+- each engine's output stage, at its cell pins on the east edge.
+
+A square lattice of groups fills in the rest. A lattice point at the
+centre of a square of side p is within p / sqrt(2) of every point of the
+square, so a reach of 250 um gives a pitch of 354 um, 9 columns by 7 rows
+over the 2,996 x 2,290 um core. A lattice point that falls on an SRAM or a
+keep-out moves to the nearest place where the whole group fits, and a
+point within 100 um of a group already placed is left out. Groups keep
+40 um from every SRAM, because the bands above the SRAM rows and the
+corners of the pin edges carry the wires that leave the channels, and
+groups there added global-route overflow (run r43). With the outline of
+this release that gives 10 groups at the places above and 50 on the
+lattice, 60 in all. Every standard cell outside the SRAM rows is then
+within about 250 um of a group. The SRAM rows here include the 26 um
+bands above them, which a group at 40 um from the SRAMs cannot reach
+within that distance.
+
+A group holds the mix that run r40 drew from revision 2's ECO (eight
+inverters, four NAND2, four NOR2, two AOI21 and two OAI21, from which its
+wider gates can be built) and what a register bit, a mux select or a
+compare needs besides. Revision 2's change would take two groups.
+
+=========================  =====  =========================================
+cell                       count  use
+=========================  =====  =========================================
+``sg13g2_dfrbpq_1``        2      a register bit or a changed reset value
+``sg13g2_inv_1``           8      inversions, complemented enables
+``sg13g2_nand2_1``         4      decode terms
+``sg13g2_nor2_1``          4      decode terms
+``sg13g2_a21oi_1``         2      enables and qualified loads
+``sg13g2_o21ai_1``         2      enables and qualified loads
+``sg13g2_a22oi_1``         1      a two-way select
+``sg13g2_mux2_1``          2      mux selects
+``sg13g2_xor2_1``          1      a compare bit or a polarity
+``sg13g2_buf_2``           1      a longer or heavier net
+``sg13g2_dlygate4sd3_1``   1      hold of a new register
+``sg13g2_tielo``           8      logic inputs, at most 8 pins a tie
+``sg13g2_tiehi``           1      the flops' reset pins
+=========================  =====  =========================================
+
+A group is 36 cells and 381 um2, packed into three rows of 36.0 x 11.3 um.
+The 60 groups hold 2,160 cells and 22,861 um2, 0.79% of the standard-cell
+area, within the 1% that the spares may take. They count in the
+utilization at the floorplan.
+
+Every input is tied low through the group's own tie cells, the flops' reset
+pins high, and the outputs are open. A tied D pin is a constant for the timer,
+so it is neither timed nor reported as unconstrained. The logic cells are kept
+from repair. The flops take the core clock on the root by the mux, so the tree
+counts their load (Clock tree and schedule). Spare flops are plain
+``sg13g2_dfrbpq_1`` made after the scan swap, so they are on no chain, and a
+register that a metal-only change builds from one is not scanned. Instances
+are named ``spare_gNN_CELL_K`` (``spare_g07_nand2_1_0``), so that an ECO
+script finds a group by ``spare_g07_*`` and a cell type by
+``spare_*_nand2_1_*``. ``make handoff`` writes the list of spares (name, cell,
+place, orientation and group) beside the views for the chip team.
 
 Timing budgets
 --------------
@@ -730,6 +809,30 @@ and 20 ns on the ring, in both directions, against the mean clock arrival,
 with 0 ns as the hold bound. Inputs are registered and outputs launched from
 registers at the edge, and those registers carry no offset.
 
+Hold at fast is met with at least 0.1 ns at sign-off in both modes. The
+sign-off derates every cell and net of a clock path by 5%, early for one
+path and late for the other, and gives back only the part that launch and
+capture share, and its fast corner has 11% less RC than the routed
+repair's extraction. Where the clock paths share little, the repair's
+figure is therefore too high. On revision 2's layout with release 1.2's
+flow, 93 of the 99 endpoints under 0.1 ns at sign-off were fed by an
+engine's held descriptor or beat count, which hang by the mux while their
+loads sit behind the engine gate (about 0.15 ns of shared path), and they
+read 0.07 to 0.09 ns less than the repair's 0.1 ns target (run r43). The
+routed repair keeps 0.1 ns everywhere, as a hold margin of 0.2 ns
+everywhere took 25,500 buffers (6% of the cell area, run r43). The 1,889
+registers reached from the held registers get a hold uncertainty of
+0.15 ns in place of 0.05 ns during the repair, so that their paths keep
+0.1 ns more.
+
+In shift the reset ports must reach every flop through the synchronizer bypass
+within 8.0 ns. The layout's repairs time func alone, where the same reset tree
+has more than a nanosecond of recovery slack, and they left its far ends on
+chains of buf_1: core_rst_n reached engine 3 in 7.3 ns, 0.37 ns inside the
+bound (run r43). The repairs therefore bound the tree in func too, at 5.5 ns
+from each synchronizer's output without clock latency, which leaves 1.3 ns for
+the way from the port to the bypass mux and some margin.
+
 Hold repair from offsets, SRAM inputs and scan must stay under 2% of the
 standard-cell area. At 2.52 to 2.76 mm2 (plan) that is 0.050 to 0.055 mm2,
 about 3,100 to 3,400 delay cells of 16.3 um2 (``sg13g2_dlygate4sd3_1``). The
@@ -746,12 +849,27 @@ so a vertical wire can cross an SRAM row only in the gaps. The trunk
 therefore rises on Metal4 to the south band, runs east above the table
 SRAMs on Metal5 and climbs the 500 um middle gap on Metal4. Each engine gate
 is placed in the gap at its engine's channel, the band below the engine's
-SRAM row, and hangs on the trunk there. The registers without a gate hang
-on a root buffer of their own beside the mux. The tree builder keeps the
-trunk and this root, and builds and balances everything below them with at
-most eight loads a buffer. Each gate behind an engine gate is first moved
-to the middle of its registers, because ``sg13g2_slgcp_1`` is weak and a
-long wire to its own tree costs more once routed than the estimate shows.
+SRAM row, and hangs on the trunk there. The registers without a gate, spare
+flops included, hang on a root buffer of their own beside the mux. The tree
+builder keeps the trunk and this root, and builds and balances everything
+below them with at most eight loads a buffer. An engine's held descriptor and
+beat count hang on that root while the registers they feed sit behind the
+engine's gate, so the two clock paths share only the port buffer and the mux.
+Roots of their own at each engine's tap put the engines' gated trees up to 0.2
+ns apart, took the latest register to 3.24 ns and moved the hold miss to the
+input FIFO's read into the write side (run r43), so those paths get a larger
+hold repair instead (Timing budgets).
+
+Each gate behind an engine gate is first moved to the middle of its registers,
+because ``sg13g2_slgcp_1`` is weak and a long wire to its own tree costs more
+once routed than the estimate shows. A few small gates of the read side (take
+and init, 53 to 74 registers) can have their registers spread along the whole
+engine, up to 2,240 um, and the builder then balanced every engine against
+their deep trees: the capture groups came out 0.2 ns apart and the latest
+register at 3.13 ns (run r43). Such a gate is copied, with the same clock and
+enables, so that each copy drives the registers of at most 600 um along x.
+That took 10 copies and gave a latest register of 2.89 ns with every group
+within 63 ps of the mean after the tree (run r43).
 
 The trunk's spacing follows from the slow corner. A ``sg13g2_buf_16`` has
 about 0.11 ns of intrinsic delay, 0.31 kOhm of drive and 0.016 pF of input
