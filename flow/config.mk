@@ -136,8 +136,9 @@ export PRE_GLOBAL_ROUTE_TCL = $(BICM_FLOW)/global_route.tcl
 # routed figures, so the margins cover those differences.
 export BICM_ECO_SETUP_MARGIN = 0.3
 export BICM_ECO_HOLD_MARGIN = 0.1
-# Registers fed by the engines' held descriptor take 0.1 ns more (flow/hold_margins.tcl)
-export BICM_HOLD_LAUNCH = held_desc held_count
+# Registers fed by the engines' input FIFO and held descriptor take 0.1 ns
+# more hold in the routed repair (flow/hold_margins.tcl)
+export BICM_HOLD_LAUNCH = fifo_data held_desc held_count
 export BICM_HOLD_UNCERTAINTY = 0.15
 # Reset tree in func from the synchronizers, for shift's 8.0 ns (flow/reset_bound.tcl)
 export BICM_RESET_BOUND = 5.5

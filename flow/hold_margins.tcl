@@ -1,12 +1,11 @@
-# Extra hold margin behind the engines' held descriptor
+# Extra hold margin behind the engines' input FIFO and held descriptor
 
-# The held descriptor and its beat count hang on the root by the mux and
-# feed the write side and buffer behind each engine gate, so launch and
-# capture share only the port buffer and the mux. On those paths the
-# sign-off's fast corner, with 11% less RC than the routed repair's
+# The input FIFO, the held descriptor and its beat count hang on the root
+# by the mux and feed the write side and buffer behind each engine gate, so
+# launch and capture share only the port buffer and the mux. On those paths
+# the sign-off's fast corner, with 11% less RC than the routed repair's
 # extraction, read 0.07 to 0.09 ns less hold than the repair, against
-# about 0.03 ns elsewhere: 93 of the 99 endpoints under 0.1 ns at sign-off
-# came from them (run r43). Every register they reach gets a hold
+# about 0.03 ns elsewhere (run r43). Every register they reach gets a hold
 # uncertainty of BICM_HOLD_UNCERTAINTY in the repair's session only, in
 # place of the constraints' 0.05 ns, so the repair leaves that much more
 # slack there.
