@@ -288,7 +288,18 @@ Liberty      timing model of the block                                       ``f
 netlist      Verilog, with and without supply pins
 SPEF         extracted parasitics                                            slow, typ and fast
 SDC          the constraints as the timer holds them after the layout        ``func`` and ``shift``
+spare list   every spare cell: name, cell, place, orientation and group
 ===========  ==============================================================  ============================
+
+The block carries 60 groups of spare cells for metal-only changes, each
+within about 250 um of any standard cell outside the SRAM rows. A group
+holds two flops on the core clock, eight inverters, four NAND2, four NOR2,
+two AOI21, two OAI21, an AOI22, two muxes, an XOR, a buffer and a delay
+cell, with every input tied low (the flops' reset high) through the group's
+own tie cells. Their names start with ``spare_g`` and the group number
+(``spare_g07_nand2_1_0``), and ``spare_cells.csv`` lists them. A spare flop
+is not on a scan chain. The specification's Floorplan section gives where
+the groups stand and why.
 
 ==========  ==================  ==================
 corner      standard cells      SRAMs
