@@ -183,7 +183,7 @@ ECO_CLOSEUP ?= $(ECO_BUILD)/layout_cells.png
 eco-images: eco-gds
 	$(MAKE) --no-print-directory layout-image LAYOUT_DEF=$(ECO_FINAL_DEF) LAYOUT_IMAGE=$(ECO_IMAGE)
 	QT_QPA_PLATFORM=offscreen PLATFORM_DIR=$(PLATFORM_DIR) SRAM_DIR=$(SRAM_DIR) DEF_FILE=$(ECO_FINAL_DEF) \
-	    CLOSEUP_FILE=$(ECO_CLOSEUP) openroad -gui -no_init flow/eco_image.tcl
+	    CLOSEUP_FILE=$(ECO_CLOSEUP) CLOSEUP_CELLS='eco_*' CLOSEUP_MARGIN=15 openroad -gui -no_init flow/closeup_image.tcl
 
 # The ECO's hand-off views, and the project's own checks on the ECO
 # database, each held to signoff/pending like the base's
@@ -240,6 +240,15 @@ LAYOUT_IMAGE ?= doc/layout.png
 layout-image:
 	QT_QPA_PLATFORM=offscreen PLATFORM_DIR=$(PLATFORM_DIR) SRAM_DIR=$(SRAM_DIR) DEF_FILE=$(LAYOUT_DEF) \
 	    IMAGE_FILE=$(LAYOUT_IMAGE) openroad -exit -no_init flow/layout_image.tcl
+
+# Close-up of two spare groups by the gap's foot (the table node's and
+# engine 0's control), highlighted, for the run record
+SPARE_IMAGE ?= build/spares.png
+.PHONY: spare-image
+spare-image:
+	QT_QPA_PLATFORM=offscreen PLATFORM_DIR=$(PLATFORM_DIR) SRAM_DIR=$(SRAM_DIR) DEF_FILE=$(FINAL_DEF) \
+	    CLOSEUP_FILE=$(SPARE_IMAGE) CLOSEUP_CELLS='spare_g00_* spare_g02_*' CLOSEUP_MARGIN=40 \
+	    openroad -gui -no_init flow/closeup_image.tcl
 
 # Placed design against the floorplan and scan targets
 check-floorplan: $(PLACE_DEF)

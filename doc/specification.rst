@@ -810,20 +810,22 @@ with 0 ns as the hold bound. Inputs are registered and outputs launched from
 registers at the edge, and those registers carry no offset.
 
 Hold at fast is met with at least 0.1 ns at sign-off in both modes. The
-sign-off derates every cell and net of a clock path by 5%, early for one
-path and late for the other, and gives back only the part that launch and
-capture share, and its fast corner has 11% less RC than the routed
-repair's extraction. Where the clock paths share little, the repair's
-figure is therefore too high. On revision 2's layout with release 1.2's
-flow, 93 of the 99 endpoints under 0.1 ns at sign-off were fed by an
-engine's held descriptor or beat count, which hang by the mux while their
-loads sit behind the engine gate (about 0.15 ns of shared path), and they
-read 0.07 to 0.09 ns less than the repair's 0.1 ns target (run r43). The
-routed repair keeps 0.1 ns everywhere, as a hold margin of 0.2 ns
-everywhere took 25,500 buffers (6% of the cell area, run r43). The 1,889
-registers reached from the held registers get a hold uncertainty of
-0.15 ns in place of 0.05 ns during the repair, so that their paths keep
-0.1 ns more.
+sign-off derates every cell and net of a clock path by 5%, early for one path
+and late for the other, and gives back only the part that launch and capture
+share, and its fast corner has 11% less RC than the routed repair's
+extraction. Where the clock paths share little, the repair's figure is
+therefore too high. On revision 2's layout with release 1.2's flow, 93 of the
+99 endpoints under 0.1 ns at sign-off were fed by an engine's held descriptor
+or beat count, which hang by the mux while their loads sit behind the engine
+gate (about 0.15 ns of shared path), and they read 0.07 to 0.09 ns less than
+the repair's 0.1 ns target. Once those were repaired further, the input FIFO's
+read into the write side, which crosses the same two roots, held the last 24
+(run r43). The routed repair keeps 0.1 ns everywhere, as a hold margin of 0.2
+ns everywhere took 25,500 buffers (6% of the cell area, run r43). The 5,764
+registers reached from the input FIFO, the held descriptor and the beat count
+get a hold uncertainty of 0.15 ns in place of 0.05 ns during the repair, so
+that their paths keep 0.1 ns more, for hold buffers of 1.74% of the cell area
+in all (run r44).
 
 In shift the reset ports must reach every flop through the synchronizer bypass
 within 8.0 ns. The layout's repairs time func alone, where the same reset tree

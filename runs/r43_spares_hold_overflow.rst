@@ -71,7 +71,7 @@ Trials
    * - 7
      - Metal3 reserve 0.30; shift's reset bound in func (5.5 ns from the synchronizers, ``flow/reset_bound.tcl``)
      - 11
-     - all clock checks pass, latest register 2.856 ns, hold buffers 1.16%
+     - all clock checks pass, latest register 2.856 ns, hold buffers 1.16%; sign-off setup +0.472 ns (engine 3's gate enable at slow), shift reset recovery +1.81 ns, hold +0.078 ns (24 endpoints under 0.1 ns); structure, equivalence, rtl, crossings and electrical pass
 
 Roots at the engine taps
 ~~~~~~~~~~~~~~~~~~~~~~~~
@@ -92,7 +92,12 @@ area, against 2%).
 What the roots were for is now done by the repair: the registers that the
 held registers reach get 0.1 ns more hold uncertainty during the routed
 repair, in its session only. That is the difference that sign-off measured
-on the baseline between the repair's figure and its own on those paths.
+on the baseline between the repair's figure and its own on those paths. In
+trial 7 sign-off's fast hold was +0.078 ns, with 24 endpoints under
+0.1 ns, all of them the input FIFO's read into the write side
+(``fifo_data`` to ``beat_cur``), which crosses the same two roots. The
+input FIFO therefore joins the launch registers (5,764 registers in all)
+in the release layout, run r44.
 
 Inner gates split by region
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~

@@ -1,8 +1,10 @@
-# Close-up of the ECO's new cells, highlighted, with 15 um round them
-# Selection needs the GUI, so this runs in openroad -gui.
+# Close-up of the cells that match CLOSEUP_CELLS, highlighted, with
+# CLOSEUP_MARGIN um round them. Selection needs the GUI, so this runs in
+# openroad -gui.
 
 source [file join [file dirname [info script]] read_layout.tcl]
 set block [ord::get_db_block]
+set patterns $::env(CLOSEUP_CELLS)
 
 set units [$block getDbUnitsPerMicron]
 set x_low inf
@@ -10,7 +12,8 @@ set y_low inf
 set x_high -inf
 set y_high -inf
 foreach inst [$block getInsts] {
-    if {![string match eco_* [$inst getName]]} {
+    set name [$inst getName]
+    if {![llength [lmap pattern $patterns {if {[string match $pattern $name]} {set pattern} else continue}]]} {
         continue
     }
     set box [$inst getBBox]
@@ -19,11 +22,16 @@ foreach inst [$block getInsts] {
     set x_high [expr {max($x_high, [$box xMax])}]
     set y_high [expr {max($y_high, [$box yMax])}]
 }
-set margin [expr {15 * $units}]
+if {$x_low eq "inf"} {
+    error "no cell matches $patterns"
+}
+set margin [expr {$::env(CLOSEUP_MARGIN) * $units}]
 set area [lmap value [list [expr {$x_low - $margin}] [expr {$y_low - $margin}] \
                           [expr {$x_high + $margin}] [expr {$y_high + $margin}]] {expr {double($value) / $units}}]
-puts "ECO cells lie within [lmap value $area {format %.1f $value}] um"
-select -type Inst -name eco_* -highlight 0
+puts "close-up of $patterns within [lmap value $area {format %.1f $value}] um"
+foreach pattern $patterns {
+    select -type Inst -name $pattern -highlight 0
+}
 save_image -area $area -width 800 -display_option {Nets/Power false} -display_option {Nets/Ground false} \
     -display_option {Nets/Signal false} -display_option {Nets/Clock false} $::env(CLOSEUP_FILE)
 exit
