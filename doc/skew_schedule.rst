@@ -1,5 +1,5 @@
 .. doc/gen_skew_schedule.py generated this file from flow/skew_schedule.tcl
-   and the clock check files of run r41, release 1.3 at 2f841d9 (6_final is the ECO database of revision 2). Run
+   and the clock check files of run r44, release 1.4 at fa972a8. Run
    python3 doc/gen_skew_schedule.py --checks DIR --run NAME, with --checks
    once for each stage, to refresh it.
    Do not edit by hand.
@@ -144,30 +144,29 @@ repair gives them, so the check fails when no such cell exists.
 Measured after the clock tree
 -----------------------------
 
-These figures come from run r41, release 1.3 at 2f841d9 (6_final is the
-ECO database of revision 2), on the 4_cts database with placement
-parasitics. Times are in ns. Skew and insertion in shift mode are those of
-scan_clk, which drives both trees there.
+These figures come from run r44, release 1.4 at fa972a8, on the 4_cts
+database with placement parasitics. Times are in ns. Skew and insertion in
+shift mode are those of scan_clk, which drives both trees there.
 
 ====================================  ==============  ==============  =====
 figure                                slow            fast            limit
 ====================================  ==============  ==============  =====
-core_clk insertion, latest sink       2.848           1.377           3.0
-core_clk registers, mean              2.761           1.299
-core_clk SRAM clock pins              1.737 to 1.833  0.773 to 0.853
-ring_clk insertion, latest sink       2.800           1.268           3.0
-ring_clk registers, mean              2.794           1.261
-scan_clk insertion, latest sink       2.857           1.381           3.0
-scan_clk registers, mean              2.770           1.303
-scan_clk SRAM clock pins              1.746 to 1.841  0.777 to 0.857
-core_clk skew, registers at the mean  0.191           0.165           0.6
-ring_clk skew, registers at the mean  0.026           0.018           0.6
-scan_clk skew, registers at the mean  0.191           0.165           0.6
-ring tree against core tree in shift  +0.031          -0.039          0.3
+core_clk insertion, latest sink       2.819           1.401           3.0
+core_clk registers, mean              2.705           1.282
+core_clk SRAM clock pins              1.657 to 1.777  0.773 to 0.841
+ring_clk insertion, latest sink       2.777           1.263           3.0
+ring_clk registers, mean              2.771           1.258
+scan_clk insertion, latest sink       2.822           1.403           3.0
+scan_clk registers, mean              2.709           1.283
+scan_clk SRAM clock pins              1.661 to 1.781  0.775 to 0.843
+core_clk skew, registers at the mean  0.206           0.177           0.6
+ring_clk skew, registers at the mean  0.023           0.011           0.6
+scan_clk skew, registers at the mean  0.206           0.177           0.6
+ring tree against core tree in shift  +0.062          -0.026          0.3
 groups within 150 ps                  22 of 22        22 of 22        all
 ====================================  ==============  ==============  =====
 
-The hold repair left 239 hold buffers of 2,635 um2, 0.08% of the 3,273,270
+The hold repair left 301 hold buffers of 3,518 um2, 0.11% of the 3,297,710
 um2 of standard cells.
 
 Missed at slow: none.
@@ -183,58 +182,57 @@ functional mode.
 ==============  =====  ======  ====  ======  =====  ======  ====  ======
 group           slow   built   miss  shift   fast   built   miss  shift
 ==============  =====  ======  ====  ======  =====  ======  ====  ======
-frame_sram_0a   -1.00  -0.929  71    -0.929  -0.50  -0.464  36    -0.464
-frame_sram_0b   -1.00  -0.936  64    -0.936  -0.50  -0.469  31    -0.469
-frame_sram_1a   -1.00  -0.947  53    -0.947  -0.50  -0.455  45    -0.454
-frame_sram_1b   -1.00  -0.953  47    -0.953  -0.50  -0.459  41    -0.458
-frame_sram_2a   -1.00  -1.024  24    -1.024  -0.50  -0.463  37    -0.463
-frame_sram_2b   -1.00  -1.025  25    -1.025  -0.50  -0.464  36    -0.464
-frame_sram_3a   -1.00  -0.995  5     -0.995  -0.50  -0.446  54    -0.445
-frame_sram_3b   -1.00  -0.998  2     -0.999  -0.50  -0.448  52    -0.447
-table_sram_0    -1.00  -0.990  10    -0.990  -0.50  -0.526  26    -0.526
-table_sram_1    -1.00  -0.989  11    -0.989  -0.50  -0.518  18    -0.518
-table_sram_2    -1.00  -0.987  13    -0.988  -0.50  -0.510  10    -0.509
-table_sram_3    -1.00  -0.986  14    -0.986  -0.50  -0.501  1     -0.501
-table_sram_4    -1.00  -1.009  9     -1.009  -0.50  -0.502  2     -0.501
-capture_0       +0.00  -0.027  46    -0.028  +0.00  -0.043  54    -0.043
-capture_1       +0.00  +0.003  44    +0.002  +0.00  -0.032  51    -0.031
-capture_2       +0.00  +0.004  31    +0.003  +0.00  +0.043  59    +0.044
-capture_3       +0.00  +0.009  30    +0.009  +0.00  +0.030  47    +0.030
-capture_tables  +0.00  -0.027  45    -0.027  +0.00  +0.022  33    +0.022
-bit_pointer_0   +0.00  -0.072  96    -0.072  +0.00  -0.069  82    -0.069
-bit_pointer_1   +0.00  -0.006  34    -0.006  +0.00  -0.055  63    -0.054
-bit_pointer_2   +0.00  -0.007  17    -0.007  +0.00  +0.045  52    +0.045
-bit_pointer_3   +0.00  -0.012  33    -0.013  +0.00  -0.011  20    -0.011
+frame_sram_0a   -1.00  -1.017  17    -1.018  -0.50  -0.498  2     -0.498
+frame_sram_0b   -1.00  -1.017  17    -1.018  -0.50  -0.499  1     -0.498
+frame_sram_1a   -1.00  -1.044  44    -1.044  -0.50  -0.482  18    -0.482
+frame_sram_1b   -1.00  -1.048  48    -1.048  -0.50  -0.485  15    -0.485
+frame_sram_2a   -1.00  -1.015  15    -1.015  -0.50  -0.441  59    -0.440
+frame_sram_2b   -1.00  -1.030  30    -1.030  -0.50  -0.455  45    -0.454
+frame_sram_3a   -1.00  -1.040  40    -1.041  -0.50  -0.443  57    -0.442
+frame_sram_3b   -1.00  -0.983  17    -0.983  -0.50  -0.451  49    -0.451
+table_sram_0    -1.00  -0.932  68    -0.932  -0.50  -0.509  9     -0.508
+table_sram_1    -1.00  -0.930  70    -0.930  -0.50  -0.500  0     -0.500
+table_sram_2    -1.00  -0.928  72    -0.929  -0.50  -0.491  9     -0.491
+table_sram_3    -1.00  -0.927  73    -0.928  -0.50  -0.483  17    -0.483
+table_sram_4    -1.00  -0.950  50    -0.951  -0.50  -0.483  17    -0.483
+capture_0       +0.00  -0.011  34    -0.012  +0.00  -0.004  39    -0.003
+capture_1       +0.00  -0.017  46    -0.017  +0.00  -0.013  35    -0.013
+capture_2       +0.00  +0.021  61    +0.021  +0.00  +0.024  62    +0.024
+capture_3       +0.00  -0.002  39    -0.003  +0.00  +0.016  35    +0.016
+capture_tables  +0.00  -0.028  58    -0.029  +0.00  +0.008  57    +0.008
+bit_pointer_0   +0.00  -0.007  22    -0.008  +0.00  -0.023  35    -0.023
+bit_pointer_1   +0.00  -0.077  92    -0.078  +0.00  -0.050  56    -0.050
+bit_pointer_2   +0.00  -0.027  45    -0.027  +0.00  +0.008  39    +0.009
+bit_pointer_3   +0.00  -0.036  52    -0.037  +0.00  -0.003  33    -0.003
 ==============  =====  ======  ====  ======  =====  ======  ====  ======
 
 Measured on 5_route
 -------------------
 
-These figures come from run r41, release 1.3 at 2f841d9 (6_final is the
-ECO database of revision 2), on the 5_route database with extracted
-parasitics. Times are in ns. Skew and insertion in shift mode are those of
-scan_clk, which drives both trees there.
+These figures come from run r44, release 1.4 at fa972a8, on the 5_route
+database with extracted parasitics. Times are in ns. Skew and insertion in
+shift mode are those of scan_clk, which drives both trees there.
 
 ====================================  ==============  ==============  =====
 figure                                slow            fast            limit
 ====================================  ==============  ==============  =====
-core_clk insertion, latest sink       2.972           1.327           3.0
-core_clk registers, mean              2.797           1.260
-core_clk SRAM clock pins              1.713 to 1.909  0.761 to 0.842
-ring_clk insertion, latest sink       2.836           1.260           3.0
-ring_clk registers, mean              2.831           1.257
-scan_clk insertion, latest sink       2.979           1.331           3.0
-scan_clk registers, mean              2.805           1.264
-scan_clk SRAM clock pins              1.720 to 1.916  0.765 to 0.846
-core_clk skew, registers at the mean  0.340           0.124           0.6
-ring_clk skew, registers at the mean  0.034           0.023           0.6
-scan_clk skew, registers at the mean  0.340           0.124           0.6
-ring tree against core tree in shift  +0.032          -0.004          0.3
+core_clk insertion, latest sink       2.856           1.340           3.0
+core_clk registers, mean              2.711           1.232
+core_clk SRAM clock pins              1.656 to 1.820  0.742 to 0.807
+ring_clk insertion, latest sink       2.813           1.255           3.0
+ring_clk registers, mean              2.801           1.250
+scan_clk insertion, latest sink       2.858           1.342           3.0
+scan_clk registers, mean              2.714           1.234
+scan_clk SRAM clock pins              1.658 to 1.822  0.744 to 0.808
+core_clk skew, registers at the mean  0.240           0.154           0.6
+ring_clk skew, registers at the mean  0.030           0.011           0.6
+scan_clk skew, registers at the mean  0.240           0.154           0.6
+ring tree against core tree in shift  +0.087          +0.016          0.3
 groups within 150 ps                  22 of 22        22 of 22        all
 ====================================  ==============  ==============  =====
 
-The hold repair left 1443 hold buffers of 13,606 um2, 0.41% of the
-3,301,114 um2 of standard cells.
+The hold repair left 7111 hold buffers of 58,560 um2, 1.74% of the
+3,357,288 um2 of standard cells.
 
 Missed at slow: none.
 
@@ -249,92 +247,26 @@ functional mode.
 ==============  =====  ======  ====  ======  =====  ======  ====  ======
 group           slow   built   miss  shift   fast   built   miss  shift
 ==============  =====  ======  ====  ======  =====  ======  ====  ======
-frame_sram_0a   -1.00  -0.888  112   -0.889  -0.50  -0.418  82    -0.418
-frame_sram_0b   -1.00  -0.898  102   -0.898  -0.50  -0.423  77    -0.423
-frame_sram_1a   -1.00  -0.919  81    -0.919  -0.50  -0.419  81    -0.419
-frame_sram_1b   -1.00  -0.920  80    -0.921  -0.50  -0.420  80    -0.420
-frame_sram_2a   -1.00  -1.084  84    -1.084  -0.50  -0.473  27    -0.473
-frame_sram_2b   -1.00  -1.081  81    -1.081  -0.50  -0.472  28    -0.472
-frame_sram_3a   -1.00  -1.042  42    -1.042  -0.50  -0.458  42    -0.458
-frame_sram_3b   -1.00  -1.048  48    -1.048  -0.50  -0.461  39    -0.461
-table_sram_0    -1.00  -1.023  23    -1.023  -0.50  -0.499  1     -0.499
-table_sram_1    -1.00  -1.006  6     -1.006  -0.50  -0.487  13    -0.487
-table_sram_2    -1.00  -0.990  10    -0.990  -0.50  -0.475  25    -0.475
-table_sram_3    -1.00  -0.979  21    -0.979  -0.50  -0.464  36    -0.464
-table_sram_4    -1.00  -1.003  3     -1.004  -0.50  -0.466  34    -0.466
-capture_0       +0.00  +0.065  97    +0.065  +0.00  -0.005  20    -0.005
-capture_1       +0.00  +0.093  120   +0.093  +0.00  +0.012  45    +0.012
-capture_2       +0.00  -0.015  61    -0.016  +0.00  +0.017  27    +0.017
-capture_3       +0.00  -0.004  25    -0.004  +0.00  +0.018  29    +0.018
-capture_tables  +0.00  -0.066  84    -0.067  +0.00  +0.001  8     +0.001
-bit_pointer_0   +0.00  +0.003  68    +0.003  +0.00  -0.034  47    -0.034
-bit_pointer_1   +0.00  +0.067  109   +0.066  +0.00  -0.016  34    -0.016
-bit_pointer_2   +0.00  -0.049  58    -0.049  +0.00  +0.008  15    +0.008
-bit_pointer_3   +0.00  -0.059  79    -0.060  +0.00  -0.026  34    -0.026
-==============  =====  ======  ====  ======  =====  ======  ====  ======
-
-Measured on 6_final
--------------------
-
-These figures come from run r41, release 1.3 at 2f841d9 (6_final is the
-ECO database of revision 2), on the 6_final database with extracted
-parasitics. Times are in ns. Skew and insertion in shift mode are those of
-scan_clk, which drives both trees there.
-
-====================================  ==============  ==============  =====
-figure                                slow            fast            limit
-====================================  ==============  ==============  =====
-core_clk insertion, latest sink       2.972           1.327           3.0
-core_clk registers, mean              2.797           1.260
-core_clk SRAM clock pins              1.713 to 1.909  0.761 to 0.842
-ring_clk insertion, latest sink       2.836           1.260           3.0
-ring_clk registers, mean              2.831           1.257
-scan_clk insertion, latest sink       2.979           1.331           3.0
-scan_clk registers, mean              2.805           1.264
-scan_clk SRAM clock pins              1.720 to 1.916  0.765 to 0.846
-core_clk skew, registers at the mean  0.340           0.124           0.6
-ring_clk skew, registers at the mean  0.034           0.023           0.6
-scan_clk skew, registers at the mean  0.340           0.124           0.6
-ring tree against core tree in shift  +0.032          -0.004          0.3
-groups within 150 ps                  22 of 22        22 of 22        all
-====================================  ==============  ==============  =====
-
-The hold repair left 1443 hold buffers of 13,606 um2, 0.41% of the
-3,301,161 um2 of standard cells.
-
-Missed at slow: none.
-
-Missed at fast: none.
-
-Each group below is given with its offset, the mean of its built offsets
-in functional mode, the largest miss of any of its pins in ps, and the
-mean of its built offsets in shift mode, where scan_clk drives the trees
-and offsets count from the scan_clk mean. The window is judged in
-functional mode.
-
-==============  =====  ======  ====  ======  =====  ======  ====  ======
-group           slow   built   miss  shift   fast   built   miss  shift
-==============  =====  ======  ====  ======  =====  ======  ====  ======
-frame_sram_0a   -1.00  -0.888  112   -0.889  -0.50  -0.418  82    -0.418
-frame_sram_0b   -1.00  -0.898  102   -0.899  -0.50  -0.423  77    -0.423
-frame_sram_1a   -1.00  -0.919  81    -0.919  -0.50  -0.419  81    -0.419
-frame_sram_1b   -1.00  -0.920  80    -0.921  -0.50  -0.420  80    -0.420
-frame_sram_2a   -1.00  -1.084  84    -1.085  -0.50  -0.473  27    -0.473
-frame_sram_2b   -1.00  -1.081  81    -1.081  -0.50  -0.472  28    -0.472
-frame_sram_3a   -1.00  -1.042  42    -1.042  -0.50  -0.458  42    -0.458
-frame_sram_3b   -1.00  -1.048  48    -1.048  -0.50  -0.461  39    -0.461
-table_sram_0    -1.00  -1.023  23    -1.023  -0.50  -0.499  1     -0.499
-table_sram_1    -1.00  -1.006  6     -1.006  -0.50  -0.487  13    -0.487
-table_sram_2    -1.00  -0.990  10    -0.990  -0.50  -0.475  25    -0.475
-table_sram_3    -1.00  -0.979  21    -0.979  -0.50  -0.464  36    -0.464
-table_sram_4    -1.00  -1.003  3     -1.004  -0.50  -0.466  34    -0.466
-capture_0       +0.00  +0.065  97    +0.065  +0.00  -0.004  20    -0.004
-capture_1       +0.00  +0.093  120   +0.093  +0.00  +0.012  45    +0.012
-capture_2       +0.00  -0.015  61    -0.016  +0.00  +0.017  27    +0.017
-capture_3       +0.00  -0.004  25    -0.004  +0.00  +0.018  29    +0.018
-capture_tables  +0.00  -0.066  84    -0.066  +0.00  +0.001  8     +0.001
-bit_pointer_0   +0.00  +0.003  69    +0.003  +0.00  -0.034  47    -0.034
-bit_pointer_1   +0.00  +0.066  109   +0.066  +0.00  -0.016  35    -0.016
-bit_pointer_2   +0.00  -0.049  58    -0.049  +0.00  +0.008  15    +0.008
-bit_pointer_3   +0.00  -0.059  79    -0.060  +0.00  -0.026  34    -0.026
+frame_sram_0a   -1.00  -1.047  47    -1.048  -0.50  -0.486  14    -0.486
+frame_sram_0b   -1.00  -1.055  55    -1.055  -0.50  -0.490  10    -0.490
+frame_sram_1a   -1.00  -1.005  5     -1.005  -0.50  -0.472  28    -0.472
+frame_sram_1b   -1.00  -0.956  44    -0.957  -0.50  -0.452  48    -0.452
+frame_sram_2a   -1.00  -0.986  14    -0.986  -0.50  -0.454  46    -0.454
+frame_sram_2b   -1.00  -0.999  1     -1.000  -0.50  -0.463  37    -0.463
+frame_sram_3a   -1.00  -1.023  23    -1.024  -0.50  -0.456  44    -0.456
+frame_sram_3b   -1.00  -1.026  26    -1.027  -0.50  -0.457  43    -0.457
+table_sram_0    -1.00  -0.931  69    -0.931  -0.50  -0.469  31    -0.469
+table_sram_1    -1.00  -0.916  84    -0.917  -0.50  -0.458  42    -0.458
+table_sram_2    -1.00  -0.894  106   -0.895  -0.50  -0.443  57    -0.443
+table_sram_3    -1.00  -0.997  3     -0.997  -0.50  -0.482  18    -0.482
+table_sram_4    -1.00  -0.891  109   -0.892  -0.50  -0.425  75    -0.426
+capture_0       +0.00  +0.039  53    +0.039  +0.00  +0.014  38    +0.014
+capture_1       +0.00  +0.030  62    +0.030  +0.00  +0.002  26    +0.002
+capture_2       +0.00  +0.025  71    +0.024  +0.00  +0.013  48    +0.013
+capture_3       +0.00  +0.023  65    +0.023  +0.00  +0.037  66    +0.036
+capture_tables  +0.00  +0.019  64    +0.019  +0.00  +0.020  40    +0.020
+bit_pointer_0   +0.00  +0.006  26    +0.006  +0.00  -0.014  23    -0.014
+bit_pointer_1   +0.00  -0.063  78    -0.063  +0.00  -0.040  46    -0.040
+bit_pointer_2   +0.00  -0.073  92    -0.073  +0.00  -0.018  25    -0.018
+bit_pointer_3   +0.00  -0.019  26    -0.020  +0.00  +0.031  55    +0.031
 ==============  =====  ======  ====  ======  =====  ======  ====  ======
