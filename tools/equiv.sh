@@ -49,6 +49,29 @@ if removed:
     text, count = re.subn(r"\boutput(\s+\[31:0\]\s+" + removed + r"\s*;)", r"wire\1", text, count=1)
     if count != 1:
         sys.exit(f"no declaration of output {removed} in {source}")
+
+# Copies of a clock gate
+# The clock trunk script copies an inner clock gate whose registers spread
+# far (NAME_partK, with the original's clock and enables), and eqcheck finds
+# no partner for a copy. Each copy must have the original's enable; its
+# clock output net then joins the original's. The clock and test enable
+# pins reach both through buffers of their own trees.
+def pins(body):
+    return {k: v.strip() for k, v in re.findall(r"\.(\w+)\((.*?)\)\s*(?:,|$)", body.strip(), re.S)}
+
+for copy in list(re.finditer(r"\n\s*sg13g2_slgcp_1\s+(\\\S+?)_part\d+\s+\((.*?)\);", text, re.S)):
+    name, body = copy.groups()
+    original = re.search(r"\n\s*sg13g2_slgcp_1\s+" + re.escape(name) + r"\s+\((.*?)\);", text, re.S)
+    if not original:
+        sys.exit(f"copy of clock gate {name} without its original")
+    kept, copied = pins(original.group(1)), pins(body)
+    if kept["GATE"] != copied["GATE"]:
+        sys.exit(f"copy of clock gate {name} has enable {copied['GATE']}, the original {kept['GATE']}")
+    text = text.replace(copy.group(0), "", 1)
+    net = copied["GCLK"]
+    text = re.sub(r"\n\s*wire\s+" + re.escape(net) + r"\s*;", "", text)
+    text = re.sub(r"(?<![\w\\])" + re.escape(net) + r"(?=[\s,;)])", lambda _: kept["GCLK"], text)
+    print(f"equiv: clock gate copy of {name} joined to it")
 open(target, "w").write(text)
 EOF
 [ $? -eq 0 ] || fail "could not copy $netlist"
