@@ -493,6 +493,8 @@ def main():
                     if base not in routed_state:
                         raise SystemExit('register %s is not in the routed netlist' % base)
                     ref = ['pin', routed_state[base], pin]
+                    if (ref[1], ref[2]) in tapped:
+                        ref = list(tapped[(ref[1], ref[2])])
                 elif function in ('sg13g2_tiehi', 'sg13g2_tielo'):
                     ref = ['const', '1' if function == 'sg13g2_tiehi' else '0']
                 elif function == 'sg13g2_buf':
@@ -524,7 +526,30 @@ def main():
             rewires.append([routed_state[base], pin, reference(new.pins[new_state[base]][pin]), new_state[base]])
         return cells, rewires, reused
 
+    # A register's output that would pass the fanout limit gives its new
+    # loads to a buffer of the layout that it already drives and that has
+    # room. Without one, a new buffer on the output takes one of its loads
+    # and the new ones.
+    def buffer_with_room(instance, pin, count):
+        for sink, sink_pin in routed.sinks[routed.pins[instance][pin]]:
+            if function_of(routed.cells[sink]) != 'sg13g2_buf' or is_spare(sink):
+                continue
+            if len(routed.sinks[routed.pins[sink]['X']]) + count <= args.max_fanout:
+                return ['pin', sink, 'X']
+        return None
+
+    splits = {}
+
+    def split(instance, pin, count):
+        if count + 1 > args.max_fanout:
+            return None
+        net = 'eco_split_%d' % len(splits)
+        moved = sorted(routed.sinks[routed.pins[instance][pin]])[0]
+        splits[(instance, pin)] = (net, moved)
+        return ['new', net]
+
     barred = set()
+    tapped = {}
     while True:
         cells, rewires, reused = build(barred)
         added = defaultdict(int)
@@ -540,11 +565,22 @@ def main():
             fanout = len(routed.sinks[routed.pins[instance][pin]]) + count
             if fanout > args.max_fanout:
                 if routed.is_state(instance):
-                    raise SystemExit('%s/%s would drive %d pins, over the limit of %d' % (instance, pin, fanout, args.max_fanout))
+                    buffer = buffer_with_room(instance, pin, count) or split(instance, pin, count)
+                    if buffer is None:
+                        raise SystemExit('%s/%s would drive %d pins, over the limit of %d'
+                                         % (instance, pin, fanout, args.max_fanout))
+                    tapped[(instance, pin)] = buffer
+                    print('%s/%s is at its fanout limit, so its new loads take %s' % (instance, pin, buffer))
+                    over.append(None)
+                    continue
                 over.append((instance, pin))
         if not over:
             break
-        barred.update(over)
+        barred.update(item for item in over if item is not None)
+    for (instance, pin), (net, moved) in splits.items():
+        cells.append(['eco_cell_%d' % len(cells), 'sg13g2_buf_2',
+                      [['A', ['pin', instance, pin]], ['X', ['new', net]]], 'fanout split of %s/%s' % (instance, pin)])
+        rewires.append([moved[0], moved[1], ['new', net], moved[0]])
     inversions = [routed_state[base] for base in flipped]
 
     # Tcl lists for the layout stage
