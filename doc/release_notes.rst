@@ -4,7 +4,7 @@ BICM release notes
 A release of ``bicm`` is a layout signed off from a clean checkout of one
 commit. The repository carries no tags, so a release is named by its
 commit, here and in the run records. Releases 1.0 to 1.2 are revision 1 of
-the block and release 1.3 is revision 2, which differs in two registers
+the block and releases 1.3 and 1.4 are revision 2, which differs in two registers
 (*BICM block interface*, section Registers and tables).
 
 To build a release again, clone the repository, check out its commit and
@@ -13,6 +13,44 @@ section). The run must give the figures of the release's run record. Note
 that for releases 1.1 to 1.3 the README at the release's commit still
 describes the release before it, because each release section was written
 after its commit.
+
+Release 1.4
+-----------
+
+Release 1.4 is commit c968e33, signed off in run r44. It is the first base
+layout of revision 2: ``rtl/`` and ``tb/`` hold revision 2 itself, and
+``make signoff`` builds and signs it off with no ECO stage. The trials
+that led to it are run r43.
+
+* Spare cells. 60 groups of 36 cells (two flops, eight inverters, NAND2,
+  NOR2, AOI, OAI, muxes, an XOR, a buffer and a delay cell, with their own
+  tie cells) stand at the table node, the input stage, each engine's
+  control and output stage and on a 354 um lattice, every standard cell
+  within 250 um of one. They take 0.79% of the cell area. ``make
+  handoff`` writes their list (``views/spare_cells.csv``), and ``make
+  signoff`` checks reach, area, ties, open outputs and clocks.
+* Hold. The paths from the engines' input FIFO, held descriptor and beat
+  count, which hang on the root by the mux while their loads sit behind
+  the engine gates, get 0.1 ns more hold in the routed repair. Fast hold
+  at sign-off rose from +0.051 to +0.116 ns, for 1.74% of hold buffers.
+  Roots of their own at the engine taps, the plan's first form, were
+  tried three times and dropped (run r43).
+* Clock tree. Inner clock gates whose registers spread more than 600 um
+  are copied by region. The latest register at slow fell from 2.979 to
+  2.858 ns, and every schedule group is within its window.
+* Shift reset. The repairs see shift mode's reset bound in func, which
+  took the shift reset recovery from +0.368 ns in a trial to +1.809 ns.
+* Global route. No cells in the strip over the top SRAM row, TopMetal1
+  straps 21.6 um or more from the frame SRAMs' sides, and a Metal3 reserve
+  of 0.30. The flow's global route still ends with 11 tracks over at SRAM
+  corners (open).
+* The ECO scripts take the base and a patch set in ``eco/``, and CI makes
+  the ECO of ``tests/eco``. The scan_clk port buffer is a buf_16 from its
+  insertion.
+
+Setup at slow fell to +0.472 ns, at the enable of engine 3's clock gate,
+against release 1.3's +0.740 ns. That is outside the release's target and
+stands in ``signoff/pending`` with its cause.
 
 Release 1.3
 -----------

@@ -1,5 +1,5 @@
 .. doc/gen_skew_schedule.py generated this file from flow/skew_schedule.tcl
-   and the clock check files of run r44, release 1.4 at fa972a8. Run
+   and the clock check files of run r44, release 1.4 (layout of fa972a8 and c968e33). Run
    python3 doc/gen_skew_schedule.py --checks DIR --run NAME, with --checks
    once for each stage, to refresh it.
    Do not edit by hand.
@@ -144,9 +144,10 @@ repair gives them, so the check fails when no such cell exists.
 Measured after the clock tree
 -----------------------------
 
-These figures come from run r44, release 1.4 at fa972a8, on the 4_cts
-database with placement parasitics. Times are in ns. Skew and insertion in
-shift mode are those of scan_clk, which drives both trees there.
+These figures come from run r44, release 1.4 (layout of fa972a8 and
+c968e33), on the 4_cts database with placement parasitics. Times are in
+ns. Skew and insertion in shift mode are those of scan_clk, which drives
+both trees there.
 
 ====================================  ==============  ==============  =====
 figure                                slow            fast            limit
@@ -209,9 +210,10 @@ bit_pointer_3   +0.00  -0.036  52    -0.037  +0.00  -0.003  33    -0.003
 Measured on 5_route
 -------------------
 
-These figures come from run r44, release 1.4 at fa972a8, on the 5_route
-database with extracted parasitics. Times are in ns. Skew and insertion in
-shift mode are those of scan_clk, which drives both trees there.
+These figures come from run r44, release 1.4 (layout of fa972a8 and
+c968e33), on the 5_route database with extracted parasitics. Times are in
+ns. Skew and insertion in shift mode are those of scan_clk, which drives
+both trees there.
 
 ====================================  ==============  ==============  =====
 figure                                slow            fast            limit

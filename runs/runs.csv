@@ -72,3 +72,6 @@ r40,2026-12-24,2f841d9,eco,0.706,0.000,0.140,,0,3301161,,revision 2 ECO on relea
 r41,2026-12-24,5d0e9c3,signoff,0.740,0.000,0.051,6,0,3301114,89,release 1.2 rebuilt from a clean clone and signed off: SIGNOFF PASS with 29 checks and the figures of run r38
 r41,2026-12-24,2f841d9,signoff,0.740,0.000,0.051,1,0,3301161,89,revision 2 (bicm_eco1) in the same clone: SIGNOFF PASS with 30 checks; func setup 0.802 at slow; power 84.2 mW; IR 0.11%; frozen 8 of 8; overflow is a fresh global route of the ECO database (4 for release 1.2's read the same way)
 r42,2026-12-25,21490ab,function,,,,,,,,revision 2 in rtl/ and tb/: lock design bench coverage and mutants pass at -j 4; bench 17 of 17 and 452.6 Mcells/s; lines 99.81% branches 99.75%; mutants 27 of 30 (90%) and 16 of 20 in control (80%); the same seven survivors as r39 argued again
+r43,2026-12-25,21490ab,signoff,0.801,0.000,0.029,8,,,,revision 2 built with release 1.2's flow (baseline): sign-off slack only; 99 fast hold endpoints under 0.1 ns (93 from held_desc and held_count); routed latest register 3.070 ns and capture_1 155 ps off
+r43,2026-12-25,b26818f,signoff,0.472,0.000,0.078,11,0,,,trial 7: spares, north strip, strap phase, Metal3 0.30, inner gates split, held registers' hold uncertainty, reset bound; sign-off slack, structure, equiv, rtl, crossings and electrical only; 24 hold endpoints under 0.1 ns (fifo_data to beat_cur)
+r44,2026-12-25,c968e33,signoff,0.472,0.000,0.116,11,0,3357288,76.6,release 1.4 from a clean clone (sign-off rerun at c968e33 with the IR feed points rebuilt): SIGNOFF PASS with 29 checks; shift setup 1.809; power 85.9 mW; IR 0.09%; latest register 2.856 ring 2.813 scan 2.858 ns; 22 of 22 groups; hold buffers 1.74%; 60 spare groups 0.79%

@@ -1,18 +1,18 @@
 name,figure,value
 bicm,bench_mcells_per_s,452.6
-bicm,cell_area_um2,3.30111e+06
+bicm,cell_area_um2,3.35729e+06
 bicm,core_area_um2,6.87457e+06
 bicm,die_area_um2,6.98924e+06
 bicm,excepted_endpoints,6504
 bicm,exceptions,15
-bicm,hold_slack_ns,0.050659
+bicm,hold_slack_ns,0.11579
 bicm,max_delays_ns,8
 bicm,period_ns,8.772
-bicm,power_mw,84.2947
-bicm,setup_slack_ns,0.739643
-bicm,synth_cells,124982
-bicm,timed_endpoints,180138
-bicm,wire_length_um,1.02719e+07
+bicm,power_mw,85.8583
+bicm,setup_slack_ns,0.472464
+bicm,synth_cells,125010
+bicm,timed_endpoints,180156
+bicm,wire_length_um,1.07573e+07
 bicm_eco1,bench_mcells_per_s,452.6
 bicm_eco1,cell_area_um2,3.30116e+06
 bicm_eco1,core_area_um2,6.87457e+06
