@@ -183,6 +183,16 @@ no violation.
 
 .. image:: ../doc/congestion_r44.png
 
+CI
+--
+
+``.ci/run`` from a clean clone of 5cf6fda with an empty HOME passed in 18
+minutes: the function checks of the sign-off, the model, the flow to GDS
+with the project's checks after each stage (global-route overflow held to
+its pending row), the spare check, the equivalence proof, the reset and
+scan simulations, and the ECO of ``tests/eco`` with its route check, slack
+and proof.
+
 Not run or not met
 ------------------
 
