@@ -1,7 +1,6 @@
 # Clock trunk of core_clk, laid from the floorplan ahead of the tree builder
 
 set block [ord::get_db_block]
-set ::trunk_master [[ord::get_db] findMaster sg13g2_buf_16]
 
 proc box_um {inst} {
     set box [$inst getBBox]
