@@ -105,6 +105,11 @@ export PLACE_DENSITY_LB_ADDON = 0.10
 export HOLD_SLACK_MARGIN = 0.1
 export TNS_END_PERCENT = 100
 export POST_DETAIL_PLACE_TCL = $(BICM_FLOW)/place_repair.tcl
+# Each SRAM's capture flops in a strip at its pin edge (flow/capture_regions.tcl):
+# flops reached from the read data through at most two cells (the enable's
+# and-or and its inverter), in rows that hold them at half density
+export BICM_CAPTURE_DEPTH = 2
+export BICM_CAPTURE_DENSITY = 0.5
 
 # Clock tree
 # IHP's fanout limit of 8 binds the tree's leaves too. Repair waits for the

@@ -50,3 +50,4 @@ insert_buffer -net scan_clk -buffer_cell sg13g2_buf_16 -buffer_name scan_clk_inp
 set_dont_touch [get_cells scan_clk_input*]
 
 source [file join [file dirname [info script]] scan_chains.tcl]
+source [file join [file dirname [info script]] capture_regions.tcl]
