@@ -44,7 +44,7 @@ SYNTH_INPUTS = $(sort $(wildcard rtl/*.v rtl/*.vh)) tools/synth.tcl constraints/
 FLOORPLAN_INPUTS = $(SYNTH_NETLIST) constraints/func.sdc flow/config.mk tools/parasitics.tcl flow/floorplan.tcl flow/pins.tcl \
                    flow/tracks.tcl flow/fastroute.tcl flow/macros.tcl flow/spare_cells.tcl flow/pdn.tcl flow/scan_replace.tcl \
                    flow/ideal_latency.tcl flow/skew_schedule.tcl
-PLACE_INPUTS = $(STAMPS)/floorplan.sha256 flow/place.tcl flow/place_repair.tcl \
+PLACE_INPUTS = $(STAMPS)/floorplan.sha256 flow/place.tcl flow/capture_regions.tcl flow/place_repair.tcl \
                flow/port_buffers.tcl flow/scan_chains.tcl flow/scan_enable.tcl \
                flow/report_stage.tcl flow/read_corner.tcl
 CTS_INPUTS = $(STAMPS)/place.sha256 flow/clock_tree.tcl flow/clock_trunk.tcl flow/clock_procs.tcl flow/post_cts.tcl flow/reset_bound.tcl flow/skew_schedule.tcl
