@@ -138,8 +138,13 @@ export PRE_GLOBAL_ROUTE_TCL = $(BICM_FLOW)/global_route.tcl
 # Sign-off reads the slow corner with RC 11% over the rules that the ECO
 # extracts with, and the fast one 11% under, hence the margins. In run r06
 # sign-off read setup 0.23 ns and fast hold 0.064 ns below the flow's
-# routed figures, so the margins cover those differences.
-export BICM_ECO_SETUP_MARGIN = 0.3
+# routed figures, so the margins cover those differences. The setup margin
+# is the release target at sign-off (+0.72 ns, the last release's worst less
+# 20 ps) plus that gap, measured again as 0.22 ns on release 1.4 (the
+# repair's own +0.694 ns against sign-off's +0.472 ns, run r44), and 0.06 ns
+# of guard: at 0.3 the repair left weak cells on long nets (buf_1 chains
+# with 0.6 ns slews, a nand2_1 into 0.18 pF) on every path above it.
+export BICM_ECO_SETUP_MARGIN = 1.0
 export BICM_ECO_HOLD_MARGIN = 0.1
 # Registers fed by the engines' input FIFO and held descriptor take 0.1 ns
 # more hold in the routed repair (flow/hold_margins.tcl)
