@@ -37,6 +37,16 @@ proc extract_routed {} {
     file delete $spef
 }
 
+# Arrival of core_clk at a pin at one corner; a pin that core_clk does not
+# reach stops the flow, since the schedule can't be judged without it
+proc core_arrival {pin scene} {
+    set time [clock_arrival $pin core_clk $scene]
+    if {$time eq {}} {
+        utl::error FLW 962 "schedule trim: no core_clk arrival at [get_full_name $pin] at $scene"
+    }
+    return $time
+}
+
 # Mean over the edge-triggered registers, as the clock checks count it
 proc mean_register_arrival {scene} {
     set clock [get_clocks core_clk]
@@ -47,7 +57,7 @@ proc mean_register_arrival {scene} {
         set cell [$pin instance]
         if {[get_property $cell is_macro] || [get_property $cell is_memory]
             || [get_property $cell is_clock_gate] || $pin in $latches} continue
-        set sum [expr {$sum + [clock_arrival $pin core_clk $scene]}]
+        set sum [expr {$sum + [core_arrival $pin $scene]}]
         incr count
     }
     return [expr {$sum / $count}]
@@ -73,7 +83,7 @@ proc measure_schedule {} {
             set target [expr {$scene eq "slow" ? $slow : $fast}]
             set worst {}
             foreach member [group_pins $entry] {
-                set offset [expr {[clock_arrival $member core_clk $scene] - $mean}]
+                set offset [expr {[core_arrival $member $scene] - $mean}]
                 if {$worst eq {} || abs($offset - $target) > abs($worst - $target)} {
                     set worst $offset
                 }
@@ -133,17 +143,27 @@ proc remove_trim_cell {inst} {
     return $input
 }
 
-# Worst slack of the paths that end at the SRAM's inputs and of those that
-# start at its outputs, with the clock pin left out
+# Worst slack, at each corner, of the paths that end at the SRAM's inputs and
+# of those that start at the SRAM, with the clock pin left out. The timer
+# gives slack in seconds here.
 proc sram_slacks {pin} {
-    set slacks {in_setup Inf in_hold Inf out_setup Inf out_hold Inf}
-    foreach data_pin [get_pins -of_objects [get_cells -of_objects $pin]] {
-        if {[get_full_name $data_pin] eq [get_full_name $pin]} continue
-        set side [expr {[get_property $data_pin direction] eq "input" ? "in" : "out"}]
-        foreach {check property} {setup slack_max hold slack_min} {
-            set slack [get_property $data_pin $property]
-            if {[string is double -strict $slack] && $slack < [dict get $slacks ${side}_$check]} {
-                dict set slacks ${side}_$check $slack
+    set sram [get_cells -of_objects $pin]
+    set inputs {}
+    foreach data_pin [get_pins -of_objects $sram -filter "direction == input"] {
+        if {[get_full_name $data_pin] ne [get_full_name $pin]} {
+            lappend inputs $data_pin
+        }
+    }
+    set slacks {}
+    foreach scene {slow fast} {
+        foreach {check delay} {setup max hold min} {
+            foreach {side from_to} [list in [list -to $inputs] out [list -from $sram]] {
+                set slack Inf
+                foreach path [find_timing_paths {*}$from_to -path_delay $delay -scenes $scene \
+                                  -group_path_count 1 -endpoint_path_count 1] {
+                    set slack [expr {min($slack, [$path slack] * 1e9)}]
+                }
+                dict set slacks $scene ${side}_$check $slack
             }
         }
     }
@@ -153,19 +173,20 @@ proc sram_slacks {pin} {
 # A later SRAM clock takes hold from its inputs and setup from its read
 # paths, an earlier one the other two. A move may not take them below the
 # routed ECO's margins, or below what they are where that is less already.
-# The larger shift of the two corners is taken, against slacks over both.
+# Each corner's shift is held against that corner's slacks: the offsets are
+# buffer delay, which shrinks by about half at fast, where hold is least.
 proc trim_allowed {slacks trial offsets} {
-    set slow [expr {[dict get $trial slow] - [dict get $offsets slow]}]
-    set fast [expr {[dict get $trial fast] - [dict get $offsets fast]}]
-    set shift [expr {max(abs($slow), abs($fast))}]
-    if {$slow > 0} {
-        set checks [list in_hold $::env(BICM_ECO_HOLD_MARGIN) out_setup $::env(BICM_ECO_SETUP_MARGIN)]
-    } else {
-        set checks [list in_setup $::env(BICM_ECO_SETUP_MARGIN) out_hold $::env(BICM_ECO_HOLD_MARGIN)]
-    }
-    foreach {name margin} $checks {
-        set slack [dict get $slacks $name]
-        if {$slack - $shift < min($slack, $margin)} { return 0 }
+    foreach scene {slow fast} {
+        set shift [expr {[dict get $trial $scene] - [dict get $offsets $scene]}]
+        if {$shift > 0} {
+            set checks [list in_hold $::env(BICM_ECO_HOLD_MARGIN) out_setup $::env(BICM_ECO_SETUP_MARGIN)]
+        } else {
+            set checks [list in_setup $::env(BICM_ECO_SETUP_MARGIN) out_hold $::env(BICM_ECO_HOLD_MARGIN)]
+        }
+        foreach {name margin} $checks {
+            set slack [dict get $slacks $scene $name]
+            if {$slack - abs($shift) < min($slack, $margin)} { return 0 }
+        }
     }
     return 1
 }
@@ -180,7 +201,7 @@ proc choose_trim {entry offsets} {
     set best [list none {} {} [schedule_miss $entry $offsets] $offsets]
     set slacks [sram_slacks $pin]
     foreach scene {slow fast} {
-        dict set before $scene [clock_arrival $pin core_clk $scene]
+        dict set before $scene [core_arrival $pin $scene]
     }
 
     foreach inst $chain {
@@ -190,7 +211,7 @@ proc choose_trim {entry offsets} {
             replace_cell $inst $cell
             set trial {}
             foreach scene {slow fast} {
-                dict set trial $scene [expr {[dict get $offsets $scene] + [clock_arrival $pin core_clk $scene] - [dict get $before $scene]}]
+                dict set trial $scene [expr {[dict get $offsets $scene] + [core_arrival $pin $scene] - [dict get $before $scene]}]
             }
             set miss [schedule_miss $entry $trial]
             if {$miss < [lindex $best 3] && [get_property $pin slew_max] <= $::trim_max_slew
@@ -206,7 +227,7 @@ proc choose_trim {entry offsets} {
         set input [pin_of $last A]
         set trial {}
         foreach scene {slow fast} {
-            dict set trial $scene [expr {[dict get $offsets $scene] - [dict get $before $scene] + [clock_arrival $input core_clk $scene]}]
+            dict set trial $scene [expr {[dict get $offsets $scene] - [dict get $before $scene] + [core_arrival $input $scene]}]
         }
         set miss [schedule_miss $entry $trial]
         if {$miss < [lindex $best 3] && [trim_allowed $slacks $trial $offsets]} {
@@ -227,7 +248,7 @@ proc choose_trim {entry offsets} {
         replace_cell $inst $cell
         set trial {}
         foreach scene {slow fast} {
-            set delay [expr {[clock_arrival [pin_of $inst X] core_clk $scene] - [clock_arrival [pin_of $inst A] core_clk $scene]}]
+            set delay [expr {[core_arrival [pin_of $inst X] $scene] - [core_arrival [pin_of $inst A] $scene]}]
             dict set trial $scene [expr {[dict get $offsets $scene] + $delay}]
         }
         set miss [schedule_miss $entry $trial]
@@ -275,7 +296,12 @@ for {set round 1} {$round <= $trim_rounds} {incr round} {
         set pin [group_pins $entry]
         switch $action {
             none {
-                utl::warn FLW 966 "schedule trim: no move within the slack of its SRAM's paths brings $group nearer its offsets"
+                set text {}
+                dict for {scene values} [sram_slacks $pin] {
+                    lappend text "$scene [join [lmap {name slack} $values {format "%s %.3f" $name $slack}] ", "]"
+                }
+                utl::warn FLW 966 "schedule trim: no move within the slack of its SRAM's paths brings $group nearer its offsets\
+                    ([join $text "; "] ns)"
                 continue
             }
             resize {
