@@ -6,10 +6,15 @@ set ::clock_tree_built 1
 read_sdc $::env(BICM_SDC)
 estimate_parasitics -placement
 
+# Arrival at a pin of whichever tree clock reaches it, core or ring
+proc tree_clock_arrival {pin corner} {
+    return [clock_arrival $pin {core_clk ring_clk} $corner]
+}
+
 proc group_arrival {pins corner} {
     set times {}
     foreach pin $pins {
-        set time [clock_arrival $pin {core_clk ring_clk} $corner]
+        set time [tree_clock_arrival $pin $corner]
         if {$time ne {}} { lappend times $time }
     }
     if {![llength $times]} { return {} }
@@ -80,7 +85,7 @@ dict for {root srams} $branches {
         if {[$term isInputSignal]} { lappend tree_roots $term }
     }
     set tree_out [[[lindex $tree_roots 0] getInst] findITerm X]
-    set tree_arrival [clock_arrival [term_name $tree_out] {core_clk ring_clk} slow]
+    set tree_arrival [tree_clock_arrival [term_name $tree_out] slow]
     set source $tree_out
 
     # Gate up the tree
@@ -94,7 +99,7 @@ dict for {root srams} $branches {
         set source $gate_out
         set clock_pin [$gate findITerm CLK]
         for {set step 0} {$step < 3} {incr step} {
-            if {[clock_arrival [term_name $gate_out] {core_clk ring_clk} slow] <= $target - 0.45} break
+            if {[tree_clock_arrival [term_name $gate_out] slow] <= $target - 0.45} break
             set buffer [[net_driver [$clock_pin getNet]] getInst]
             if {![string match sg13g2_buf_* [[$buffer getMaster] getName]]} break
             set keep [$gate isDoNotTouch]
@@ -122,15 +127,15 @@ dict for {root srams} $branches {
     if {$source eq $gate_out} {
         set tree_pins [get_pins [lmap term $tree_roots {term_name $term}]]
         for {set step 0} {$step < 6} {incr step} {
-            if {[clock_arrival [term_name $tree_out] {core_clk ring_clk} slow] >= $tree_arrival - 0.05} break
+            if {[tree_clock_arrival [term_name $tree_out] slow] >= $tree_arrival - 0.05} break
             insert_buffer -load_pins $tree_pins -buffer_cell sg13g2_buf_4 \
                 -buffer_name ${group}_tree_hold -net_name ${group}_tree_hold
             estimate_parasitics -placement
         }
     }
     puts [format "%s: branches from %s, gate %.3f ns, its tree %.3f ns (%.3f before)" \
-        [$gate getName] [term_name $source] [clock_arrival [term_name $gate_out] {core_clk ring_clk} slow] \
-        [clock_arrival [term_name $tree_out] {core_clk ring_clk} slow] $tree_arrival]
+        [$gate getName] [term_name $source] [tree_clock_arrival [term_name $gate_out] slow] \
+        [tree_clock_arrival [term_name $tree_out] slow] $tree_arrival]
 }
 global_connect
 estimate_parasitics -placement
