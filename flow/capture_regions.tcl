@@ -1,20 +1,9 @@
-# Capture flops at their SRAM's pins (sourced by flow/place.tcl)
-#
-# The SRAMs give their read data 7.27 ns after their clock at slow, and the
-# skew schedule leaves about 0.5 ns for the wire to the capture flop and its
-# setup, on the understanding that each read is captured in a flop at the
-# SRAM's pins (specification, Clock tree and schedule). Placement pulls
-# those flops towards their loads instead: in release 1.4 table SRAM 0's
-# capture flops stood 1.6 mm from its pins, and engine 1's SRAM b's 0.6 mm,
-# which made them the worst register paths at sign-off after the clock
-# gates' enables (+0.61 ns at slow, run r44). The wire belongs after the
-# capture flop, where the next register has a whole cycle.
-#
-# Each SRAM's capture flops, the flops whose data input its read data
-# reaches through at most BICM_CAPTURE_DEPTH cells, go into a region: a
-# strip as wide as the SRAM, just beyond the keep-out on its pin edge, of
-# as many rows as hold them at BICM_CAPTURE_DENSITY. The region is
-# inclusive: the flops stay in it, and other cells may use the room left.
+# Capture flops at their SRAM's pins
+
+# The placer pulls a capture flop towards its loads, which put the wire into
+# the SRAM's 7.3 ns read path (1.6 mm at table SRAM 0, run r44). Each SRAM's
+# capture flops therefore go into an inclusive region at its pin edge, rows
+# enough for them at BICM_CAPTURE_DENSITY, and other cells may share it.
 
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
@@ -22,7 +11,7 @@ set halo [expr {round($::env(BICM_MACRO_HALO) * $dbu)}]
 set density $::env(BICM_CAPTURE_DENSITY)
 set max_depth $::env(BICM_CAPTURE_DEPTH)
 
-# Row boundaries and height
+# Row edges
 set row_edges {}
 set row_height 0
 foreach row [$block getRows] {
@@ -32,18 +21,14 @@ foreach row [$block getRows] {
 }
 set row_edges [lsort -integer -unique $row_edges]
 
-proc capture_is_flop {inst} {
-    return [[$inst getMaster] isSequential]
-}
-
-# Flops whose D pin the net reaches through at most $depth more cells
+# Flops whose D pin the net reaches within $depth cells
 proc capture_flops {net depth} {
     set flops {}
     foreach iterm [$net getITerms] {
         if {![$iterm isInputSignal]} continue
         set inst [$iterm getInst]
         if {[[$inst getMaster] isBlock]} continue
-        if {[capture_is_flop $inst]} {
+        if {[[$inst getMaster] isSequential]} {
             if {[[$iterm getMTerm] getName] eq "D"} {
                 lappend flops $inst
             }
@@ -79,7 +64,7 @@ foreach sram [$block getInsts] {
         utl::error FLW 990 "$name: [llength $flops] capture flops found for $outputs read data pins"
     }
 
-    # Rows for the flops, on the side where the read data pins are
+    # Strip on the pin edge
     set area 0
     foreach flop $flops {
         set master [$flop getMaster]
