@@ -2,8 +2,9 @@
 
 # The placer pulls a capture flop towards its loads, which put the wire into
 # the SRAM's 7.3 ns read path (1.6 mm at table SRAM 0, run r44). Each SRAM's
-# capture flops therefore go into an inclusive region at its pin edge, rows
-# enough for them at BICM_CAPTURE_DENSITY, and other cells may share it.
+# capture flops therefore go into a region at its pin edge, with rows enough
+# for them at BICM_CAPTURE_DENSITY. Detailed placement keeps every other cell
+# out of a region, although its type is inclusive.
 
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
@@ -60,7 +61,7 @@ foreach sram [$block getInsts] {
     }
     set flops [lsort -unique $flops]
     set name [$sram getName]
-    if {$outputs == 0 || [llength $flops] == 0 || [llength $flops] > $outputs} {
+    if {$outputs == 0 || [llength $flops] != $outputs} {
         utl::error FLW 990 "$name: [llength $flops] capture flops found for $outputs read data pins"
     }
 
