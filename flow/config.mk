@@ -105,9 +105,9 @@ export PLACE_DENSITY_LB_ADDON = 0.10
 export HOLD_SLACK_MARGIN = 0.1
 export TNS_END_PERCENT = 100
 export POST_DETAIL_PLACE_TCL = $(BICM_FLOW)/place_repair.tcl
-# Each SRAM's capture flops in a strip at its pin edge (flow/capture_regions.tcl):
-# flops reached from the read data through at most two cells (the enable's
-# and-or and its inverter), in rows that hold them at half density
+# Each SRAM's capture flops in a strip at its pin edge (flow/capture_regions.tcl).
+# Two gates lie between the read data and a flop (the enable's and-or and
+# its inverter).
 export BICM_CAPTURE_DEPTH = 2
 export BICM_CAPTURE_DENSITY = 0.5
 
@@ -139,11 +139,9 @@ export PRE_GLOBAL_ROUTE_TCL = $(BICM_FLOW)/global_route.tcl
 # extracts with, and the fast one 11% under, hence the margins. In run r06
 # sign-off read setup 0.23 ns and fast hold 0.064 ns below the flow's
 # routed figures, so the margins cover those differences. The setup margin
-# is the release target at sign-off (+0.72 ns, the last release's worst less
-# 20 ps) plus that gap, measured again as 0.22 ns on release 1.4 (the
-# repair's own +0.694 ns against sign-off's +0.472 ns, run r44), and 0.06 ns
-# of guard: at 0.3 the repair left weak cells on long nets (buf_1 chains
-# with 0.6 ns slews, a nand2_1 into 0.18 pF) on every path above it.
+# is the release target at sign-off (+0.72 ns) plus the gap on release 1.4's
+# first worst path (0.22 ns, run r44) and some guard. At 0.3 the repair left
+# buf_1 chains and weak gates on long nets, whose gap is larger.
 export BICM_ECO_SETUP_MARGIN = 1.0
 export BICM_ECO_HOLD_MARGIN = 0.1
 # Registers fed by the engines' input FIFO and held descriptor take 0.1 ns

@@ -173,8 +173,9 @@ proc sram_slacks {pin} {
 # A later SRAM clock takes hold from its inputs and setup from its read
 # paths, an earlier one the other two. A move may not take them below the
 # routed ECO's margins, or below what they are where that is less already.
-# Each corner's shift is held against that corner's slacks: the offsets are
-# buffer delay, which shrinks by about half at fast, where hold is least.
+# Each corner's shift is held against that corner's slacks, because an
+# offset made of buffer delay shrinks by about half at fast, where hold is
+# least.
 proc trim_allowed {slacks trial offsets} {
     foreach scene {slow fast} {
         set shift [expr {[dict get $trial $scene] - [dict get $offsets $scene]}]
