@@ -1,5 +1,5 @@
 .. doc/gen_skew_schedule.py generated this file from flow/skew_schedule.tcl
-   and the clock check files of run r44, release 1.4 (layout of fa972a8 and c968e33). Run
+   and the clock check files of run r45, release 1.4 (layout of f6fb992). Run
    python3 doc/gen_skew_schedule.py --checks DIR --run NAME, with --checks
    once for each stage, to refresh it.
    Do not edit by hand.
@@ -144,30 +144,30 @@ repair gives them, so the check fails when no such cell exists.
 Measured after the clock tree
 -----------------------------
 
-These figures come from run r44, release 1.4 (layout of fa972a8 and
-c968e33), on the 4_cts database with placement parasitics. Times are in
-ns. Skew and insertion in shift mode are those of scan_clk, which drives
-both trees there.
+These figures come from run r45, release 1.4 (layout of f6fb992), on the
+4_cts database with placement parasitics. Times are in ns. Skew and
+insertion in shift mode are those of scan_clk, which drives both trees
+there.
 
 ====================================  ==============  ==============  =====
 figure                                slow            fast            limit
 ====================================  ==============  ==============  =====
-core_clk insertion, latest sink       2.819           1.401           3.0
-core_clk registers, mean              2.705           1.282
-core_clk SRAM clock pins              1.657 to 1.777  0.773 to 0.841
-ring_clk insertion, latest sink       2.777           1.263           3.0
-ring_clk registers, mean              2.771           1.258
-scan_clk insertion, latest sink       2.822           1.403           3.0
-scan_clk registers, mean              2.709           1.283
-scan_clk SRAM clock pins              1.661 to 1.781  0.775 to 0.843
-core_clk skew, registers at the mean  0.206           0.177           0.6
-ring_clk skew, registers at the mean  0.023           0.011           0.6
-scan_clk skew, registers at the mean  0.206           0.177           0.6
-ring tree against core tree in shift  +0.062          -0.026          0.3
+core_clk insertion, latest sink       2.907           1.391           3.0
+core_clk registers, mean              2.803           1.317
+core_clk SRAM clock pins              1.751 to 1.884  0.776 to 0.883
+ring_clk insertion, latest sink       2.910           1.298           3.0
+ring_clk registers, mean              2.904           1.296
+scan_clk insertion, latest sink       2.917           1.395           3.0
+scan_clk registers, mean              2.812           1.321
+scan_clk SRAM clock pins              1.759 to 1.892  0.780 to 0.887
+core_clk skew, registers at the mean  0.211           0.147           0.6
+ring_clk skew, registers at the mean  0.027           0.010           0.6
+scan_clk skew, registers at the mean  0.213           0.147           0.6
+ring tree against core tree in shift  +0.101          -0.021          0.3
 groups within 150 ps                  22 of 22        22 of 22        all
 ====================================  ==============  ==============  =====
 
-The hold repair left 301 hold buffers of 3,518 um2, 0.11% of the 3,297,710
+The hold repair left 256 hold buffers of 2,522 um2, 0.08% of the 3,294,947
 um2 of standard cells.
 
 Missed at slow: none.
@@ -183,58 +183,58 @@ functional mode.
 ==============  =====  ======  ====  ======  =====  ======  ====  ======
 group           slow   built   miss  shift   fast   built   miss  shift
 ==============  =====  ======  ====  ======  =====  ======  ====  ======
-frame_sram_0a   -1.00  -1.017  17    -1.018  -0.50  -0.498  2     -0.498
-frame_sram_0b   -1.00  -1.017  17    -1.018  -0.50  -0.499  1     -0.498
-frame_sram_1a   -1.00  -1.044  44    -1.044  -0.50  -0.482  18    -0.482
-frame_sram_1b   -1.00  -1.048  48    -1.048  -0.50  -0.485  15    -0.485
-frame_sram_2a   -1.00  -1.015  15    -1.015  -0.50  -0.441  59    -0.440
-frame_sram_2b   -1.00  -1.030  30    -1.030  -0.50  -0.455  45    -0.454
-frame_sram_3a   -1.00  -1.040  40    -1.041  -0.50  -0.443  57    -0.442
-frame_sram_3b   -1.00  -0.983  17    -0.983  -0.50  -0.451  49    -0.451
-table_sram_0    -1.00  -0.932  68    -0.932  -0.50  -0.509  9     -0.508
-table_sram_1    -1.00  -0.930  70    -0.930  -0.50  -0.500  0     -0.500
-table_sram_2    -1.00  -0.928  72    -0.929  -0.50  -0.491  9     -0.491
-table_sram_3    -1.00  -0.927  73    -0.928  -0.50  -0.483  17    -0.483
-table_sram_4    -1.00  -0.950  50    -0.951  -0.50  -0.483  17    -0.483
-capture_0       +0.00  -0.011  34    -0.012  +0.00  -0.004  39    -0.003
-capture_1       +0.00  -0.017  46    -0.017  +0.00  -0.013  35    -0.013
-capture_2       +0.00  +0.021  61    +0.021  +0.00  +0.024  62    +0.024
-capture_3       +0.00  -0.002  39    -0.003  +0.00  +0.016  35    +0.016
-capture_tables  +0.00  -0.028  58    -0.029  +0.00  +0.008  57    +0.008
-bit_pointer_0   +0.00  -0.007  22    -0.008  +0.00  -0.023  35    -0.023
-bit_pointer_1   +0.00  -0.077  92    -0.078  +0.00  -0.050  56    -0.050
-bit_pointer_2   +0.00  -0.027  45    -0.027  +0.00  +0.008  39    +0.009
-bit_pointer_3   +0.00  -0.036  52    -0.037  +0.00  -0.003  33    -0.003
+frame_sram_0a   -1.00  -1.012  12    -1.013  -0.50  -0.433  67    -0.433
+frame_sram_0b   -1.00  -1.022  22    -1.023  -0.50  -0.442  58    -0.442
+frame_sram_1a   -1.00  -0.926  74    -0.926  -0.50  -0.445  55    -0.444
+frame_sram_1b   -1.00  -0.927  73    -0.928  -0.50  -0.446  54    -0.446
+frame_sram_2a   -1.00  -0.928  72    -0.929  -0.50  -0.434  66    -0.433
+frame_sram_2b   -1.00  -0.937  63    -0.938  -0.50  -0.440  60    -0.439
+frame_sram_3a   -1.00  -1.045  45    -1.045  -0.50  -0.440  60    -0.440
+frame_sram_3b   -1.00  -1.052  52    -1.053  -0.50  -0.447  53    -0.447
+table_sram_0    -1.00  -1.023  23    -1.024  -0.50  -0.541  41    -0.541
+table_sram_1    -1.00  -1.019  19    -1.020  -0.50  -0.531  31    -0.531
+table_sram_2    -1.00  -1.020  20    -1.020  -0.50  -0.524  24    -0.524
+table_sram_3    -1.00  -1.018  18    -1.019  -0.50  -0.515  15    -0.515
+table_sram_4    -1.00  -0.919  81    -0.919  -0.50  -0.464  36    -0.463
+capture_0       +0.00  -0.013  31    -0.013  +0.00  +0.001  33    +0.001
+capture_1       +0.00  -0.023  88    -0.023  +0.00  -0.044  72    -0.044
+capture_2       +0.00  +0.037  63    +0.036  +0.00  +0.018  36    +0.018
+capture_3       +0.00  -0.051  104   -0.052  +0.00  -0.010  48    -0.010
+capture_tables  +0.00  -0.032  89    -0.033  +0.00  +0.008  54    +0.008
+bit_pointer_0   +0.00  +0.030  57    +0.029  +0.00  +0.016  30    +0.016
+bit_pointer_1   +0.00  -0.066  81    -0.067  +0.00  -0.060  67    -0.060
+bit_pointer_2   +0.00  +0.011  41    +0.010  +0.00  -0.002  19    -0.002
+bit_pointer_3   +0.00  -0.052  90    -0.053  +0.00  -0.038  58    -0.038
 ==============  =====  ======  ====  ======  =====  ======  ====  ======
 
 Measured on 5_route
 -------------------
 
-These figures come from run r44, release 1.4 (layout of fa972a8 and
-c968e33), on the 5_route database with extracted parasitics. Times are in
-ns. Skew and insertion in shift mode are those of scan_clk, which drives
-both trees there.
+These figures come from run r45, release 1.4 (layout of f6fb992), on the
+5_route database with extracted parasitics. Times are in ns. Skew and
+insertion in shift mode are those of scan_clk, which drives both trees
+there.
 
 ====================================  ==============  ==============  =====
 figure                                slow            fast            limit
 ====================================  ==============  ==============  =====
-core_clk insertion, latest sink       2.856           1.340           3.0
-core_clk registers, mean              2.711           1.232
-core_clk SRAM clock pins              1.656 to 1.820  0.742 to 0.807
-ring_clk insertion, latest sink       2.813           1.255           3.0
-ring_clk registers, mean              2.801           1.250
-scan_clk insertion, latest sink       2.858           1.342           3.0
-scan_clk registers, mean              2.714           1.234
-scan_clk SRAM clock pins              1.658 to 1.822  0.744 to 0.808
-core_clk skew, registers at the mean  0.240           0.154           0.6
-ring_clk skew, registers at the mean  0.030           0.011           0.6
-scan_clk skew, registers at the mean  0.240           0.154           0.6
-ring tree against core tree in shift  +0.087          +0.016          0.3
+core_clk insertion, latest sink       2.991           1.354           3.0
+core_clk registers, mean              2.840           1.282
+core_clk SRAM clock pins              1.797 to 1.948  0.770 to 0.870
+ring_clk insertion, latest sink       2.947           1.298           3.0
+ring_clk registers, mean              2.940           1.295
+scan_clk insertion, latest sink       2.995           1.357           3.0
+scan_clk registers, mean              2.844           1.285
+scan_clk SRAM clock pins              1.801 to 1.952  0.773 to 0.873
+core_clk skew, registers at the mean  0.317           0.162           0.6
+ring_clk skew, registers at the mean  0.028           0.011           0.6
+scan_clk skew, registers at the mean  0.317           0.162           0.6
+ring tree against core tree in shift  +0.100          +0.012          0.3
 groups within 150 ps                  22 of 22        22 of 22        all
 ====================================  ==============  ==============  =====
 
-The hold repair left 7111 hold buffers of 58,560 um2, 1.74% of the
-3,357,288 um2 of standard cells.
+The hold repair left 7069 hold buffers of 57,770 um2, 1.72% of the
+3,360,135 um2 of standard cells.
 
 Missed at slow: none.
 
@@ -249,26 +249,26 @@ functional mode.
 ==============  =====  ======  ====  ======  =====  ======  ====  ======
 group           slow   built   miss  shift   fast   built   miss  shift
 ==============  =====  ======  ====  ======  =====  ======  ====  ======
-frame_sram_0a   -1.00  -1.047  47    -1.048  -0.50  -0.486  14    -0.486
-frame_sram_0b   -1.00  -1.055  55    -1.055  -0.50  -0.490  10    -0.490
-frame_sram_1a   -1.00  -1.005  5     -1.005  -0.50  -0.472  28    -0.472
-frame_sram_1b   -1.00  -0.956  44    -0.957  -0.50  -0.452  48    -0.452
-frame_sram_2a   -1.00  -0.986  14    -0.986  -0.50  -0.454  46    -0.454
-frame_sram_2b   -1.00  -0.999  1     -1.000  -0.50  -0.463  37    -0.463
-frame_sram_3a   -1.00  -1.023  23    -1.024  -0.50  -0.456  44    -0.456
-frame_sram_3b   -1.00  -1.026  26    -1.027  -0.50  -0.457  43    -0.457
-table_sram_0    -1.00  -0.931  69    -0.931  -0.50  -0.469  31    -0.469
-table_sram_1    -1.00  -0.916  84    -0.917  -0.50  -0.458  42    -0.458
-table_sram_2    -1.00  -0.894  106   -0.895  -0.50  -0.443  57    -0.443
-table_sram_3    -1.00  -0.997  3     -0.997  -0.50  -0.482  18    -0.482
-table_sram_4    -1.00  -0.891  109   -0.892  -0.50  -0.425  75    -0.426
-capture_0       +0.00  +0.039  53    +0.039  +0.00  +0.014  38    +0.014
-capture_1       +0.00  +0.030  62    +0.030  +0.00  +0.002  26    +0.002
-capture_2       +0.00  +0.025  71    +0.024  +0.00  +0.013  48    +0.013
-capture_3       +0.00  +0.023  65    +0.023  +0.00  +0.037  66    +0.036
-capture_tables  +0.00  +0.019  64    +0.019  +0.00  +0.020  40    +0.020
-bit_pointer_0   +0.00  +0.006  26    +0.006  +0.00  -0.014  23    -0.014
-bit_pointer_1   +0.00  -0.063  78    -0.063  +0.00  -0.040  46    -0.040
-bit_pointer_2   +0.00  -0.073  92    -0.073  +0.00  -0.018  25    -0.018
-bit_pointer_3   +0.00  -0.019  26    -0.020  +0.00  +0.031  55    +0.031
+frame_sram_0a   -1.00  -0.997  3     -0.997  -0.50  -0.442  58    -0.442
+frame_sram_0b   -1.00  -1.024  24    -1.024  -0.50  -0.456  44    -0.456
+frame_sram_1a   -1.00  -0.905  95    -0.906  -0.50  -0.412  88    -0.412
+frame_sram_1b   -1.00  -0.921  79    -0.922  -0.50  -0.423  77    -0.423
+frame_sram_2a   -1.00  -0.954  46    -0.954  -0.50  -0.428  72    -0.428
+frame_sram_2b   -1.00  -0.960  40    -0.961  -0.50  -0.432  68    -0.433
+frame_sram_3a   -1.00  -1.019  19    -1.019  -0.50  -0.443  57    -0.443
+frame_sram_3b   -1.00  -1.040  40    -1.040  -0.50  -0.454  46    -0.454
+table_sram_0    -1.00  -1.043  43    -1.043  -0.50  -0.512  12    -0.512
+table_sram_1    -1.00  -1.026  26    -1.027  -0.50  -0.499  1     -0.499
+table_sram_2    -1.00  -1.006  6     -1.007  -0.50  -0.485  15    -0.485
+table_sram_3    -1.00  -0.988  12    -0.988  -0.50  -0.469  31    -0.470
+table_sram_4    -1.00  -0.892  108   -0.892  -0.50  -0.420  80    -0.420
+capture_0       +0.00  +0.006  62    +0.005  +0.00  -0.001  22    -0.001
+capture_1       +0.00  +0.072  110   +0.072  +0.00  +0.002  29    +0.002
+capture_2       +0.00  +0.107  150   +0.107  +0.00  +0.049  68    +0.049
+capture_3       +0.00  -0.062  121   -0.062  +0.00  -0.020  72    -0.020
+capture_tables  +0.00  -0.033  79    -0.033  +0.00  +0.000  50    +0.000
+bit_pointer_0   +0.00  +0.019  48    +0.018  +0.00  +0.003  20    +0.003
+bit_pointer_1   +0.00  +0.002  72    +0.002  +0.00  -0.023  32    -0.023
+bit_pointer_2   +0.00  +0.001  41    +0.001  +0.00  -0.008  28    -0.008
+bit_pointer_3   +0.00  -0.079  148   -0.080  +0.00  -0.046  82    -0.046
 ==============  =====  ======  ====  ======  =====  ======  ====  ======

@@ -1,18 +1,18 @@
 name,figure,value
 bicm,bench_mcells_per_s,452.6
-bicm,cell_area_um2,3.35729e+06
+bicm,cell_area_um2,3.36013e+06
 bicm,core_area_um2,6.87457e+06
 bicm,die_area_um2,6.98924e+06
 bicm,excepted_endpoints,6504
 bicm,exceptions,15
-bicm,hold_slack_ns,0.11579
+bicm,hold_slack_ns,0.114681
 bicm,max_delays_ns,8
 bicm,period_ns,8.772
-bicm,power_mw,85.8583
-bicm,setup_slack_ns,0.472464
+bicm,power_mw,85.9912
+bicm,setup_slack_ns,0.783606
 bicm,synth_cells,125010
 bicm,timed_endpoints,180156
-bicm,wire_length_um,1.07573e+07
+bicm,wire_length_um,1.07499e+07
 bicm_eco1,bench_mcells_per_s,452.6
 bicm_eco1,cell_area_um2,3.30116e+06
 bicm_eco1,core_area_um2,6.87457e+06
