@@ -1,13 +1,15 @@
 Release 1.4
 ===========
 
-Release 1.4 is the first base layout of revision 2, built by the normal
-flow from revision 2's RTL, with spare cell groups, a larger hold repair
-on the paths that cross from the root by the mux into the engines, inner
-clock gates split by region and the global-route causes of run r43
-treated. Release 1.4 is commit c968e33. Its layout was built from a clean
-clone of fa972a8, whose flow inputs are those of c968e33; the two differ
-in the IR feed points and the equivalence script only.
+This is the first sign-off of release 1.4, the first base layout of
+revision 2, built by the normal flow from revision 2's RTL, with spare cell
+groups, a larger hold repair on the paths that cross from the root by the
+mux into the engines, inner clock gates split by region and the
+global-route causes of run r43 treated. It was commit c968e33. Its layout
+was built from a clean clone of fa972a8, whose flow inputs are those of
+c968e33; the two differ in the IR feed points and the equivalence script
+only. It missed the release's setup target, and release 1.4 was built and
+signed off again with that mended (run r45), so c968e33 is not a release.
 
 The run
 -------
@@ -114,7 +116,7 @@ The worst setup is now a clock-gating check at slow: the enable of engine
 with 0.472 ns to spare, since the gate's clock pin sits at its trunk tap,
 about 1.3 ns ahead of the registers behind it. The flow's routed repair
 aims at 0.3 ns of setup (``BICM_ECO_SETUP_MARGIN``), and sign-off's slow
-corner, with 12% more RC, reads less. In the trials of run r43 the worst
+corner, with 11% more RC, reads less. In the trials of run r43 the worst
 functional setup was between +0.472 and +0.574 ns, and the shift mode's
 reset bound, which was the worst in trial 6 (+0.368 ns), now has 1.8 ns.
 No attempt was made on the functional figure, so the setup target of the

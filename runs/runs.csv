@@ -75,3 +75,9 @@ r42,2026-12-25,21490ab,function,,,,,,,,revision 2 in rtl/ and tb/: lock design b
 r43,2026-12-25,21490ab,signoff,0.801,0.000,0.029,8,,,,revision 2 built with release 1.2's flow (baseline): sign-off slack only; 99 fast hold endpoints under 0.1 ns (93 from held_desc and held_count); routed latest register 3.070 ns and capture_1 155 ps off
 r43,2026-12-25,b26818f,signoff,0.472,0.000,0.078,11,0,,,trial 7: spares, north strip, strap phase, Metal3 0.30, inner gates split, held registers' hold uncertainty, reset bound; sign-off slack, structure, equiv, rtl, crossings and electrical only; 24 hold endpoints under 0.1 ns (fifo_data to beat_cur)
 r44,2026-12-25,c968e33,signoff,0.472,0.000,0.116,11,0,3357288,76.6,release 1.4 from a clean clone (sign-off rerun at c968e33 with the IR feed points rebuilt): SIGNOFF PASS with 29 checks; shift setup 1.809; power 85.9 mW; IR 0.09%; latest register 2.856 ring 2.813 scan 2.858 ns; 22 of 22 groups; hold buffers 1.74%; 60 spare groups 0.79%
+r45,2026-12-25,a0239d0,signoff,0.629,0.000,0.118,11,,,,trial 1 (working tree): routed repair setup margin 1.0 ns; sign-off slack only; flow routed 0.722; engine 0 gate enable +0.629 at sign-off against +1.219 in the flow's extraction
+r45,2026-12-25,710c312,signoff,0.784,0.000,0.115,15,,,,trial 2: trial 1 and capture flops in strips at the SRAM pin edges; sign-off slack and clocks only; flow routed 0.967; frame_sram_0a 152 ps off until the trim guard was taken per corner (74ae426)
+r45,2026-12-25,f6fb992,signoff,0.707,0.000,0.106,6,,,,trial 3 (working tree): enable gates in the strips, strips clear of the channel mouths, chains ordered after the strips; sign-off slack only; latest register 3.485 ns at a take gate of engine 2 (not kept)
+r45,2026-12-25,f6fb992,route,0.807,0.000,0.047,4,,,,trial 4 (working tree): trial 3 with inner gates split at an SRAM; flow only; latest register 3.188 ns and 7 schedule groups out (not kept)
+r45,2026-12-25,f6fb992,route,0.764,0.000,0.115,10,,,,trial 5 (working tree): trial 3 with such a gate moved to its nearest register; flow only; latest register 3.126 ns and 8 schedule groups out and 2.08% hold buffers (not kept)
+r45,2026-12-25,f6fb992,signoff,0.784,0.000,0.115,15,0,3360135,76.6,release 1.4 from a clean clone: SIGNOFF PASS with 29 checks; shift setup 2.105; power 86.0 mW; IR 0.11%; latest register 2.991 ring 2.947 scan 2.995 ns; 22 of 22 groups; hold buffers 1.72%; 60 spare groups 0.79%
