@@ -419,3 +419,85 @@ groups, 0.57% of the cell area). The larger mix of S5 and S8 and the
 dropping rule of S4 give 60 groups and 0.79% (run r43). A small job of the
 equivalence checker with an unread spare flop and a tied NAND2 came out
 equivalent, and the sign-off's own notes ask no entry for spares.
+
+Fourth review: capture regions and the setup margin
+---------------------------------------------------
+
+For release 1.4's setup target the capture flops of each SRAM were placed
+in a strip at its pin edge, the routed repair's setup margin went from 0.3
+to 1.0 ns, and the routed schedule trim's guard was taken per corner
+(Timing budgets). A reviewer who had no part in the change read the code
+and the changed text and worked cases through a layout built with it (run
+r45, trial 2). Findings C1 to C7 follow.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 8 40 32 25
+
+   * - id
+     - severity
+     - failing case
+     - fix
+     - covered by
+   * - C1
+     - medium
+     - The text said other cells may use the room left in a strip. In the
+       layout no other cell stands in one: 3,563 cells were there after
+       resizing and detailed placement moved them all out, so the strips
+       hold 45,088 um2 of flops in 94,792 um2 of rows. The enable gates of
+       the read data (1,320 of 1,324) stand beyond the strips, so each
+       read data net runs past its flop and back.
+     - The text and the script's comment now say that detailed placement
+       keeps other cells out. Taking the gates into the strips was tried
+       with C2 and C3 and not kept (run r45, trials 3 to 5).
+     - Run r45, trials 3 to 5; listed as a weakness.
+   * - C2
+     - medium
+     - The scan chains are ordered on a placement made before the regions
+       exist. The 778 hops that touch a capture flop are 238 um long at
+       the median, 1,913 um at most, against 17 um for the others.
+     - Ordering after the regions was tried (trial 3) and not kept.
+     - Run r45, trial 3; listed as a weakness.
+   * - C3
+     - low
+     - Every frame strip lies under a channel mouth's soft blockage for
+       100 um of its 784 um, so the density there is 52% for the 46% meant.
+     - Strips that leave out the blockages were tried (trial 3) and not
+       kept.
+     - Run r45, trial 3; listed as a weakness.
+   * - C4
+     - low
+     - The script stopped only when it found no capture flop for an SRAM.
+       A search depth of one found 1 to 4 flops without an error.
+     - The script stops unless it finds exactly one capture flop for each
+       read data pin; at depth one it now stops (FLW 990).
+     - Run r45 (depths one and two on the placement input).
+   * - C5
+     - low
+     - The margin's derivation took the 0.22 ns gap of one path, while the
+       same paragraph cited a 0.59 ns gap on another, and "the last
+       release" could be read as 1.4.
+     - The text says that the margin covers the worst path's gap only, and
+       names release 1.3 for the target.
+     - None needed.
+   * - C6
+     - low
+     - Figures of run r45 and the 1.6 mm and +0.61 ns of the capture flops
+       were cited before the run record existed, and the first release 1.4
+       record gave the slow corner's RC as 12% over the repair's where the
+       specification says 11%.
+     - Run r45 records them; run r44's text is corrected.
+     - Run r45.
+   * - C7
+     - minor
+     - Facts strung along with colons in the specification, the layout
+       settings and the trim script.
+     - Reworded.
+     - None needed.
+
+The reviewer found the flop search exact on the placement input (672
+flops, only ``capture_a``, ``capture_b`` and ``u_tables.capture``, the
+same at depths three and four), the strips on the right side of both SRAM
+types, on row edges, clear of keep-outs, macros and each other, every
+capture flop inside its strip in the final layout, and the trim guard right
+in both directions of shift, in its units and with no paths at a corner.

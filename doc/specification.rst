@@ -804,29 +804,42 @@ same offset covers the 1.05 ns hold of the data, mask and address pins at
 slow, and the half that remains at fast covers their 0.41 ns hold. The
 SRAM input paths give up the offset and still have several nanoseconds.
 
-The placer pulls a capture flop towards its loads rather than its SRAM: in
+The placer pulls a capture flop towards its loads rather than its SRAM. In
 release 1.4's first layout (run r44) table SRAM 0's capture flops stood
 1.6 mm from its pins and engine 1's SRAM B's 0.6 mm, and those reads were
 among the worst paths at sign-off (+0.61 ns at slow). Each SRAM's capture
-flops, found as the flops that its read data reaches through at most two
-cells (the enable's and-or gate and its inverter), are therefore placed in
-an inclusive region before global placement: a strip as wide as the SRAM,
-just beyond the keep-out on its pin edge, with rows enough for the flops at
-half density (three rows for both SRAM types; other cells may use the room
-left). The wire to the loads then follows the capture flop, where the next
-register has a whole cycle.
+flops, found as the flops that its read data reaches through exactly two
+gates (the enable's and-or gate and its inverter), therefore go into a
+region before global placement. The region is a strip along the SRAM's pin
+edge, just beyond the keep-out and as wide as the SRAM, with rows enough
+for the flops at half density (three rows for both SRAM types). Detailed
+placement keeps every other cell out of a region, so the strips take about
+1.4% of the free rows for nothing. The wire to the loads then follows the
+capture flop, where the next register has a whole cycle.
 
-Setup at slow is met with the release target at sign-off, the last release's
-worst less 20 ps (+0.72 ns). The sign-off reads the slow corner with 11% more
-RC than the routed repair's extraction, and its 5% derates act on every
-delay, so its slack on a path of weak cells driving long wires is well under
-the repair's: 0.59 ns under it at engine 0's clock gate enable (+0.63 against
-+1.22 ns, run r45). The routed repair's setup margin is 1.0 ns, the target
-plus the worst path's gap in release 1.4's first layout (0.22 ns) and a
-little guard. At 0.3 ns it aimed below the target and left chains of buf_1
-and a nand2_1 into 0.18 pF on paths that sign-off read at +0.47 ns. The
-routed schedule trim keeps an SRAM's paths above the same margins, holding
-each corner's shift against that corner's slack.
+Three weaknesses of the strips are known (run r45). The two gates before
+each flop stay outside, so each read data net runs past its flop and back.
+The scan chains are ordered before the regions exist, so a hop to or from
+a capture flop is 238 um long at the median. The frame strips run under
+the channel mouths' blockages for 100 um of their width. A trial that
+mended all three took the global-route overflow from 15 to 6 tracks but
+lost setup at sign-off (+0.707 ns) and the tree's balance (3.49 ns at one
+take gate's registers), so the release keeps the strips as they are.
+
+Setup at slow is met with at least +0.72 ns at sign-off, release 1.3's worst
+less 20 ps. Sign-off reads the slow corner with 11% more RC than the routed
+repair's extraction, and this costs a path of weak cells on long wires far
+more than others. On release 1.4's first layout the gap was 0.22 ns on the
+worst path (+0.694 ns in the repair against +0.472 ns at sign-off, run r44),
+and in a trial with a larger margin it was 0.59 ns at engine 0's clock gate
+enable (+1.22 against +0.63 ns, run r45). The routed repair aims for 1.0 ns
+of setup, the target plus the worst path's gap and some guard. At 0.3 ns it
+left chains of buf_1 and a nand2_1 into 0.18 pF on paths that sign-off read
+at +0.47 ns. The margin alone took sign-off to +0.63 ns, because the repair
+still misses the larger gap of the weakest paths, and the capture regions
+took it to +0.78 ns (run r45). The routed schedule trim keeps an SRAM's paths
+above the same margins and holds each corner's shift against that corner's
+slack.
 
 Port budgets are 4.4 ns on the encoder interface, 3.9 ns on the cell interface
 and 20 ns on the ring, in both directions, against the mean clock arrival,
