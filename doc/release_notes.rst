@@ -17,11 +17,18 @@ after its commit.
 Release 1.4
 -----------
 
-Release 1.4 is commit c968e33, signed off in run r44. It is the first base
+Release 1.4 is commit f6fb992, signed off in run r45. It is the first base
 layout of revision 2: ``rtl/`` and ``tb/`` hold revision 2 itself, and
 ``make signoff`` builds and signs it off with no ECO stage. The trials
-that led to it are run r43.
+that led to it are runs r43 and r45. A first sign-off at c968e33 (run r44)
+passed with setup at slow of +0.472 ns, outside the release's target, and
+is not a release.
 
+* Setup. The routed repair aims at 1.0 ns of setup in place of 0.3, and
+  each SRAM's capture flops stand in a strip along its pin edge, where the
+  placer had pulled them up to 1.6 mm away. Setup at slow at sign-off rose
+  from +0.472 to +0.784 ns, against release 1.3's +0.740 ns. The routed
+  schedule trim holds each corner's shift against that corner's slack.
 * Spare cells. 60 groups of 36 cells (two flops, eight inverters, NAND2,
   NOR2, AOI, OAI, muxes, an XOR, a buffer and a delay cell, with their own
   tie cells) stand at the table node, the input stage, each engine's
@@ -32,25 +39,22 @@ that led to it are run r43.
 * Hold. The paths from the engines' input FIFO, held descriptor and beat
   count, which hang on the root by the mux while their loads sit behind
   the engine gates, get 0.1 ns more hold in the routed repair. Fast hold
-  at sign-off rose from +0.051 to +0.116 ns, for 1.74% of hold buffers.
+  at sign-off rose from +0.051 to +0.115 ns, for 1.72% of hold buffers.
   Roots of their own at the engine taps, the plan's first form, were
   tried three times and dropped (run r43).
 * Clock tree. Inner clock gates whose registers spread more than 600 um
-  are copied by region. The latest register at slow fell from 2.979 to
-  2.858 ns, and every schedule group is within its window.
+  are copied by region. The latest register at slow is 2.995 ns (2.979 in
+  release 1.3), and every schedule group is within its window.
 * Shift reset. The repairs see shift mode's reset bound in func, which
-  took the shift reset recovery from +0.368 ns in a trial to +1.809 ns.
+  took shift mode's worst setup at slow from +0.368 ns, the reset's
+  recovery in a trial, to +2.105 ns.
 * Global route. No cells in the strip over the top SRAM row, TopMetal1
   straps 21.6 um or more from the frame SRAMs' sides, and a Metal3 reserve
-  of 0.30. The flow's global route still ends with 11 tracks over at SRAM
+  of 0.30. The flow's global route still ends with 15 tracks over at SRAM
   corners (open).
 * The ECO scripts take the base and a patch set in ``eco/``, and CI makes
   the ECO of ``tests/eco``. The scan_clk port buffer is a buf_16 from its
   insertion.
-
-Setup at slow fell to +0.472 ns, at the enable of engine 3's clock gate,
-against release 1.3's +0.740 ns. That is outside the release's target and
-stands in ``signoff/pending`` with its cause.
 
 Release 1.3
 -----------
