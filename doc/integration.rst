@@ -8,14 +8,12 @@ Metal5, its supply pins are TopMetal1 straps, and TopMetal2 is left to the
 chip over the whole block. The outline and the pins have been fixed since RTL
 freeze.
 
-The block is revision 2, which release 1.3 delivered as an ECO on the
-release 1.2 layout. The ECO kept the outline, the pins and the port budgets,
-so unless a figure says otherwise it comes from run r38, the routed layout
-of commit 60e8ab7 and of release 1.2. Release 1.3's sign-off (run r41) gave
-the same port skew (0.226 ns), IR drop (0.11%) and clock insertion, and its
-clock arrivals lie within 1 ps of release 1.2's. The few points in which the
-earlier revision 1 differs are listed in the *BICM block interface*, section
-Revision 1.
+The block is revision 2. Release 1.3 delivered it as an ECO on the release
+1.2 layout, and release 1.4 is its first base layout, with the same outline,
+pins and port budgets. Unless a figure says otherwise it comes from run
+r45, the routed layout of commit f6fb992 and of release 1.4. The few points
+in which the earlier revision 1 differs are listed in the *BICM block
+interface*, section Revision 1.
 
 Signal pins
 -----------
@@ -77,9 +75,9 @@ routed DEF (``make power-sources``). The chip must keep TopMetal2 at this
 pitch or closer over the block. On the layout of run r06, feeding every
 151.2 um raised the worst drop from 0.129% to 0.133%, and feeding each strap
 along its whole length gave 0.127%, so most of the drop lies in the Metal1
-rails between the TopMetal1 straps. The sign-off of run r38 read 0.11%
-(1.3 mV) at the typical corner with the bench workload's 84.3 mW, against
-the limit of 3% a rail (run r34: 0.09% at 85.5 mW).
+rails between the TopMetal1 straps. The sign-off of run r45 read 0.11%
+(1.3 mV) at the typical corner with the bench workload's 86.0 mW, against
+the limit of 3% a rail (run r38: 0.11% at 84.3 mW).
 
 Clock entry and insertion delay
 -------------------------------
@@ -103,22 +101,22 @@ block.
 ==================================  ==============  ==============
 arrival from the clock pin (ns)     slow            fast
 ==================================  ==============  ==============
-``core_clk``, register mean         2.797           1.260
-``core_clk``, latest sink           2.972           1.327
-``core_clk``, SRAM clock pins       1.713 to 1.909  0.761 to 0.842
-``core_clk``, skew of registers     0.340           0.124
-``ring_clk``, register mean         2.831           1.257
-``ring_clk``, latest sink           2.836           1.260
-``scan_clk``, register mean         2.805           1.264
-``scan_clk``, latest sink           2.979           1.331
+``core_clk``, register mean         2.840           1.282
+``core_clk``, latest sink           2.991           1.354
+``core_clk``, SRAM clock pins       1.797 to 1.948  0.770 to 0.870
+``core_clk``, skew of registers     0.317           0.162
+``ring_clk``, register mean         2.940           1.295
+``ring_clk``, latest sink           2.947           1.298
+``scan_clk``, register mean         2.844           1.285
+``scan_clk``, latest sink           2.995           1.357
 ==================================  ==============  ==============
 
-These are the routed figures of run r38 from the *Skew schedule*, section
+These are the routed figures of run r45 from the *Skew schedule*, section
 Measured on 5_route. The clock checks are made at slow and fast only, so the
 typical arrivals are not given. The SRAM clock pins are
 scheduled about 1 ns early at slow and 0.5 ns at fast, and they are not part
 of the mean. Every sink is within the specification's 3.0 ns insertion
-limit at slow, with 21 ps to spare at scan_clk's latest register.
+limit at slow, with 5 ps to spare at scan_clk's latest register.
 
 Port budgets
 ------------
@@ -160,7 +158,7 @@ no hold check.
 Every input was timed driven by ``sg13g2_buf_4`` and every output with a
 load of 20 fF, with a setup uncertainty of 0.26 ns, a hold uncertainty of
 0.05 ns and derates of 5% early and late. The registers on port paths lay
-within 0.226 ns of the mean at sign-off (its port skew, run r38).
+within 0.204 ns of the mean at sign-off (its port skew, run r45).
 
 Resets
 ------
@@ -252,7 +250,7 @@ lockup latches                     2 (``scan_lockup_*``), where a chain passes b
                                    the ring and the core tree
 shift clock                        ``scan_clk``, 40 ns (25 MHz)
 one load or unload                 1,068 cycles, 42.72 us at 25 MHz                       r34
-setup slack in ``shift``, slow     +0.740 ns, the reset path through the synchronizer's   r38 sign-off
+setup slack in ``shift``, slow     +2.105 ns, the reset path through the synchronizer's   r45 sign-off
                                    bypass, against its 8.0 ns bound
 =================================  =====================================================  =========
 
