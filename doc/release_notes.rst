@@ -56,6 +56,10 @@ is not a release.
   the ECO of ``tests/eco``. The scan_clk port buffer is a buf_16 from its
   insertion.
 
+CI (``.ci/run`` from a clean clone with an empty HOME) passed at 1da24e0,
+whose flow builds release 1.4's layout, in 16 minutes, the ECO of
+``tests/eco`` on that base included.
+
 Release 1.3
 -----------
 
