@@ -53,11 +53,25 @@ if removed:
 # Copies of a clock gate
 # The clock trunk script copies an inner clock gate whose registers spread
 # far (NAME_partK, with the original's clock and enables), and eqcheck finds
-# no partner for a copy. Each copy must have the original's enable; its
-# clock output net then joins the original's. The clock and test enable
-# pins reach both through buffers of their own trees.
+# no partner for a copy. Each copy must have the original's enable, and its
+# clock and test enable must come from the original's through buffers and
+# delay cells only, since the tree and the repairs buffer them apart; its
+# clock output net then joins the original's.
 def pins(body):
     return {k: v.strip() for k, v in re.findall(r"\.(\w+)\((.*?)\)\s*(?:,|$)", body.strip(), re.S)}
+
+buffered = {}
+for cell in re.finditer(r"\n\s*sg13g2_(?:buf_\d+|dlygate4sd\d_1)\s+\S+\s+\((.*?)\);", text, re.S):
+    connections = pins(cell.group(1))
+    if "A" in connections and "X" in connections:
+        buffered[connections["X"]] = connections["A"]
+
+def source_of(net):
+    seen = set()
+    while net in buffered and net not in seen:
+        seen.add(net)
+        net = buffered[net]
+    return net
 
 for copy in list(re.finditer(r"\n\s*sg13g2_slgcp_1\s+(\\\S+?)_part\d+\s+\((.*?)\);", text, re.S)):
     name, body = copy.groups()
@@ -67,6 +81,9 @@ for copy in list(re.finditer(r"\n\s*sg13g2_slgcp_1\s+(\\\S+?)_part\d+\s+\((.*?)\
     kept, copied = pins(original.group(1)), pins(body)
     if kept["GATE"] != copied["GATE"]:
         sys.exit(f"copy of clock gate {name} has enable {copied['GATE']}, the original {kept['GATE']}")
+    for pin in ("CLK", "SCE"):
+        if source_of(kept[pin]) != source_of(copied[pin]):
+            sys.exit(f"copy of clock gate {name} has {pin} from {source_of(copied[pin])}, the original from {source_of(kept[pin])}")
     text = text.replace(copy.group(0), "", 1)
     net = copied["GCLK"]
     text = re.sub(r"\n\s*wire\s+" + re.escape(net) + r"\s*;", "", text)
