@@ -247,6 +247,15 @@ had failed when the disk filled during the ECO stage (``No space left on
 device``), not on a check. The CI of this release's commits is named in the
 release notes.
 
+Equivalence of the gate copies
+------------------------------
+
+The equivalence script joined a clock gate copy to its original after
+checking only their enables. It now also traces both gates' clock and test
+enable through buffers and delay cells to one source. Release 1.4's routed
+netlist passes that (six copies, proof in 24 s), and a copy whose clock was
+moved to another engine's tree stopped the script.
+
 Not run or not met
 ------------------
 
@@ -260,11 +269,6 @@ Not run or not met
 * The flow still reads weak-cell paths up to 0.59 ns better than the
   sign-off; the margin covers the worst path's 0.22 ns only, so the next
   layout's figure can fall below the target with no change in the margin.
-* The equivalence script joined a clock gate copy to its original after
-  checking only their enables. It now also traces both gates' clock and
-  test enable through buffers and delay cells to one source. Release 1.4's
-  routed netlist passes that (proof in 24 s), and a copy moved to another
-  engine's clock tree stops it.
 * Trials 4 and 5 were not timed at sign-off, since the project's own clock
   checks failed them.
 * The release bars (``--release``) were not run, since the pending rows
