@@ -193,7 +193,8 @@ proc trim_allowed {slacks trial offsets} {
 }
 
 # The move that leaves the group nearest its offsets at both corners:
-# resize a trim cell, remove the one nearest the pin, or add one there
+# resize a trim cell, remove the one nearest the pin, or add one there.
+# The SRAM's slacks that judged the moves come last.
 proc choose_trim {entry offsets} {
     set group [lindex $entry 0]
     set pin [group_pins $entry]
@@ -259,7 +260,7 @@ proc choose_trim {entry offsets} {
         }
     }
     remove_trim_cell $inst
-    return $best
+    return [list {*}$best $slacks]
 }
 
 # Measure before
@@ -293,12 +294,12 @@ for {set round 1} {$round <= $trim_rounds} {incr round} {
     set moves 0
     foreach entry $groups {
         set group [lindex $entry 0]
-        lassign [choose_trim $entry [dict get $measured $group]] action name cell miss trial
+        lassign [choose_trim $entry [dict get $measured $group]] action name cell miss trial slacks
         set pin [group_pins $entry]
         switch $action {
             none {
                 set text {}
-                dict for {scene values} [sram_slacks $pin] {
+                dict for {scene values} $slacks {
                     lappend text "$scene [join [lmap {name slack} $values {format "%s %.3f" $name $slack}] ", "]"
                 }
                 utl::warn FLW 966 "schedule trim: no move within the slack of its SRAM's paths brings $group nearer its offsets\
