@@ -32,25 +32,42 @@ $(ECO_SYNTH_NETLIST): $(ECO_BUILD)/stamps/synth.sha256
 	@tail -n 2 $(ECO_SYNTH_DIR)/cells_by_unit.txt
 
 # The ECO stage on the base's routed database
-# The patch is worked out from the two synthesized netlists and the routed
-# netlist, then laypnr applies it, places the new cells and routes the nets
-# that changed. Both corners are then timed, one a session.
+# ECO_METHOD=spares (eco/): flow/spare_eco.tcl wires the change from the
+# base's spare cells in laypnr and routes the nets that changed.
+# ECO_METHOD=netlist (tests/eco): the patch is worked out from the two
+# synthesized netlists and the routed netlist, then laypnr applies it,
+# places the new cells and routes the nets that changed.
+# Both corners are then timed, one a session.
+ifeq ($(ECO_METHOD),spares)
+ECO_LAYOUT_INPUTS = $(RESULTS)/6_final.v flow/spare_eco.tcl tools/eco_route.tcl flow/read_corner.tcl flow/fastroute.tcl \
+                    tools/parasitics.tcl constraints/func.sdc
+ECO_LAYOUT_NEEDS = $(FINAL_GDS)
+else
 ECO_LAYOUT_INPUTS = $(ECO_BUILD)/stamps/synth.sha256 $(SYNTH_NETLIST) $(RESULTS)/6_final.v \
                     flow/eco_netlist.py flow/eco_layout.tcl tools/eco_route.tcl flow/read_corner.tcl flow/fastroute.tcl \
                     tools/parasitics.tcl constraints/func.sdc
+ECO_LAYOUT_NEEDS = $(FINAL_GDS) $(ECO_SYNTH_NETLIST)
+endif
 
-$(ECO_BUILD)/stamps/layout.sha256: $(FINAL_GDS) $(ECO_SYNTH_NETLIST) FORCE
-	$(call stamp,$(ECO_LAYOUT_INPUTS))
+$(ECO_BUILD)/stamps/layout.sha256: $(ECO_LAYOUT_NEEDS) FORCE
+	@mkdir -p $(@D)
+	@echo "$(ECO_METHOD) BICM_ECO_SPARE_REACH=$(BICM_ECO_SPARE_REACH) BICM_ECO_SPAN=$(BICM_ECO_SPAN)" > $(ECO_BUILD)/stamps/method.txt
+	$(call stamp,$(ECO_LAYOUT_INPUTS) $(ECO_BUILD)/stamps/method.txt)
+
+ECO_SESSION_ENV = PLATFORM_DIR=$(PLATFORM_DIR) SRAM_DIR=$(SRAM_DIR) RESULTS_DIR=$(ECO_RESULTS) REPORTS_DIR=$(ECO_REPORTS) \
+                  ECO_START_DB=$(RESULTS)/6_final.odb BICM_SDC=constraints/func.sdc ECO_ROUTE_TCL=$(CURDIR)/tools/eco_route.tcl
 
 $(ECO_DB): $(ECO_BUILD)/stamps/layout.sha256
 	rm -rf $(ECO_FLOW)
 	mkdir -p $(ECO_RESULTS) $(ECO_REPORTS) $(ECO_FLOW)/logs
+ifeq ($(ECO_METHOD),spares)
+	set -o pipefail; $(ECO_SESSION_ENV) $(LAYPNR) -threads $(NUM_CORES) -exit flow/spare_eco.tcl 2>&1 | tee $(ECO_FLOW)/logs/6_eco.log
+else
 	$(PYTHON) flow/eco_netlist.py --old $(SYNTH_NETLIST) --new $(ECO_SYNTH_NETLIST) --routed $(RESULTS)/6_final.v \
 	    --liberty $(ECO_LIBERTY) --patch $(ECO_PATCH) --report $(ECO_REPORTS)/eco_patch.txt
-	set -o pipefail; PLATFORM_DIR=$(PLATFORM_DIR) SRAM_DIR=$(SRAM_DIR) RESULTS_DIR=$(ECO_RESULTS) REPORTS_DIR=$(ECO_REPORTS) \
-	    ECO_START_DB=$(RESULTS)/6_final.odb ECO_PATCH=$(CURDIR)/$(ECO_PATCH) BICM_SDC=constraints/func.sdc \
-	    ECO_ROUTE_TCL=$(CURDIR)/tools/eco_route.tcl \
+	set -o pipefail; $(ECO_SESSION_ENV) ECO_PATCH=$(CURDIR)/$(ECO_PATCH) \
 	    $(LAYPNR) -threads $(NUM_CORES) -exit flow/eco_layout.tcl 2>&1 | tee $(ECO_FLOW)/logs/6_eco.log
+endif
 	$(MAKE) --no-print-directory eco-report
 
 .PHONY: eco-report
