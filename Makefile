@@ -28,10 +28,21 @@ bench:
 # noticed, though the message after patching names each one.
 ECO_PATCH_DIR ?= eco
 ECO_PATCHES := $(sort $(wildcard $(ECO_PATCH_DIR)/*.patch))
-ECO_BUILD := build/eco
+ECO_BUILD ?= build/eco
 ECO_SRC := $(ECO_BUILD)/src
 ECO_DESIGN := $(ECO_BUILD)/design.json
 ECO_SOURCES := $(sort $(wildcard rtl/*.v rtl/*.vh tb/*.sv tb/*.vh)) design.json flow/eco_design.py $(ECO_PATCHES)
+
+# The change in eco/ is made from the base's spare cells alone, so that only
+# the metal layers change (ECO_METHOD=spares). CI's test patch set is made by
+# the netlist ECO, which adds cells (ECO_METHOD=netlist).
+ECO_METHOD ?= spares
+
+# Metal-only ECO: how far a spare may stand from where its gate wants to be,
+# and the longest wire that a spare gate drives before a spare buffer
+# repeats it
+export BICM_ECO_SPARE_REACH := 500
+export BICM_ECO_SPAN := 400
 
 # With no patch set, an ECO would only rebuild the base, so its targets stop
 ifneq ($(filter eco-%,$(MAKECMDGOALS)),)
@@ -60,9 +71,10 @@ $(ECO_BUILD)/stamps/sources.sha256: FORCE
 
 CI_OUT := build/ci
 
-# eco/ is empty between changes, so CI makes the ECO of a test patch set
-# (revision 1's register values) to keep the stage in use
-CI_ECO_PATCH_DIR := tests/eco
+# Besides revision 3 from eco/, CI makes the netlist ECO of a test patch set
+# (revision 1's register values) in a build folder of its own, to keep that
+# stage in use
+CI_ECO_TEST = ECO_PATCH_DIR=tests/eco ECO_BUILD=build/eco-test ECO_METHOD=netlist ECO_CHECK_PREFIX=eco_test
 
 # A project check whose output is held to signoff/pending: $(1) names the
 # check, $(2) is the command that prints its PASS and FAIL items
@@ -108,15 +120,28 @@ define routed_checks
 	$(MAKE) reset-x scan-shift
 endef
 
-# The ECO database, its timing, and its netlist against the patched RTL
+# The ECO database, its timing, and its netlist against the patched RTL;
+# on a metal-only change also the spare cells, free and in use
 ECO_NETLIST = $(ECO_RESULTS)/6_final.v
 ECO_CHECKS_DIR := $(ECO_BUILD)/checks
+ECO_CHECK_PREFIX ?= eco
+ECO_SPARE_CHECK = $(PYTHON) flow/spare_cells.py --def $(ECO_RESULTS)/6_final.def --lef $(STDCELL_LEF) --reach 260 --check --allow-used
 define eco_routed_checks
-	$(call gated_check,eco_route,$(MAKE) --no-print-directory route-check ROUTE_ODB=$(ECO_DB) REPORTS=$(ECO_REPORTS))
-	$(call gated_check,eco_slow,$(PYTHON) flow/check_slack.py eco_slow $(ECO_REPORTS)/6_final_timing_slow.txt)
-	$(call gated_check,eco_fast,$(PYTHON) flow/check_slack.py eco_fast $(ECO_REPORTS)/6_final_timing_fast.txt)
+	$(call gated_check,$(ECO_CHECK_PREFIX)_route,$(MAKE) --no-print-directory route-check ROUTE_ODB=$(ECO_DB) REPORTS=$(ECO_REPORTS))
+	$(call gated_check,$(ECO_CHECK_PREFIX)_slow,$(PYTHON) flow/check_slack.py $(ECO_CHECK_PREFIX)_slow $(ECO_REPORTS)/6_final_timing_slow.txt)
+	$(call gated_check,$(ECO_CHECK_PREFIX)_fast,$(PYTHON) flow/check_slack.py $(ECO_CHECK_PREFIX)_fast $(ECO_REPORTS)/6_final_timing_fast.txt)
 	BICM_DESIGN=$(ECO_DESIGN) $(MAKE) equiv NETLIST=$(ECO_NETLIST) CHECKS_DIR=$(ECO_CHECKS_DIR)
 endef
+
+# The ECO stage and its checks in one make call, so that a caller can set
+# the ECO's variables for both
+.PHONY: eco-routed-checks
+eco-routed-checks: eco-sources eco-layout
+	@mkdir -p $(CI_OUT)
+	$(eco_routed_checks)
+ifeq ($(ECO_METHOD),spares)
+	$(call gated_check,$(ECO_CHECK_PREFIX)_spares,$(ECO_SPARE_CHECK))
+endif
 
 # The sign-off's function checks run beside the flow, on cores of their own:
 # eight jobs there and the flow's six threads fill a 15-core machine without
@@ -127,6 +152,7 @@ CI_FUNCTION_JOBS ?= 8
 .PHONY: ci-function ci-flow
 ci:
 	@mkdir -p $(CI_OUT)
+	$(MAKE) --no-print-directory eco-sources
 	$(MAKE) --no-print-directory ci-function > $(CI_OUT)/function.log 2>&1 & function_pid=$$!; \
 	    $(MAKE) --no-print-directory ci-flow; flow_rc=$$?; \
 	    wait $$function_pid; function_rc=$$?; \
@@ -136,6 +162,7 @@ ci:
 
 ci-function:
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants -j $(CI_FUNCTION_JOBS) --out build/signoff/ci-function
+	signoff run $(SIGNOFF_ECO_CONFIG) --only design,bench -j $(CI_FUNCTION_JOBS) --out build/signoff/ci-function-eco2
 
 ci-flow:
 	@mkdir -p $(CI_OUT)
@@ -154,16 +181,19 @@ ci-flow:
 	$(routed_checks)
 	$(MAKE) gds
 	$(call gated_check,spares,$(SPARE_CHECK))
-	$(MAKE) eco-layout ECO_PATCH_DIR=$(CI_ECO_PATCH_DIR)
-	$(eco_routed_checks)
+	$(MAKE) eco-routed-checks
+	$(MAKE) eco-routed-checks $(CI_ECO_TEST)
 
 # Everything from the sources to GDS and the hand-off views, the whole
-# sign-off, and the project's own checks on the same layout (outside CI)
+# sign-off, and the project's own checks on the same layout (outside CI);
+# then revision 3, the metal-only ECO on that layout, the same way
 SIGNOFF_OUT := build/signoff/bicm
+SIGNOFF_ECO_CONFIG := signoff/bicm_eco2.toml
+SIGNOFF_ECO_OUT := build/signoff/bicm_eco2
 
 # The project's checks run after a failed sign-off too, and the target then
-# ends with the sign-off's exit status. SIGNOFF_FLAGS passes --record or
-# --release to the sign-off.
+# fails if either sign-off failed. SIGNOFF_FLAGS passes --record or
+# --release to both sign-offs.
 SIGNOFF_FLAGS ?=
 signoff:
 	@mkdir -p $(CI_OUT)
@@ -173,7 +203,11 @@ signoff:
 	$(call gated_check,spares,$(SPARE_CHECK))
 	$(routed_checks)
 	$(call gated_check,model,$(MAKE) --no-print-directory model-check)
-	@exit $$(cat $(CI_OUT)/signoff.rc)
+	$(MAKE) eco-synth eco-handoff
+	signoff run $(SIGNOFF_ECO_CONFIG) --out $(SIGNOFF_ECO_OUT) $(SIGNOFF_FLAGS); echo $$? > $(CI_OUT)/signoff_eco.rc
+	$(MAKE) eco-checks
+	@echo "sign-off exit: bicm $$(cat $(CI_OUT)/signoff.rc), bicm_eco2 $$(cat $(CI_OUT)/signoff_eco.rc)"
+	@test $$(cat $(CI_OUT)/signoff.rc) -eq 0 -a $$(cat $(CI_OUT)/signoff_eco.rc) -eq 0
 
 # Pictures of the ECO: the whole block, and its new cells highlighted,
 # which needs the GUI's selection
@@ -190,11 +224,10 @@ eco-images: eco-gds
 ECO_HANDOFF_DIR := $(ECO_BUILD)/handoff
 .PHONY: eco-handoff eco-checks
 eco-handoff: eco-gds
-	$(MAKE) --no-print-directory handoff HANDOFF_DB=$(ECO_DB) HANDOFF_GDS=$(ECO_FINAL_GDS) HANDOFF_DIR=$(ECO_HANDOFF_DIR)
+	$(MAKE) --no-print-directory handoff HANDOFF_DB=$(ECO_DB) HANDOFF_GDS=$(ECO_FINAL_GDS) HANDOFF_DEF=$(ECO_FINAL_DEF) \
+	    HANDOFF_DIR=$(ECO_HANDOFF_DIR)
 
-eco-checks: eco-layout
-	@mkdir -p $(CI_OUT)
-	$(eco_routed_checks)
+eco-checks: eco-routed-checks
 	$(call gated_clock_checks,6_final,$(ECO_RESULTS),$(ECO_CLOCK_CHECKS))
 	RESET_X_RTL=$(ECO_SRC)/rtl RESET_X_TB=$(ECO_SRC)/tb/reset_x_tb.sv \
 	    $(MAKE) reset-x NETLIST=$(ECO_NETLIST) CHECKS_DIR=$(ECO_CHECKS_DIR)
@@ -213,9 +246,10 @@ include tools/eco.mk
 STDCELL_LEF := $(PLATFORM_DIR)/lef/sg13g2_stdcell.lef
 handoff: $(HANDOFF_DIR)/spare_cells.csv
 
-$(HANDOFF_DIR)/spare_cells.csv: $(FINAL_GDS) flow/spare_cells.py
+HANDOFF_DEF ?= $(FINAL_DEF)
+$(HANDOFF_DIR)/spare_cells.csv: $(HANDOFF_GDS) flow/spare_cells.py
 	@mkdir -p $(@D)
-	$(PYTHON) flow/spare_cells.py --def $(FINAL_DEF) --lef $(STDCELL_LEF) --csv $@
+	$(PYTHON) flow/spare_cells.py --def $(HANDOFF_DEF) --lef $(STDCELL_LEF) --csv $@
 
 .PHONY: synth floorplan place cts grt route gds check-floorplan
 

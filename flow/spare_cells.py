@@ -66,15 +66,49 @@ def spare_groups(cells, sizes):
                     (min(b[1] for b in box) + max(b[3] for b in box)) / 2) for group, box in boxes.items()}
 
 
-def write_list(path, cells, sizes):
+def write_list(path, cells, sizes, used):
     with open(path, "w", newline="") as out:
-        out.write("# Spare cells of bicm, written by flow/spare_cells.py from the final DEF. "
-                  "x and y are the lower left corner in um.\n")
+        out.write("# Spare cells of bicm, written by flow/spare_cells.py from the final DEF, without those that "
+                  "a metal-only change has taken. x and y are the lower left corner in um.\n")
         writer = csv.writer(out, lineterminator="\n")
         writer.writerow(["name", "cell", "x_um", "y_um", "orientation", "group"])
-        for name in sorted(n for n in cells if SPARE.match(n)):
+        for name in sorted(n for n in cells if SPARE.match(n) and n not in used):
             master, x, y, orient = cells[name]
             writer.writerow([name, master, f"{x:.2f}", f"{y:.2f}", orient, name.split("_")[1]])
+
+
+def pin_states(cells, nets, clock_nets, pins):
+    """For each spare that is not a tie: its inputs off the group's ties, its loaded outputs, and its clock."""
+    pin_nets = {}
+    for net, members in nets.items():
+        for inst, pin in members:
+            pin_nets[(inst, pin)] = net
+    states = {}
+    for name in sorted(n for n in cells if SPARE.match(n)):
+        master = cells[name][0]
+        if master.startswith("sg13g2_tie"):
+            continue
+        group = name.split("_")[1]
+        state = {"untied": [], "tied": [], "loaded": [], "open": [], "clocked": True}
+        for (cell, pin), direction in pins.items():
+            if cell != master:
+                continue
+            net = pin_nets.get((name, pin))
+            if direction == "OUTPUT":
+                others = [m for m in nets.get(net, []) if m != (name, pin)] if net else []
+                state["loaded" if others else "open"].append(pin)
+            elif pin == "CLK":
+                state["clocked"] = net in clock_nets
+            else:
+                drivers = [inst for inst, _ in nets.get(net, []) if inst.startswith(f"spare_{group}_tie")]
+                state["tied" if drivers else "untied"].append(pin)
+        states[name] = state
+    return states
+
+
+def used_spares(states):
+    """Spares that a change has taken: an input off the ties or an output with a load."""
+    return {name for name, state in states.items() if state["untied"] or state["loaded"]}
 
 
 class Report:
@@ -86,7 +120,7 @@ class Report:
         self.failed += not passed
 
 
-def check(cells, nets, clock_nets, pins, sizes, reach, share_limit):
+def check(cells, nets, clock_nets, pins, sizes, reach, share_limit, allow_used):
     report = Report()
     groups = spare_groups(cells, sizes)
     spares = {n for n in cells if SPARE.match(n)}
@@ -118,36 +152,24 @@ def check(cells, nets, clock_nets, pins, sizes, reach, share_limit):
                 f"{spare_area:.0f} um2, {100 * share:.2f}% of {cell_area:.0f} um2 of standard cells "
                 f"(at most {100 * share_limit:g}%)")
 
-    # Inputs on the group's ties, outputs open, flops on a clock
-    pin_nets = {}
-    for net, members in nets.items():
-        for inst, pin in members:
-            pin_nets[(inst, pin)] = net
-    untied, loaded, unclocked, scan = [], [], [], []
-    for name in sorted(spares):
-        master = cells[name][0]
-        group = name.split("_")[1]
-        if re.match(r"sg13g2_sdf", master):
-            scan.append(name)
-        for (cell, pin), direction in pins.items():
-            if cell != master:
-                continue
-            net = pin_nets.get((name, pin))
-            if direction == "OUTPUT":
-                others = [m for m in nets.get(net, []) if m != (name, pin)] if net else []
-                if others and not master.startswith("sg13g2_tie"):
-                    loaded.append(f"{name}/{pin}")
-            elif pin == "CLK":
-                if net not in clock_nets:
-                    unclocked.append(name)
-            else:
-                drivers = [inst for inst, _ in nets.get(net, []) if inst.startswith(f"spare_{group}_tie")]
-                if not drivers:
-                    untied.append(f"{name}/{pin}")
-    report.item("tied", not untied, f"{len(untied)} inputs not on their group's tie cells {untied[:5]}")
-    report.item("open", not loaded, f"{len(loaded)} outputs drive a load {loaded[:5]}")
+    # Free spares: inputs on the group's ties, outputs open. Spares in use:
+    # no input left on a tie and every output loaded.
+    states = pin_states(cells, nets, clock_nets, pins)
+    used = used_spares(states)
+    untied = [f"{name}/{pin}" for name, state in states.items() if name not in used for pin in state["untied"]]
+    loaded = [f"{name}/{pin}" for name, state in states.items() if name not in used for pin in state["loaded"]]
+    half_used = [f"{name}/{pin}" for name in sorted(used) for pin in states[name]["tied"] + states[name]["open"]]
+    unclocked = [name for name, state in states.items() if not state["clocked"]]
+    scan = [name for name in sorted(spares) if re.match(r"sg13g2_sdf", cells[name][0])]
+    report.item("tied", not untied, f"{len(untied)} inputs of free spares not on their group's tie cells {untied[:5]}")
+    report.item("open", not loaded, f"{len(loaded)} outputs of free spares drive a load {loaded[:5]}")
     report.item("clocked", not unclocked, f"{len(unclocked)} spare flops off a clock net {unclocked[:5]}")
     report.item("unscanned", not scan, f"{len(scan)} spare scan flops {scan[:5]}")
+    if allow_used:
+        report.item("used", not half_used, f"{len(used)} spares in use, {len(states) - len(used)} free; "
+                    f"{len(half_used)} pins of spares in use still tied or open {half_used[:5]}")
+    else:
+        report.item("used", not used, f"{len(used)} spares in use in a layout that must have none {sorted(used)[:5]}")
     return report.failed
 
 
@@ -159,14 +181,15 @@ def main():
     parser.add_argument("--check", action="store_true", help="check reach, area, ties, outputs and clocks")
     parser.add_argument("--reach", type=float, default=250.0, help="um from any standard cell to a group")
     parser.add_argument("--share", type=float, default=0.01, help="largest share of standard-cell area")
+    parser.add_argument("--allow-used", action="store_true", help="the layout carries a metal-only change")
     args = parser.parse_args()
 
     pins, sizes = read_lef_pins(args.lef)
     cells, nets, clock_nets = read_def(args.def_file)
     if args.csv:
-        write_list(args.csv, cells, sizes)
+        write_list(args.csv, cells, sizes, used_spares(pin_states(cells, nets, clock_nets, pins)))
     if args.check:
-        sys.exit(1 if check(cells, nets, clock_nets, pins, sizes, args.reach, args.share) else 0)
+        sys.exit(1 if check(cells, nets, clock_nets, pins, sizes, args.reach, args.share, args.allow_used) else 0)
 
 
 if __name__ == "__main__":
