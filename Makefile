@@ -39,10 +39,12 @@ ECO_SOURCES := $(sort $(wildcard rtl/*.v rtl/*.vh tb/*.sv tb/*.vh)) design.json 
 ECO_METHOD ?= spares
 
 # Metal-only ECO: how far a spare may stand from where its gate wants to be,
-# and the longest wire that a spare gate drives before a spare buffer
-# repeats it
+# the longest wire that a spare gate drives before a spare buffer repeats
+# it, and the constraints' fanout limit, which a base net that the change
+# loads must keep
 export BICM_ECO_SPARE_REACH := 500
 export BICM_ECO_SPAN := 400
+export BICM_ECO_MAX_FANOUT := 8
 
 # With no patch set, an ECO would only rebuild the base, so its targets stop
 ifneq ($(filter eco-%,$(MAKECMDGOALS)),)

@@ -353,13 +353,74 @@ foreach name [dict keys $chosen] {
     }
 }
 
+# Fanout of the base nets that the change loads
+# A base net over BICM_ECO_MAX_FANOUT loads (the constraints' limit) gets
+# the nearest free spare buffer to the change's loads on it. Those loads
+# move behind the buffer, then the base loads nearest to it, until the net
+# is within the limit.
+set max_fanout $::env(BICM_ECO_MAX_FANOUT)
+set buffer_taken [dict create]
+set fanout_buffers {}
+set spare_insts [lmap name [dict keys $chosen] {dict get $chosen $name}]
+
+proc loads {net} {
+    set result {}
+    foreach iterm [$net getITerms] {
+        if {[$iterm isInputSignal]} { lappend result $iterm }
+    }
+    return $result
+}
+
+foreach net_name [lsort [dict keys $touched_nets]] {
+    if {[lsearch -exact $new_nets $net_name] >= 0 || [string match spare_g*_tie* $net_name]} continue
+    set net [$block findNet $net_name]
+    if {[llength [loads $net]] <= $max_fanout} continue
+    set moved {}
+    set sum_x 0
+    set sum_y 0
+    foreach iterm [loads $net] {
+        if {[lsearch -exact $spare_insts [$iterm getInst]] < 0} continue
+        lappend moved $iterm
+        lassign [centre [$iterm getInst]] x y
+        incr sum_x $x
+        incr sum_y $y
+    }
+    set point [list [expr {$sum_x / [llength $moved]}] [expr {$sum_y / [llength $moved]}]]
+    lassign [nearest_spare buf_2 $point [dict merge $taken $buffer_taken]] buffer distance
+    if {$buffer eq "NULL" || $distance > $reach} {
+        utl::error FLW 950 [format "spare ECO: no free buf_2 within %.0f um of (%.0f, %.0f) for the fanout of %s" \
+            [um $reach] [um [lindex $point 0]] [um [lindex $point 1]] $net_name]
+    }
+    dict set buffer_taken [$buffer getName] 1
+    set buffered [odb::dbNet_create $block eco_fanout[llength $fanout_buffers]]
+    lappend new_nets [$buffered getName]
+    join_pin $buffer A $net
+    join_pin $buffer X $buffered
+    lassign [centre $buffer] buffer_x buffer_y
+    set base_loads {}
+    foreach iterm [loads $net] {
+        if {[$iterm getInst] eq $buffer || [lsearch -exact $moved $iterm] >= 0} continue
+        lassign [centre [$iterm getInst]] x y
+        lappend base_loads [list [expr {abs($x - $buffer_x) + abs($y - $buffer_y)}] $iterm]
+    }
+    set excess [expr {[llength [loads $net]] - [llength $moved] - $max_fanout}]
+    foreach entry [lrange [lsort -integer -index 0 $base_loads] 0 [expr {$excess - 1}]] {
+        lappend moved [lindex $entry 1]
+    }
+    foreach iterm $moved {
+        set inst [$iterm getInst]
+        set pin [[$iterm getMTerm] getName]
+        join_pin $inst $pin $buffered
+    }
+    lappend fanout_buffers [list $net_name [$buffer getName] [llength $moved]]
+}
+
 # Repeaters on long nets
 # A spare logic gate has the drive of a size-1 cell, so a load farther than
 # BICM_ECO_SPAN from its driver is taken over by the nearest free spare
 # buffer to the point that far along the way, and so on to the load.
 set span [ord::microns_to_dbu $::env(BICM_ECO_SPAN)]
 set repeaters {}
-set buffer_taken [dict create]
 foreach name [dict keys $chosen] {
     set driver [dict get $chosen $name]
     set net [gate_net $name]
@@ -409,7 +470,7 @@ check_antennas -report_file $reports/drt_antennas.log
 
 # What changed, for the run record
 set changes [open $reports/eco_changes.txt w]
-puts $changes "spares used [expr {[dict size $chosen] + [llength $repeaters]}] of $spare_count"
+puts $changes "spares used [expr {[dict size $chosen] + [llength $repeaters] + [llength $fanout_buffers]}] of $spare_count"
 foreach gate $logic {
     set name [lindex $gate 0]
     set inst [dict get $chosen $name]
@@ -420,6 +481,10 @@ foreach gate $logic {
 foreach repeater $repeaters {
     lassign $repeater name buffer
     puts $changes "repeater on eco_$name: $buffer"
+}
+foreach fanout $fanout_buffers {
+    lassign $fanout net_name buffer count
+    puts $changes "fanout buffer on $net_name: $buffer, $count loads behind it"
 }
 set left [dict create]
 dict for {cell insts} $spares {
