@@ -211,15 +211,17 @@ signoff:
 	@echo "sign-off exit: bicm $$(cat $(CI_OUT)/signoff.rc), bicm_eco2 $$(cat $(CI_OUT)/signoff_eco.rc)"
 	@test $$(cat $(CI_OUT)/signoff.rc) -eq 0 -a $$(cat $(CI_OUT)/signoff_eco.rc) -eq 0
 
-# Pictures of the ECO: the whole block, and its new cells highlighted,
-# which needs the GUI's selection
+# Pictures of the ECO: the whole block, and the cells that it took or
+# added highlighted, which needs the GUI's selection
 ECO_IMAGE ?= $(ECO_BUILD)/layout.png
 ECO_CLOSEUP ?= $(ECO_BUILD)/layout_cells.png
+ECO_CLOSEUP_CELLS = $(if $(filter spares,$(ECO_METHOD)),$$(cat $(ECO_REPORTS)/eco_spares.txt),eco_*)
 .PHONY: eco-images
 eco-images: eco-gds
 	$(MAKE) --no-print-directory layout-image LAYOUT_DEF=$(ECO_FINAL_DEF) LAYOUT_IMAGE=$(ECO_IMAGE)
 	QT_QPA_PLATFORM=offscreen PLATFORM_DIR=$(PLATFORM_DIR) SRAM_DIR=$(SRAM_DIR) DEF_FILE=$(ECO_FINAL_DEF) \
-	    CLOSEUP_FILE=$(ECO_CLOSEUP) CLOSEUP_CELLS='eco_*' CLOSEUP_MARGIN=15 openroad -gui -no_init flow/closeup_image.tcl
+	    CLOSEUP_FILE=$(ECO_CLOSEUP) CLOSEUP_CELLS="$(ECO_CLOSEUP_CELLS)" CLOSEUP_MARGIN=15 CLOSEUP_WIDTH=1600 \
+	    openroad -gui -no_init flow/closeup_image.tcl
 
 # The ECO's hand-off views, and the project's own checks on the ECO
 # database, each held to signoff/pending like the base's

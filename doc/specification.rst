@@ -779,6 +779,64 @@ script finds a group by ``spare_g07_*`` and a cell type by
 ``spare_*_nand2_1_*``. ``make handoff`` writes the list of spares (name, cell,
 place, orientation and group) beside the views for the chip team.
 
+Metal-only ECO
+~~~~~~~~~~~~~~
+
+Revision 3 (ERROR_STATUS bit 3 and the new ID, see the interface
+description) is made on release 1.4's routed database by
+``flow/spare_eco.tcl``, from the spare cells alone. No cell is added,
+removed, moved or resized, so the base layers of release 1.4 serve
+revision 3 unchanged. The script holds the change as a list of gates of the
+spare types, each input named as a pin of a base register (the Q of
+``u_tables.ring_state[0]``, the D of ``u_tables.acc_rdata[3]``) or as
+another gate of the list. It finds the registers and the free spares by
+name, so it does not depend on where they stand.
+
+=====================================  =====  ====================================
+logic                                  gates  spare types
+=====================================  =====  ====================================
+engine wait (head and enables)         7      NAND2, NOR2, inverter
+ERROR_STATUS write with data bit 3     11     NAND2, NOR2, inverter
+bit 3's next state and register        3      AOI21, inverter, flop
+read of bit 3 and of ID bit 0          10     NAND2, NOR2, AOI21, inverter
+=====================================  =====  ====================================
+
+Each gate takes the free spare of its type nearest to the middle of the
+pins that it joins. A first pass places the gates in list order, and a
+second places them again with every neighbour known. A spare farther than
+500 um from where its gate wants to be stops the script with the type and
+distance, and is not replaced by a new cell. The reach is twice the
+lattice's, because the change needs ten NOR2 gates by the ring registers
+and a group holds four, so the third group used is about 400 um away.
+
+The script then lifts the spare's ties, joins its pins, and checks that no
+input of a used spare is still tied. A wire longer than 400 um from a
+spare gate gets a spare ``buf_2`` near the point 400 um along its way. A
+base net that the change loads beyond the constraints' fanout limit of 8
+gets a spare ``buf_2`` near the new loads, which takes them and the base
+loads nearest to it. Only the nets whose pins changed are routed again,
+from what is left of their wires, and new nets keep to Metal2 to Metal4.
+
+The read terms are ORed into the base's next state of ``acc_rdata[3]`` and
+``acc_rdata[0]``, which is 0 for both reads in revision 2. They also hold
+``ring_table`` low, as the RTL's read does. ``ring_reg`` and ``ring_table``
+are never both set, but only because both decode the same address, and an
+equivalence proof from any start state would have to find that. Without
+the term the proof found no relation between the registers in 540 s. The
+new register's output net carries the RTL's name,
+``u_tables.error_status[3]``.
+
+The new register is a spare ``sg13g2_dfrbpq_1`` on the core clock's
+ungated root, reset by the net that clears ``error_status[2:0]``. It is
+not scanned, so a scan test can neither load nor read it. A one-capture
+pattern then cannot test the logic that only feeds it (the engine wait,
+the write decode and the next state, 16 gates, two repeaters and the
+flop), about 110 stuck-at faults, or 0.014% of the block's 800,000 or so.
+That figure is counted from the gate list, not by a test-pattern tool.
+Its read through ``acc_rdata[3]`` is tested only with the register at its
+reset value of 0. The patched testbench's engine wait runs check that
+logic in simulation instead.
+
 Timing budgets
 --------------
 

@@ -32,6 +32,7 @@ puts "close-up of $patterns within [lmap value $area {format %.1f $value}] um"
 foreach pattern $patterns {
     select -type Inst -name $pattern -highlight 0
 }
-save_image -area $area -width 800 -display_option {Nets/Power false} -display_option {Nets/Ground false} \
+set width [expr {[info exists ::env(CLOSEUP_WIDTH)] ? $::env(CLOSEUP_WIDTH) : 800}]
+save_image -area $area -width $width -display_option {Nets/Power false} -display_option {Nets/Ground false} \
     -display_option {Nets/Signal false} -display_option {Nets/Clock false} $::env(CLOSEUP_FILE)
 exit

@@ -496,6 +496,15 @@ puts $changes "spares left by type: $left"
 puts $changes "nets with changed pins [dict size $touched_nets]: [lsort [dict keys $touched_nets]]"
 close $changes
 
+set used [open $reports/eco_spares.txt w]
+foreach name [dict keys $chosen] {
+    puts $used [[dict get $chosen $name] getName]
+}
+foreach entry [concat $repeaters $fanout_buffers] {
+    puts $used [lindex $entry 1]
+}
+close $used
+
 write_db $results/6_final.odb
 write_def $results/6_final.def
 write_verilog -remove_cells {sg13g2_fill_* sg13g2_decap_*} $results/6_final.v
