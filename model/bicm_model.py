@@ -8,9 +8,10 @@ DIRECTORY_WORDS = 144
 RING_NODE = 1
 
 # Revision of the block: 2 from release 1.3 on, 1 for releases 1.0 to 1.2.
-# Functions that take a revision use this one when given none.
+# Revision 3 is made as an ECO of release 1.4. Functions that take a
+# revision use REVISION when given none.
 REVISION = 2
-REVISIONS = (1, 2)
+REVISIONS = (1, 2, 3)
 POINT_ENTRIES = (1, 4, 16, 64, 8, 16)
 
 WORD_MASK = (1 << 64) - 1
@@ -578,15 +579,20 @@ ERROR_COUNT = 0x8002
 ID = 0x8003
 ALL_ENGINES = 0xF
 
+# ERROR_STATUS: bits 2:0 record the checks at the input, and from revision 3
+# bit 3 records the engine wait.
+STATUS_CHECKS = 0x7
+STATUS_WAIT = 0x8
+
 # A write and its response take seven ring cycles each, one transaction at a time.
 RING_CYCLES_PER_WRITE = 14
 
 # name, bits written or read, reset value (ID: the value read) by revision
 REGISTERS = {
-    ENGINE_ENABLE: ("ENGINE_ENABLE", 0xF, {1: 0xF, 2: 0x0}),
-    ERROR_STATUS: ("ERROR_STATUS", 0x7, {1: 0, 2: 0}),
-    ERROR_COUNT: ("ERROR_COUNT", 0xFFFF, {1: 0, 2: 0}),
-    ID: ("ID", 0xFFFFFFFF, {1: 0x42490001, 2: 0x42490002}),
+    ENGINE_ENABLE: ("ENGINE_ENABLE", 0xF, {1: 0xF, 2: 0x0, 3: 0x0}),
+    ERROR_STATUS: ("ERROR_STATUS", {1: 0x7, 2: 0x7, 3: 0xF}, {1: 0, 2: 0, 3: 0}),
+    ERROR_COUNT: ("ERROR_COUNT", 0xFFFF, {1: 0, 2: 0, 3: 0}),
+    ID: ("ID", 0xFFFFFFFF, {1: 0x42490001, 2: 0x42490002, 3: 0x42490003}),
 }
 
 
@@ -595,6 +601,25 @@ def revision_of(revision):
     if revision not in REVISIONS:
         raise ValueError("revision %r is not one of %s" % (revision, REVISIONS))
     return revision
+
+
+def register_bits(addr, revision=None):
+    """Bits of a register that can be written or read in a revision."""
+    bits = REGISTERS[addr][1]
+    return bits[revision_of(revision)] if isinstance(bits, dict) else bits
+
+
+def status_next(status, revision=None, error=0, wait=False, clear=0):
+    """ERROR_STATUS after one core cycle: the bits of an input error, the
+    engine wait of revision 3 (a first beat at the dispatcher while
+    ENGINE_ENABLE is 0) and a write of clear, whose ones clear their bits.
+    A bit that is set and cleared in the same cycle stays set. Earlier
+    revisions have no wait bit."""
+    revision = revision_of(revision)
+    set_bits = error & STATUS_CHECKS
+    if wait and revision >= 3:
+        set_bits |= STATUS_WAIT
+    return ((status & ~clear) | set_bits) & register_bits(ERROR_STATUS, revision)
 
 
 def register_resets(revision=None):
@@ -625,21 +650,27 @@ def boot_packets(image, revision=None, tables=True, enables=ALL_ENGINES):
             for addr, data in boot_writes(image, revision, tables, enables)]
 
 
-def apply_writes(writes, revision=None, image=None):
+def apply_writes(writes, revision=None, image=None, waiting=False):
     """The table words and registers after ring writes that follow a core
     reset. The table words start from image (the SRAMs are not reset) with
     every directory entry invalid, and the registers from their reset values.
-    No codewords are modelled, so the error registers stay 0. ID and the
-    addresses that are not decoded ignore writes."""
+    The only codeword modelled is one that waits at the dispatcher from the
+    start (waiting), which in revision 3 sets the wait bit of ERROR_STATUS
+    while ENGINE_ENABLE is 0, so the input's error bits and ERROR_COUNT stay 0.
+    ID and the addresses that are not decoded ignore writes."""
+    revision = revision_of(revision)
     words = dict(image or {})
     for mode in range(DIRECTORY_WORDS):
         words[mode] = words.get(mode, 0) & 0x7FFFFFFF
     registers = register_resets(revision)
     for addr, data in writes:
+        wait = waiting and registers[ENGINE_ENABLE] == 0
+        clear = data if addr == ERROR_STATUS else 0
+        registers[ERROR_STATUS] = status_next(registers[ERROR_STATUS], revision, wait=wait, clear=clear)
         if addr < TABLE_WORDS:
             words[addr] = data & 0xFFFFFFFF
         elif addr == ENGINE_ENABLE:
-            registers[addr] = data & REGISTERS[addr][1]
+            registers[addr] = data & register_bits(addr, revision)
     return words, registers
 
 

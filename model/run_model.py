@@ -114,10 +114,49 @@ def check_boot(image):
             _, registers = bm.apply_writes(writes[:-1], revision, stale)
             if registers[bm.ENGINE_ENABLE] != 0:
                 raise AssertionError("%s: an engine is enabled without the enable write" % name)
+        check_wait(image, revision, reload)
         counts[revision] = (len(writes), len(reload))
     if counts[2][0] != counts[1][0] + 1 or counts[2][1] != counts[1][1] + 1:
         raise AssertionError("revision 2 should add exactly one write to each load")
+    if counts[3] != counts[2]:
+        raise AssertionError("revision 3 should load as revision 2 does")
     return counts
+
+
+def check_wait(image, revision, reload):
+    """ERROR_STATUS of a revision: bits 2:0 as in revision 2, and the wait bit
+    of revision 3 for a codeword that waits through the directory reload."""
+    name = "revision %d" % revision
+    for status in range(16):
+        for error in range(8):
+            for clear in range(16):
+                for wait in (False, True):
+                    got = bm.status_next(status, revision, error, wait, clear)
+                    if got & bm.STATUS_CHECKS != ((status & ~clear) | error) & bm.STATUS_CHECKS:
+                        raise AssertionError("%s: bits 2:0 of ERROR_STATUS differ from revision 2" % name)
+                    if revision < 3 and got & bm.STATUS_WAIT:
+                        raise AssertionError("%s: ERROR_STATUS has a wait bit" % name)
+                    if revision >= 3 and wait and not got & bm.STATUS_WAIT:
+                        raise AssertionError("%s: a clear in the cycle of a wait cleared bit 3" % name)
+
+    # A first beat waits from the core reset until the enable write.
+    wait_bit = bm.STATUS_WAIT if revision >= 3 else 0
+    _, registers = bm.apply_writes(reload, revision, image, waiting=True)
+    if registers[bm.ERROR_STATUS] != wait_bit:
+        raise AssertionError("%s: ERROR_STATUS is 0x%x after a reload with a codeword waiting, 0x%x expected"
+                             % (name, registers[bm.ERROR_STATUS], wait_bit))
+    clear = (bm.ERROR_STATUS, bm.STATUS_WAIT)
+    if revision >= 2:
+        _, registers = bm.apply_writes(reload[:-1] + [clear], revision, image, waiting=True)
+        if registers[bm.ERROR_STATUS] != wait_bit:
+            raise AssertionError("%s: a clear while the codeword waits left ERROR_STATUS 0x%x"
+                                 % (name, registers[bm.ERROR_STATUS]))
+    _, registers = bm.apply_writes(reload + [clear], revision, image, waiting=True)
+    if registers[bm.ERROR_STATUS] != 0:
+        raise AssertionError("%s: the clear after the wait left ERROR_STATUS 0x%x"
+                             % (name, registers[bm.ERROR_STATUS]))
+    if registers[bm.ERROR_COUNT] != 0:
+        raise AssertionError("%s: the wait was counted" % name)
 
 
 def reference(seed):
