@@ -1,6 +1,7 @@
 #!/usr/bin/env python3
 """Write the testbench vectors in tests/cases/ from the reference model."""
 
+import argparse
 import os
 import random
 import sys
@@ -298,7 +299,12 @@ REVIEW_MIX = [
 ]
 
 
-def main():
+def main(argv=None):
+    parser = argparse.ArgumentParser(description=__doc__)
+    parser.add_argument("--revision", type=int, choices=model.REVISIONS, default=model.REVISION,
+                        help="block revision whose runs get vectors (default %(default)s)")
+    args = parser.parse_args(argv)
+
     rng = random.Random(20261223)
     tables = Tables(rng)
     main_pool = Pool("main", tables, rng)
@@ -494,6 +500,21 @@ def main():
     for lst in new_lists:
         assert mode_of(0, 0, 0) not in modes_of(lst) and mode_of(1, 1, 2) not in modes_of(lst)
     lists += new_lists
+
+    # Revision 3's engine wait run takes codewords of the pools as they are,
+    # so the vectors of the other runs do not change.
+    if args.revision >= 3:
+        engine_wait = List("engine_wait", main_pool)
+        engine_wait.frame(small[0], 40)
+        engine_wait.bad_frame(tuser(40, 5, 3, 1), 254, small[0]["beat_base"], ERROR_DIRECTORY)
+        for entry in small[1:3]:
+            engine_wait.frame(entry, 40)
+        engine_wait.restart_counts()
+        for entry in small[3:6]:
+            engine_wait.frame(entry, 40)
+        engine_wait.table_writes = tables.writes(modes_of(engine_wait), lengths=(1,), constellations=(3,))
+        assert mode_of(1, 5, 3) not in modes_of(engine_wait)
+        lists.append(engine_wait)
 
     os.makedirs(CASES, exist_ok=True)
     for pool in (main_pool, burst_pool, review_pool, sweep_pool):
