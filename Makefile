@@ -25,13 +25,16 @@ bench:
 # the build. The copy's stamp is removed before the copy is made again, so
 # that a copy left by a failed patch is never taken for a patched one. The
 # set is whatever the folder holds, so a patch deleted by mistake is not
-# noticed, though the message after patching names each one.
+# noticed, though the message after patching names each one. A *.json file
+# beside the patches renames bench runs of the copy's design file, where the
+# patched testbench adds tests (flow/eco_design.py).
 ECO_PATCH_DIR ?= eco
 ECO_PATCHES := $(sort $(wildcard $(ECO_PATCH_DIR)/*.patch))
+ECO_RUNS := $(sort $(wildcard $(ECO_PATCH_DIR)/*.json))
 ECO_BUILD := build/eco
 ECO_SRC := $(ECO_BUILD)/src
 ECO_DESIGN := $(ECO_BUILD)/design.json
-ECO_SOURCES := $(sort $(wildcard rtl/*.v rtl/*.vh tb/*.sv tb/*.vh)) design.json flow/eco_design.py $(ECO_PATCHES)
+ECO_SOURCES := $(sort $(wildcard rtl/*.v rtl/*.vh tb/*.sv tb/*.vh)) design.json flow/eco_design.py $(ECO_PATCHES) $(ECO_RUNS)
 
 # With no patch set, an ECO would only rebuild the base, so its targets stop
 ifneq ($(filter eco-%,$(MAKECMDGOALS)),)
@@ -51,7 +54,7 @@ $(ECO_BUILD)/stamps/sources.sha256: FORCE
 	    rm -rf $@ $(ECO_SRC) && mkdir -p $(ECO_SRC) && cp -r rtl tb $(ECO_SRC)/ && \
 	    for patch in $(ECO_PATCHES); do \
 	        patch -d $(ECO_SRC) -p1 -F0 -N --no-backup-if-mismatch -s < $$patch || { echo "$$patch does not apply"; rm -f $@.$$$$; exit 1; }; \
-	    done && $(PYTHON) flow/eco_design.py design.json $(ECO_SRC) $(ECO_DESIGN) && \
+	    done && $(PYTHON) flow/eco_design.py design.json $(ECO_SRC) $(ECO_DESIGN) $(ECO_RUNS) && \
 	    mv $@.$$$$ $@ && echo "$(ECO_SRC): patched with $(ECO_PATCHES)"; fi
 
 # Continuous integration: the sources' checks, the model, the flow as far as

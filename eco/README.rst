@@ -9,3 +9,9 @@ repository root (``a/rtl/...``, ``b/rtl/...``). The ECO targets apply every
 ``build/eco/src`` with ``patch -p1`` and no fuzz, and stop if the folder
 holds none. Between changes the folder is empty, and CI makes the ECO of
 the test patch set in ``tests/eco/`` instead.
+
+The sign-off takes at most twelve bench runs, and ``design.json`` has
+twelve, so a patched testbench adds its tests to runs that are already
+there. A ``*.json`` file here maps each such run of ``design.json`` to the
+run that replaces it in the copy's design file (``build/eco/design.json``),
+and the build stops if the run is not there.
