@@ -15,3 +15,9 @@ twelve, so a patched testbench adds its tests to runs that are already
 there. A ``*.json`` file here maps each such run of ``design.json`` to the
 run that replaces it in the copy's design file (``build/eco/design.json``),
 and the build stops if the run is not there.
+
+The set here is revision 3, which release 1.5 makes on the layout of
+release 1.4: ``ERROR_STATUS`` bit 3 records a codeword that waited with
+every engine disabled, and ``ID`` reads 0x42490003. ``rev3_bench.json``
+adds the engine wait test to the run of the reset values and the
+pre-enable test.

@@ -506,11 +506,12 @@ def main(argv=None):
     if args.revision >= 3:
         engine_wait = List("engine_wait", main_pool)
         engine_wait.frame(small[0], 40)
+        engine_wait.length_error(small[0], 40, 1)
         engine_wait.bad_frame(tuser(40, 5, 3, 1), 254, small[0]["beat_base"], ERROR_DIRECTORY)
         for entry in small[1:3]:
             engine_wait.frame(entry, 40)
         engine_wait.restart_counts()
-        for entry in small[3:6]:
+        for entry in small[3:7]:
             engine_wait.frame(entry, 40)
         engine_wait.table_writes = tables.writes(modes_of(engine_wait), lengths=(1,), constellations=(3,))
         assert mode_of(1, 5, 3) not in modes_of(engine_wait)
