@@ -3,9 +3,10 @@ BICM block interface
 
 This is what the block shows at its ports and registers. The design behind it
 is in the *BICM block specification*, and the figures of each mode are in
-*Modes*. The block described here is revision 2, which starts with every
-engine disabled. The few points where the earlier revision 1 differs are
-listed at the end, under Revision 1.
+*Modes*. The block described here is revision 3, which starts with every
+engine disabled and records in ``ERROR_STATUS`` that a codeword had to wait
+for the host to enable one. The few points where the earlier revisions 1
+and 2 differ are listed at the end, under Revisions.
 
 Ports
 -----
@@ -183,9 +184,10 @@ address           name           bits      access                  reset        
 0x0000 to 0x008F  directory      31, 25:0  read, write             bit 31 is 0  entry of mode m at address m
 0x0090 to 0x13FF  table words    31:0      read, write             not reset    group orders and points
 0x8000            ENGINE_ENABLE  3:0       read, write             0x0          bit N lets engine N take new codewords
-0x8001            ERROR_STATUS   2:0       read, write 1 to clear  0            sticky error bits
+0x8001            ERROR_STATUS   3:0       read, write 1 to clear  0            sticky error bits 2:0, engine wait
+                                                                                bit 3
 0x8002            ERROR_COUNT    15:0      read, any write clears  0            dropped codewords, saturating
-0x8003            ID             31:0      read only               0x42490002   block identifier, tells the revisions
+0x8003            ID             31:0      read only               0x42490003   block identifier, tells the revisions
                                                                                 apart
 other                                      read 0, writes ignored
 ================  =============  ========  ======================  ===========  ======================================
@@ -221,13 +223,14 @@ dispatcher, whatever ``ENGINE_ENABLE`` holds. With all four bits 0 a codeword
 that fails them is still taken in full and dropped. The first codeword that
 passes them waits for an engine. The input takes its first 3 beats (one in
 the register in front of the dispatcher and two in the skid buffer), then
-holds ``enc_tready`` low until an engine is enabled.
+holds ``enc_tready`` low until an engine is enabled. The wait sets bit 3 of
+``ERROR_STATUS``, as described under Engine wait.
 
 Errors
 ------
 
 A codeword that fails a check is taken in full at the encoder stream, does not
-reach an engine's output, adds 1 to ``ERROR_COUNT`` and sets exactly one bit
+reach an engine's output, adds 1 to ``ERROR_COUNT`` and sets one of bits 2:0
 of ``ERROR_STATUS``. The checks are made in the order of the table, and the
 first that fails is recorded.
 
@@ -251,6 +254,40 @@ dropped with bit 2 until the host writes its mode's directory word again.
 Such a codeword is dropped and counted even though no engine is enabled yet.
 Only a codeword that passes the directory check waits for ``ENGINE_ENABLE``.
 
+Engine wait
+-----------
+
+Bit 3 of ``ERROR_STATUS`` tells the host that a codeword had to wait because
+every engine was disabled, for example when a boot load left out the write of
+``ENGINE_ENABLE``. The bit is set at the rising edge of ``core_clk`` that ends
+any cycle in which the head of the dispatcher holds a first beat and
+``ENGINE_ENABLE`` reads 0. It reads 1 from the next cycle on. The head holds a
+first beat from the second cycle after the encoder port takes it, at the
+earliest, until the dispatcher starts to send the codeword. With every engine
+disabled and the input empty before it, the bit is therefore set at the second
+rising edge after the one that takes the beat. That is the edge at which a
+failing first beat would set its error bit, long before a ring read sent
+after the beat reaches the register.
+
+A write to ``ENGINE_ENABLE`` takes effect at the end of its own cycle. A first
+beat that reaches the head in that cycle still sees 0 and sets the bit, and
+one that reaches it in the next cycle goes straight to an engine and leaves
+the bit alone. In the same way, a first beat that reaches the head in the
+cycle of a write of 0 leaves on the old enables when one of their engines is
+free, and the bit stays clear although ``ENGINE_ENABLE`` reads 0 while that
+beat is sent. A codeword that fails the sideband or directory check is
+consumed at the input and never reaches the dispatcher, so it sets only its
+error bit.
+
+Once set, the bit stays set when the codeword leaves. The host clears it by
+writing 1 to bit 3, and the write leaves bits 2:0 alone, as a write of 1 to
+any of them leaves bit 3 alone. A wait in the same cycle as the clear leaves
+the bit set. A clear while a codeword is still waiting therefore has no
+effect, and the host clears the bit again once an engine is enabled. A core
+reset clears the bit also in the middle of a wait, because the waiting
+codeword is lost with the reset, and a ring reset alone leaves it as it is.
+``ERROR_COUNT`` counts dropped codewords only, so a wait is not counted.
+
 Requests that meet
 ------------------
 
@@ -268,7 +305,9 @@ one channel's codewords on several engines        Their cells interleave freely 
 a codeword whose count is still in flight         It waits at its first beat until the codeword of
                                                   its channel with that count has left.
 ``ENGINE_ENABLE`` write at a first beat           The order is free, and the codeword sees
-                                                  either the old or the new enables.
+                                                  either the old or the new enables. It sets
+                                                  ``ERROR_STATUS`` bit 3 only if it saw all four
+                                                  at 0.
 directory write at a first beat of its mode       The order is free, and the codeword sees the
                                                   valid bit either before or after the write.
 codeword after a core reset, before any write     Until its mode's directory word is written
@@ -279,6 +318,7 @@ of ``ENGINE_ENABLE``                              again it is dropped, as under 
 ring command while the core is in reset           It waits in the node and is done when the core
                                                   reset has ended.
 error and clear of the same status bit            The bit stays set.
+engine wait and clear of ``ERROR_STATUS`` bit 3   The bit stays set.
 drop and write of ``ERROR_COUNT``                 The count is 1.
 ================================================  =================================================
 
@@ -343,25 +383,32 @@ runs, and may change them only with the clock stopped. The netlist can't
 show this rule, so the sign-off configuration lists the reset crossings of
 ``shift`` mode on this reason alone.
 
-Revision 1
-----------
+Revisions
+---------
 
-Release 1.3 delivered revision 2 as an ECO of the release 1.2 layout, and
-releases 1.0 to 1.2 are revision 1. Revision 1 starts with every engine
-enabled, and it differs from revision 2 only in these points:
+Release 1.5 delivers revision 3 as a metal-only ECO of the release 1.4
+layout. Releases 1.3 and 1.4 are revision 2, which release 1.3 delivered as
+an ECO of the release 1.2 layout, and releases 1.0 to 1.2 are revision 1.
+Revision 1 starts with every engine enabled, and revision 2 has no engine
+wait bit. The revisions differ only in these points:
 
-==============================================  ============================  ============================
-item                                            revision 1                    revision 2
-==============================================  ============================  ============================
-``ENGINE_ENABLE`` after a core reset, alone     0xF                           0x0
-or with the ring reset
-``ID``                                          0x42490001                    0x42490002
-boot load                                       tables, then directory        tables, directory, then
-                                                                              ``ENGINE_ENABLE`` (one word,
-                                                                              14 ring cycles more)
-codeword that passes the directory check        an engine takes it            it waits with 3 beats taken
-before ``ENGINE_ENABLE`` is written                                           until an engine is enabled
-==============================================  ============================  ============================
+==========================  =================  =======================  =====================
+item                        revision 1         revision 2               revision 3
+==========================  =================  =======================  =====================
+``ENGINE_ENABLE`` after a   0xF                0x0                      0x0
+core reset, alone or with
+the ring reset
+``ID``                      0x42490001         0x42490002               0x42490003
+boot load                   tables, then       tables, directory, then  as revision 2
+                            directory          ``ENGINE_ENABLE`` (one
+                                               word, 14 ring cycles
+                                               more)
+codeword that passes the    an engine takes    it waits with 3 beats    as revision 2
+directory check before      it                 taken until an engine
+``ENGINE_ENABLE`` is                           is enabled
+written
+``ERROR_STATUS`` bit 3      reads 0            reads 0                  set by an engine wait
+==========================  =================  =======================  =====================
 
 The drop of a codeword that arrives after a core reset before its directory
-word is written is the same in both.
+word is written is the same in all three.
