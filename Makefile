@@ -218,13 +218,22 @@ signoff:
 # added highlighted, which needs the GUI's selection
 ECO_IMAGE ?= $(ECO_BUILD)/layout.png
 ECO_CLOSEUP ?= $(ECO_BUILD)/layout_cells.png
-ECO_CLOSEUP_CELLS = $(if $(filter spares,$(ECO_METHOD)),$$(cat $(ECO_REPORTS)/eco_spares.txt),eco_*)
+# A metal-only change shows each of the two spare groups that gave it most
+# cells (ECO_BUILD/layout_cells_spare_gNN.png), with the cells that it took
+# highlighted.
 .PHONY: eco-images
 eco-images: eco-gds
 	$(MAKE) --no-print-directory layout-image LAYOUT_DEF=$(ECO_FINAL_DEF) LAYOUT_IMAGE=$(ECO_IMAGE)
+ifeq ($(ECO_METHOD),spares)
+	for group in $$(grep -o '^spare_g[0-9]*' $(ECO_REPORTS)/eco_spares.txt | sort | uniq -c | sort -k1,1nr -k2 | head -n 2 | awk '{print $$2}'); do \
+	    QT_QPA_PLATFORM=offscreen PLATFORM_DIR=$(PLATFORM_DIR) SRAM_DIR=$(SRAM_DIR) DEF_FILE=$(ECO_FINAL_DEF) \
+	        CLOSEUP_FILE=$(ECO_BUILD)/layout_cells_$$group.png CLOSEUP_CELLS="$$(cat $(ECO_REPORTS)/eco_spares.txt)" \
+	        CLOSEUP_AREA_CELLS="$${group}_*" CLOSEUP_MARGIN=10 openroad -gui -no_init flow/closeup_image.tcl || exit 1; \
+	done
+else
 	QT_QPA_PLATFORM=offscreen PLATFORM_DIR=$(PLATFORM_DIR) SRAM_DIR=$(SRAM_DIR) DEF_FILE=$(ECO_FINAL_DEF) \
-	    CLOSEUP_FILE=$(ECO_CLOSEUP) CLOSEUP_CELLS="$(ECO_CLOSEUP_CELLS)" CLOSEUP_MARGIN=15 CLOSEUP_WIDTH=1600 \
-	    openroad -gui -no_init flow/closeup_image.tcl
+	    CLOSEUP_FILE=$(ECO_CLOSEUP) CLOSEUP_CELLS='eco_*' CLOSEUP_MARGIN=15 openroad -gui -no_init flow/closeup_image.tcl
+endif
 
 # The ECO's hand-off views, and the project's own checks on the ECO
 # database, each held to signoff/pending like the base's

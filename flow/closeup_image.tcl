@@ -1,10 +1,14 @@
 # Close-up of the cells that match CLOSEUP_CELLS, highlighted, with
-# CLOSEUP_MARGIN um round them. Selection needs the GUI, so this runs in
+# CLOSEUP_MARGIN um round them, or round those of CLOSEUP_AREA_CELLS. Selection needs the GUI, so this runs in
 # openroad -gui.
 
 source [file join [file dirname [info script]] read_layout.tcl]
 set block [ord::get_db_block]
 set patterns $::env(CLOSEUP_CELLS)
+set area_patterns $patterns
+if {[info exists ::env(CLOSEUP_AREA_CELLS)] && $::env(CLOSEUP_AREA_CELLS) ne ""} {
+    set area_patterns $::env(CLOSEUP_AREA_CELLS)
+}
 
 set units [$block getDbUnitsPerMicron]
 set x_low inf
@@ -13,7 +17,7 @@ set x_high -inf
 set y_high -inf
 foreach inst [$block getInsts] {
     set name [$inst getName]
-    if {![llength [lmap pattern $patterns {if {[string match $pattern $name]} {set pattern} else continue}]]} {
+    if {![llength [lmap pattern $area_patterns {if {[string match $pattern $name]} {set pattern} else continue}]]} {
         continue
     }
     set box [$inst getBBox]
@@ -23,12 +27,12 @@ foreach inst [$block getInsts] {
     set y_high [expr {max($y_high, [$box yMax])}]
 }
 if {$x_low eq "inf"} {
-    error "no cell matches $patterns"
+    error "no cell matches $area_patterns"
 }
 set margin [expr {$::env(CLOSEUP_MARGIN) * $units}]
 set area [lmap value [list [expr {$x_low - $margin}] [expr {$y_low - $margin}] \
                           [expr {$x_high + $margin}] [expr {$y_high + $margin}]] {expr {double($value) / $units}}]
-puts "close-up of $patterns within [lmap value $area {format %.1f $value}] um"
+puts "close-up of $area_patterns within [lmap value $area {format %.1f $value}] um"
 foreach pattern $patterns {
     select -type Inst -name $pattern -highlight 0
 }
