@@ -262,6 +262,17 @@ include tools/eco.mk
 STDCELL_LEF := $(PLATFORM_DIR)/lef/sg13g2_stdcell.lef
 handoff: $(HANDOFF_DIR)/spare_cells.csv
 
+# The release is revision 3, so make handoff also writes its views and
+# spare list from the ECO database, into build/eco/handoff
+ifeq ($(HANDOFF_DIR),build/handoff)
+ifneq ($(ECO_PATCHES),)
+.PHONY: release-views
+handoff: release-views
+release-views:
+	$(MAKE) --no-print-directory eco-handoff
+endif
+endif
+
 HANDOFF_DEF ?= $(FINAL_DEF)
 $(HANDOFF_DIR)/spare_cells.csv: $(HANDOFF_GDS) flow/spare_cells.py
 	@mkdir -p $(@D)
