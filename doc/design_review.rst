@@ -501,3 +501,140 @@ same at depths three and four), the strips on the right side of both SRAM
 types, on row edges, clear of keep-outs, macros and each other, every
 capture flop inside its strip in the final layout, and the trim guard right
 in both directions of shift, in its units and with no paths at a corner.
+
+Fifth review: revision 3 as a metal-only ECO
+--------------------------------------------
+
+Revision 3 adds ``ERROR_STATUS`` bit 3 (engine wait) and ID 0x42490003 to
+release 1.4's routed layout, wired from 37 of its 1,680 spare logic cells
+(31 gates, 2 repeaters and 4 fanout buffers). A reviewer who had no part in
+the change read the interface text, the RTL and testbench patches and the
+ECO script, and worked cases through the routed ECO netlist and database.
+The ECO netlist was proven equal to the patched RTL in 22 s, the fast and
+slow corners were timed again on the ECO's own extraction, the spare list
+was written from the ECO's DEF with the project's spare script, and the
+patched testbench was run on the patched RTL and on altered copies of it.
+All 12 bench runs pass on revision 3. Findings E1 to E4 follow.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 8 40 32 25
+
+   * - id
+     - severity
+     - failing case
+     - fix
+     - covered by
+   * - E1
+     - low
+     - The repeater step takes the free ``buf_2`` nearest to the point
+       400 um along the way, but accepts it anywhere within the 500 um
+       reach of that point. On ``eco_any_enabled`` the nand2_1 at
+       (1518, 459) feeds the NOR2 at (1331, 932), 660 um away. The point
+       lies near (1405, 746), and the buffer taken
+       (``spare_g04_buf_2_0`` at (1326, 935)) is 268 um from it and 8 um
+       from the load. The routed net is 669 um long on the nand2_1 and
+       9 um on the buffer. ``eco_head_waiting`` is the same case: 527 um
+       on a nor2_1 and 13 um behind ``spare_g33_buf_2_0``. Both buffers
+       add a stage and drive almost nothing, and the rule of *BICM block
+       specification*, section Metal-only ECO (a ``buf_2`` near the point
+       400 um along) does not hold. No limit fails: the slow slews at
+       the buffers' inputs are 0.93 and 1.23 ns against the library's
+       2.51 ns, and setup into the new register has 4.7 ns.
+     - Take a repeater only if it leaves its driver with at most the span
+       of wire (or within a short distance of the point), and stop with
+       FLW 949 otherwise. Failing that, the specification should say that
+       a spare gate may drive up to the span plus the reach.
+     - Not covered. The script checks neither where a repeater stands nor
+       the length that a spare gate drives.
+   * - E2
+     - low
+     - The bench never reads bit 3 after a write with data bit 3 set to
+       another register while no codeword waits, so it cannot tell
+       whether the clear decodes address 1. RTL altered to clear bit 3 on
+       any register write with data bit 3 (``ring_wr_reg`` in place of
+       ``status_write``) passes all 12 bench runs. The ring run already
+       holds the case: its 3,000-cycle hold with every engine disabled
+       sets bit 3, and it then writes 0x8 and 0xF to ``ENGINE_ENABLE``, but
+       it never reads ``ERROR_STATUS`` again. With a check of bit 3 added
+       after the write of 0xF, revision 3 passes and the altered RTL fails
+       (read 0x00000000, expected 0x00000008).
+     - Add the wait to the ring run's expected status and check
+       ``ERROR_STATUS`` after its last ``ENGINE_ENABLE`` write. The engine
+       wait run should also write ``ERROR_COUNT`` with bit 3 set while the
+       bit is set. The gates need nothing, because they are proven equal
+       to the RTL, which decodes address 1.
+     - ``test=ring`` with the added check (passes on revision 3, fails on
+       the altered RTL).
+   * - E3
+     - low
+     - *BICM block interface*, section Engine wait, says that a first
+       beat reaching the head in the cycle of a write of 0 "leaves on the
+       old enables when one of their engines is free, and the bit stays
+       clear". That holds
+       only if an enabled engine can take it in that very cycle. With
+       ``ENGINE_ENABLE`` at 0x1 and engine 0 still claimed or holding two
+       tags, the beat cannot start in the write's cycle. In the next cycle
+       the enables read 0, ``engine_wait`` is high and the bit is set,
+       and the codeword waits for the next enable write. It does not wait
+       for engine 0 on the old enables.
+     - Say "if one of their engines can take it in that cycle, and
+       otherwise it waits from the next cycle and sets the bit".
+     - None needed. The sentence follows the RTL once corrected, and
+       ``test=engine_wait`` covers the case with a free engine.
+   * - E4
+     - minor
+     - *BICM block specification*, section Metal-only ECO, says that the
+       new register is reset by the net that clears ``error_status[2:0]``.
+       Bits 0 and 1 sit on one branch of the core reset tree and bit 2 on
+       another. The flop is on the branch of bits 0 and 1, which is the
+       one that the script names (the reset pin of ``error_status[0]``).
+       Both branches come from the same mux after
+       ``u_core_rst_sync.stage2_q``, so only the text is wrong.
+     - Say "the reset net of ``error_status[0]``, a branch of the core
+       reset tree".
+     - None needed.
+
+The review found these cases sound. Every used spare has all of its
+inputs on logic and its output loaded, and every free spare is still tied
+with an open output. This was read from the ECO netlist and confirmed by
+the spare check of the ECO's DEF (37 in use, 1,643 free, no pin of a used
+spare tied or open). The new flop's reset pin was traced through 12
+buffers to the reset mux behind ``u_core_rst_sync.stage2_q``, and its tie
+to ``tiehi`` is gone. At the fast corner every fan-in register of the new
+paths is on the ungated root, as are the new flop and ``acc_rdata[0]``
+and ``acc_rdata[3]``. The worst hold into the new flop is its own loop
+(+0.161 ns, on a clock path that launch and capture share to the last
+buffer, so the sign-off's derate cannot take it below 0.1 ns). Every other
+new path holds with at least +0.45 ns, and the base paths through the
+loads that moved behind fanout buffers hold with at least +0.467 ns. Both
+corners' worst slacks are those of release 1.4 (+0.967 ns setup at slow,
++0.137 ns hold at fast).
+
+Written out, the gate list gives
+``wait_next = rx_valid & rx_first & !sending & (engine_enable == 0) |
+error_status[3] & !(state == ISSUE & ring_write_q & ring_reg &
+addr[1:0] == 1 & wdata[3])``. It adds
+``state == RESULT & ring_reg & !ring_table & addr[1:0] == 1 &
+error_status[3]`` to ``acc_rdata[3]`` and the same term for address 3,
+without the register, to ``acc_rdata[0]``. This is the patched RTL, and
+the equivalence proof agrees. A set and a clear in the same cycle leave
+the bit set in both. A core reset clears it in both, and the bench reads
+0 in the first core cycles after a reset in a wait. RTL altered to let
+the clear win also passes the bench, but no port can tell the two apart.
+Only an ``ENGINE_ENABLE`` write or a core reset ends a wait, and ring
+commands do not overlap, so a wait in the clear's cycle goes on into the
+next and sets the bit again before any read. The interface's set cycle,
+its enable-write cases and the unchanged bits 2:0 and ``ERROR_COUNT``
+match the patch. The bench's engine wait run measures them to the cycle
+(waits of 55, 1, 0 and 0 cycles), and it fails on RTL that sets the bit
+one cycle late, ignores ``sending`` or clears it by data bit 2. The
+fanout buffers take the new loads and three base loads
+(``u_tables._05061_`` from ``ring_state[0]``, the scan input of
+``div_operand_q[4]`` from ``ring_state[1]`` and ``u_tables._05175_``
+from ``ring_table``). They keep function and leave each base net at 8
+loads or fewer. The spare list written from the ECO's DEF leaves out
+exactly the 37 spares named in the ECO's list of used spares, and keeps
+the other 2,123 as in the release 1.4 list. The ECO's hand-off folder had
+not been built, so its list and the revision 3 views that the sign-off
+configuration compares were not checked.
