@@ -273,9 +273,11 @@ A write to ``ENGINE_ENABLE`` takes effect at the end of its own cycle. A first
 beat that reaches the head in that cycle still sees 0 and sets the bit, and
 one that reaches it in the next cycle goes straight to an engine and leaves
 the bit alone. In the same way, a first beat that reaches the head in the
-cycle of a write of 0 leaves on the old enables when one of their engines is
-free, and the bit stays clear although ``ENGINE_ENABLE`` reads 0 while that
-beat is sent. A codeword that fails the sideband or directory check is
+cycle of a write of 0 leaves on the old enables if one of their engines can
+take it in that cycle, and the bit stays clear although ``ENGINE_ENABLE``
+reads 0 while that beat is sent. If no engine can take it then (with
+``ENGINE_ENABLE`` at 0x1 and engine 0 busy, say), it waits from the next
+cycle, sets the bit, and leaves only after the next write of the enables. A codeword that fails the sideband or directory check is
 consumed at the input and never reaches the dispatcher, so it sets only its
 error bit.
 

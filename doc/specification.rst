@@ -811,10 +811,14 @@ and a group holds four, so the third group used is about 400 um away.
 
 The script then lifts the spare's ties, joins its pins, and checks that no
 input of a used spare is still tied. A wire longer than 400 um from a
-spare gate gets a spare ``buf_2`` near the point 400 um along its way. A
-base net that the change loads beyond the constraints' fanout limit of 8
-gets a spare ``buf_2`` near the new loads, which takes them and the base
-loads nearest to it. Only the nets whose pins changed are routed again,
+spare gate gets the free ``buf_2`` nearest to the point 400 um along its
+way, within the 500 um reach. There is one buffer a group, so that buffer
+can stand by the load instead. In revision 3 it did on both repeated nets,
+and a NOR2 and a NAND2 drive 527 and 669 um of wire (slews of 1.23 and
+0.93 ns at slow, against the library's 2.51 ns). A base net that the
+change loads beyond the constraints' fanout limit of 8 gets a spare
+``buf_2`` near the new loads, which takes them and the base loads nearest
+to it. Only the nets whose pins changed are routed again,
 from what is left of their wires, and new nets keep to Metal2 to Metal4.
 
 The read terms are ORed into the base's next state of ``acc_rdata[3]`` and
@@ -827,7 +831,8 @@ new register's output net carries the RTL's name,
 ``u_tables.error_status[3]``.
 
 The new register is a spare ``sg13g2_dfrbpq_1`` on the core clock's
-ungated root, reset by the net that clears ``error_status[2:0]``. It is
+ungated root, reset by the reset net of ``error_status[0]``, a branch of
+the core reset tree. It is
 not scanned, so a scan test can neither load nor read it. A one-capture
 pattern then cannot test the logic that only feeds it (the engine wait,
 the write decode and the next state, 16 gates, two repeaters and the

@@ -1,4 +1,4 @@
-Revision 3's testbench: the engine wait run, the wait bit in the pre-enable run's expected status, and ID 0x42490003.
+Revision 3's testbench: the engine wait run, the wait bit in the pre-enable run's expected status, the wait bit kept through writes of data bit 3 to ENGINE_ENABLE in the ring run, and ID 0x42490003.
 
 --- a/tb/bicm_tb.sv
 +++ b/tb/bicm_tb.sv
@@ -44,7 +44,18 @@ Revision 3's testbench: the engine wait run, the wait bit in the pre-enable run'
      ring_write(ERROR_COUNT, 32'd1);
      ring_expect(ERROR_COUNT, 32'd0);
    endtask
-@@ -1703,7 +1705,8 @@
+@@ -1228,6 +1230,10 @@
+     wait_frames_done(frame_count);
+     ring_write(ENGINE_ENABLE, 32'h0000_000F);
+     engine_mask = 4'hF;
++    // The hold set ERROR_STATUS bit 3, and writes with data bit 3 to
++    // another register must leave it.
++    status_expected = status_expected | STATUS_WAIT;
++    ring_expect(ERROR_STATUS, {28'd0, STATUS_WAIT}, {28'd0, STATUS_WAIT});
+     for (int i = 0; i < table_count; i++)
+       ring_expect(table_addr[i], table_data[i]);
+   endtask
+@@ -1703,7 +1709,8 @@
    // beat. The block takes only the beats that its input holds (the skid
    // buffer's two and the first beat in front of the dispatcher), then
    // enc_tready stays low, no cell leaves, and nothing is dropped or counted
@@ -54,7 +65,7 @@ Revision 3's testbench: the engine wait run, the wait bit in the pre-enable run'
    localparam int HELD_BEATS = 3;
    localparam int HOLD_CYCLES = 2000;
  
-@@ -1727,6 +1730,7 @@
+@@ -1727,6 +1734,7 @@
                      frame_text(f), when));
      check(cells == 0, $sformatf("cells left in %0d cycles %s with no engine enabled", cells, when));
      ring_expect(ENGINE_ENABLE, {28'd0, ENABLE_RESET});
@@ -62,7 +73,7 @@ Revision 3's testbench: the engine wait run, the wait bit in the pre-enable run'
      check_errors();
      check(frame_taken[f] == taken && frame_state[f] == SENDING,
            $sformatf("%s went on %s before ENGINE_ENABLE was written", frame_text(f), when));
-@@ -1809,6 +1813,242 @@
+@@ -1809,6 +1817,242 @@
      check_errors();
    endtask
  
@@ -305,7 +316,7 @@ Revision 3's testbench: the engine wait run, the wait bit in the pre-enable run'
    initial begin
      string tests;
      string names [$];
-@@ -1857,6 +2097,7 @@
+@@ -1857,6 +2101,7 @@
          "wide_tail": run_wide_tail();
          "reset_values": run_reset_values();
          "pre_enable": run_pre_enable();
