@@ -541,12 +541,13 @@ All 12 bench runs pass on revision 3. Findings E1 to E4 follow.
        400 um along) does not hold. No limit fails: the slow slews at
        the buffers' inputs are 0.93 and 1.23 ns against the library's
        2.51 ns, and setup into the new register has 4.7 ns.
-     - Take a repeater only if it leaves its driver with at most the span
-       of wire (or within a short distance of the point), and stop with
-       FLW 949 otherwise. Failing that, the specification should say that
-       a spare gate may drive up to the span plus the reach.
-     - Not covered. The script checks neither where a repeater stands nor
-       the length that a spare gate drives.
+     - The script is unchanged. The specification (section Metal-only
+       ECO) now says that the buffer can stand by its load, and gives the
+       two nets with their wire lengths and slews. A rule that takes a
+       buffer only near the point would stop on these nets, since each
+       group holds one buffer.
+     - The sign-off's electrical check (slews at every corner), run r46.
+       Listed as a weakness.
    * - E2
      - low
      - The bench never reads bit 3 after a write with data bit 3 set to
@@ -559,13 +560,12 @@ All 12 bench runs pass on revision 3. Findings E1 to E4 follow.
        it never reads ``ERROR_STATUS`` again. With a check of bit 3 added
        after the write of 0xF, revision 3 passes and the altered RTL fails
        (read 0x00000000, expected 0x00000008).
-     - Add the wait to the ring run's expected status and check
-       ``ERROR_STATUS`` after its last ``ENGINE_ENABLE`` write. The engine
-       wait run should also write ``ERROR_COUNT`` with bit 3 set while the
-       bit is set. The gates need nothing, because they are proven equal
-       to the RTL, which decodes address 1.
-     - ``test=ring`` with the added check (passes on revision 3, fails on
-       the altered RTL).
+     - The ring run of revision 3's bench now reads bit 3 after its last
+       ``ENGINE_ENABLE`` write. A write of ``ERROR_COUNT`` with bit 3 set
+       during a wait was not added. The gates need nothing, because they
+       are proven equal to the RTL, which decodes address 1.
+     - ``test=ring``, which passes on revision 3 and fails on the altered
+       RTL (run r46).
    * - E3
      - low
      - *BICM block interface*, section Engine wait, says that a first
@@ -578,10 +578,9 @@ All 12 bench runs pass on revision 3. Findings E1 to E4 follow.
        the enables read 0, ``engine_wait`` is high and the bit is set,
        and the codeword waits for the next enable write. It does not wait
        for engine 0 on the old enables.
-     - Say "if one of their engines can take it in that cycle, and
-       otherwise it waits from the next cycle and sets the bit".
-     - None needed. The sentence follows the RTL once corrected, and
-       ``test=engine_wait`` covers the case with a free engine.
+     - The sentence now says so, with that example.
+     - ``test=engine_wait`` covers the case with a free engine. The case
+       with a busy engine is not run.
    * - E4
      - minor
      - *BICM block specification*, section Metal-only ECO, says that the
@@ -591,8 +590,8 @@ All 12 bench runs pass on revision 3. Findings E1 to E4 follow.
        one that the script names (the reset pin of ``error_status[0]``).
        Both branches come from the same mux after
        ``u_core_rst_sync.stage2_q``, so only the text is wrong.
-     - Say "the reset net of ``error_status[0]``, a branch of the core
-       reset tree".
+     - The text now names the reset net of ``error_status[0]``, a branch
+       of the core reset tree.
      - None needed.
 
 The review found these cases sound. Every used spare has all of its
