@@ -21,7 +21,7 @@ endef
 
 .PHONY: handoff
 handoff: $(addprefix $(HANDOFF_DIR)/,$(HANDOFF_FILES))
-	@ls -l $^
+	@ls -l $(filter $(HANDOFF_DIR)/%,$^)
 
 # The final database is written along with the GDS
 $(RESULTS)/6_final.odb: $(FINAL_GDS)
