@@ -301,7 +301,7 @@ cell, with every input tied low (the flops' reset high) through the group's
 own tie cells. Their names start with ``spare_g`` and the group number
 (``spare_g07_nand2_1_0``), and ``spare_cells.csv`` lists them. A spare flop
 is not on a scan chain. The specification's Floorplan section gives where
-the groups stand and why. Revision 3 took 37 spare cells from eight groups
+the groups stand and why. Revision 3 took 37 spare cells from seven groups
 (section Metal-only ECO there), and the list in ``views/rev3`` leaves them
 out. 1,643 logic spares are left.
 
