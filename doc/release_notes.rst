@@ -4,8 +4,9 @@ BICM release notes
 A release of ``bicm`` is a layout signed off from a clean checkout of one
 commit. The repository carries no tags, so a release is named by its
 commit, here and in the run records. Releases 1.0 to 1.2 are revision 1 of
-the block and releases 1.3 and 1.4 are revision 2, which differs in two registers
-(*BICM block interface*, section Registers and tables).
+the block, releases 1.3 and 1.4 are revision 2, which differs in two registers,
+and release 1.5 is revision 3, which adds a status bit and a new ID
+(*BICM block interface*, section Revisions).
 
 To build a release again, clone the repository, check out its commit and
 run ``make signoff`` there (release 1.3 has a second half, given in its
@@ -13,6 +14,44 @@ section). The run must give the figures of the release's run record. Note
 that for releases 1.1 to 1.3 the README at the release's commit still
 describes the release before it, because each release section was written
 after its commit.
+
+Release 1.5
+-----------
+
+Release 1.5 is commit cc2b47e, signed off in run r46. It is revision 3,
+made as a metal-only ECO on release 1.4's routed layout: ``make signoff``
+builds release 1.4 from the sources, then wires revision 3 on it from
+the layout's spare cells and signs off both (``signoff/bicm_eco2.toml``
+for revision 3).
+
+* Function. ``ERROR_STATUS`` bit 3 (engine wait) is set when a first beat
+  that passed the sideband and directory checks waits at the dispatcher
+  while ``ENGINE_ENABLE`` is 0. It is sticky, cleared by writing 1, a new
+  wait wins over a clear, a core reset clears it and ``ERROR_COUNT`` does
+  not count it. ID reads 0x42490003. ``eco/`` holds the RTL and
+  testbench patches. The model takes revision 3 as an option, and
+  ``tests/gen_cases.py --revision 3`` writes the engine wait run's list.
+* Layout. ``flow/spare_eco.tcl`` builds the change from 37 spare cells
+  (31 gates, two repeaters and four fanout buffers) found by name, takes
+  their ties off and routes the 84 nets whose pins changed. No cell is
+  added, removed, moved or resized, and the sign-off's ``frozen`` check
+  holds placement and base layers to release 1.4's. 1,643 logic spares
+  are left, and ``views/rev3/spare_cells.csv`` lists them.
+* The new register is an unscanned spare flop on the core clock's ungated
+  root, reset by the core reset. About 110 stuck-at faults of the logic
+  that feeds it cannot be tested by a one-capture scan pattern
+  (specification, section Metal-only ECO).
+* CI makes this ECO on the base that it routes, besides the netlist ECO
+  of ``tests/eco``, and proves both routed netlists equal to their
+  patched RTL.
+
+Both sign-offs passed in one ``make signoff`` (run r46): setup at slow
++0.784 ns and hold at fast +0.115 ns, as in release 1.4, latest register
+2.995 ns, 22 of 22 schedule groups, DRC 0, LVS clean, IR drop 0.11%, and
+the four ``frozen`` goals at 0. The run went on in its clone after a make
+fault in the hand-off listing, with every stage's inputs unchanged (run
+r46 says how). CI (``.ci/run`` from a clean clone with an empty HOME)
+passed at 41016b4 in 22 minutes and at 3a4152c in 23, with both ECOs.
 
 Release 1.4
 -----------

@@ -87,3 +87,147 @@ altered RTL the bench fails:
 The repeaters stood by their loads, not 400 um along their nets, because
 each group holds one buffer (E1), and the specification now says so. The
 interface and specification texts were corrected for E3 and E4.
+
+Other checks of the script were seen to fail once. With the reach cut to
+150 um it stops before changing anything:
+
+.. code-block:: text
+
+   [ERROR FLW-0945] spare ECO: no free nor2_1 within 150 um of gate head_waiting at (698, 1370), nearest free at 201 um
+
+The spare check passes a layout with spares in use only with
+``--allow-used``, and then fails a used spare left with a tied input (one
+input of ``spare_g04_a21oi_1_1`` put back on its tie in a copy of the DEF):
+
+.. code-block:: text
+
+   FAIL used: 37 spares in use, 1643 free; 2 pins of spares in use still tied or open ['spare_g04_a21oi_1_1/B1', 'spare_g04_nor2_1_3/Y']
+
+The run
+-------
+
+In a clean clone of a3f620e, ``make signoff SIGNOFF_FLAGS="--record -j
+12"`` built release 1.4 and revision 3 and their views, then stopped at
+the listing after ``make handoff``, which could not list the phony
+prerequisite that brings in revision 3's views (a make fault, 19 minutes
+in). The listing was mended in a3e6a46, the clone was brought to cc2b47e,
+and ``make signoff`` ran again in it. Every stage found its inputs'
+content unchanged and was not redone, so the layouts are those that the
+clean clone built. The rest took 116 minutes: the whole sign-off of
+``bicm``, the project's checks on it, revision 3's sign-off, and the
+project's checks on the ECO database.
+
+.. code-block:: text
+
+   PASS  drc          3 of 3 items passed, 2978 s
+   SIGNOFF PASS bicm: 29 passed; not applicable: lock, frozen, levels, faults, record
+   ...
+   PASS  mutants      2 of 2 items passed, 2028 s
+   PASS  frozen       9 of 9 items passed, 2052 s
+   PASS  lvs          11 of 11 items passed, 3227 s
+   PASS  drc          3 of 3 items passed, 3595 s
+   PASS  goals        8 of 8 items passed, 0 s
+   figures: ... power_mw=85.996 period_ns=8.772 setup_slack_ns=0.78361 hold_slack_ns=0.11468 ...
+   SIGNOFF PASS bicm_eco2: 30 passed; not applicable: lock, levels, faults, record
+   sign-off exit: bicm 0, bicm_eco2 0
+
+``lock`` is not applicable in a clone; ``signoff lock`` passes in the
+project. The project's checks passed on both layouts, except the
+utilization at the floorplan, which stands in ``signoff/pending``. On the
+ECO database: the routed netlist proved equal to the patched RTL (23 s),
+37 spares in use and 1,643 free with no used pin tied or open, every
+clock check at both corners, the four-state reset (``ERROR_STATUS``
+00000004, bit 3 known) and 32 of 32 chains shifting. The views that the
+ECO configuration's ``rebuilt`` check compared had been committed from a
+build of the same sources, and were the same.
+
+Figures
+-------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 24 22 22
+
+   * - figure
+     - target
+     - release 1.4 (run r45)
+     - release 1.5
+   * - sign-off
+     - SIGNOFF PASS, both
+     - ``bicm`` PASS, 29 checks
+     - ``bicm_eco2`` PASS, 30 checks; ``bicm`` PASS, 29
+   * - cells added, removed, moved, resized
+     - 0 each
+     - --
+     - 0, 0, 0, 0
+   * - nets rerouted
+     -
+     - --
+     - 84
+   * - spares used, left
+     -
+     - 0, 1,680
+     - 37, 1,643
+   * - setup at slow, worst (ns)
+     - at least +0.764
+     - +0.784 (func)
+     - +0.784 (func)
+   * - setup at slow, shift (ns)
+     -
+     - +2.105
+     - +2.098
+   * - hold at fast (ns)
+     - at least +0.100
+     - +0.115
+     - +0.115
+   * - latest register at slow, core / ring / scan (ns)
+     - at most 3.0
+     - 2.991 / 2.947 / 2.995
+     - 2.991 / 2.947 / 2.995
+   * - unscheduled skew at slow / fast (ns)
+     - at most 0.6
+     - 0.317 / 0.162
+     - 0.317 / 0.162
+   * - skew schedule
+     - 22 of 22, both corners
+     - 22 of 22
+     - 22 of 22
+   * - hold buffers
+     - under 2%
+     - 1.72%
+     - 1.72%
+   * - power (mW), IR drop
+     - IR within 3%
+     - 86.0, 0.11%
+     - 86.0, 0.11%
+   * - DRC, LVS
+     - 0, clean
+     - 0, clean
+     - 0, clean
+   * - bench (Mcells/s)
+     - at least 440
+     - 452.6
+     - 452.6 (revision 3)
+   * - coverage, mutants
+     - 90%; 85%, 70%
+     - 99.8%, 99.7%; 27 of 30, 16 of 20
+     - the same on revision 3
+
+The worst paths of both corners are release 1.4's. On the final ECO the
+worst hold of a new path is the new register's own loop, +0.161 ns at
+fast in the flow's extraction, and every other new path holds with at
+least +0.45 ns (design review, fifth review). Revision 3's skew and
+insertion figures are from the project's clock checks on the ECO
+database.
+
+What failed or went unchecked
+-----------------------------
+
+* None of the sign-off's 50 drawn mutants lies in the new logic, in this
+  run's draw or in review draws 1 to 8 (run r47). Eleven wrong copies of
+  the patched RTL, each failing the bench, stand in for them.
+* The two repeaters stand by their loads (review E1).
+* The scan test cannot reach about 110 stuck-at faults of the logic that
+  feeds the new register (specification, section Metal-only ECO).
+* The release bars (``--release``) were not run, since the open rows of
+  ``signoff/pending`` fail them by rule.

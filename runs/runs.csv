@@ -81,4 +81,8 @@ r45,2026-12-25,f6fb992,signoff,0.707,0.000,0.106,6,,,,trial 3 (working tree): en
 r45,2026-12-25,f6fb992,route,0.807,0.000,0.047,4,,,,trial 4 (working tree): trial 3 with inner gates split at an SRAM; flow only; latest register 3.188 ns and 7 schedule groups out (not kept)
 r45,2026-12-25,f6fb992,route,0.764,0.000,0.115,10,,,,trial 5 (working tree): trial 3 with such a gate moved to its nearest register; flow only; latest register 3.126 ns and 8 schedule groups out and 2.08% hold buffers (not kept)
 r45,2026-12-25,f6fb992,signoff,0.784,0.000,0.115,15,0,3360135,76.6,release 1.4 from a clean clone: SIGNOFF PASS with 29 checks; shift setup 2.105; power 86.0 mW; IR 0.11%; latest register 2.991 ring 2.947 scan 2.995 ns; 22 of 22 groups; hold buffers 1.72%; 60 spare groups 0.79%
+r46,2026-12-25,ab2c586,eco,0.967,0.000,0.137,,0,,,try 1 (working tree) of revision 3's metal-only ECO on release 1.4's rebuilt layout: 31 spare gates; flow timing at slow (hold at fast); equivalence to the patched RTL gave no answer in 819 s (read term without ring_table)
+r46,2026-12-25,d5fe27d,eco,,,,,0,,,try 2: ring_table in the read term; equivalence 24 s; sign-off frozen equiv rtl slack pass and electrical fails fanout (ring_state[1:0] 10 loads; ring_addr_q[1] and ring_table 9)
+r46,2026-12-25,a90399f,eco,0.784,0.000,0.115,,0,,,try 3 (sign-off figures): fanout buffers; partial sign-off frozen equiv rtl electrical slack clocks routing pass; 0 cells added removed moved resized; 84 nets rerouted
+r46,2026-12-25,cc2b47e,signoff,0.784,0.000,0.115,15,0,3360135,76.6,release 1.5: revision 3 from 37 spare cells on release 1.4 in one make signoff; SIGNOFF PASS bicm_eco2 30 checks and bicm 29 checks; 84 nets rerouted; 1643 spares left; shift setup 2.098; power 86.0 mW; IR 0.11%
 r47,2026-12-25,0db3a79,function,,,,,,,,revision 3 ECO copy (eco/rev3_*): lock design bench coverage and mutants pass at -j 8; bench 17 of 17 and 452.6 Mcells/s; lines 99.81% branches 99.75%; mutants 27 of 30 and 16 of 20 as r42; no drawn mutant in the new logic (review seeds 1 to 8 neither); eleven wrong copies each fail the engine wait checks

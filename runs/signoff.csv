@@ -27,3 +27,17 @@ bicm_eco1,setup_slack_ns,0.739643
 bicm_eco1,synth_cells,125010
 bicm_eco1,timed_endpoints,180138
 bicm_eco1,wire_length_um,1.02742e+07
+bicm_eco2,bench_mcells_per_s,452.6
+bicm_eco2,cell_area_um2,3.36013e+06
+bicm_eco2,core_area_um2,6.87457e+06
+bicm_eco2,die_area_um2,6.98924e+06
+bicm_eco2,excepted_endpoints,6506
+bicm_eco2,exceptions,15
+bicm_eco2,hold_slack_ns,0.114676
+bicm_eco2,max_delays_ns,8
+bicm_eco2,period_ns,8.772
+bicm_eco2,power_mw,85.9958
+bicm_eco2,setup_slack_ns,0.783606
+bicm_eco2,synth_cells,125018
+bicm_eco2,timed_endpoints,180160
+bicm_eco2,wire_length_um,1.07603e+07
