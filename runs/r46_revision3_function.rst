@@ -41,11 +41,26 @@ mutants, control         70%          16 of 20               16 of 20
 
 The draw is the one of run r42, with the same seven survivors, because the
 draw follows each expression's text and the patch leaves the old
-expressions as they were. None of the 50 mutants lies in the new logic.
-Two caught mutants are now first caught by the engine wait run:
+expressions as they were. None of its 50 mutants lies in the new logic.
+One caught mutant is now first caught by the engine wait run,
 ``bicm_enc_rx.v:218`` (``head_last`` stuck at 0), through the one-beat
-codeword, and ``bicm_dispatch.v:207`` (``tag_valid`` without reset) in
-review draw 1.
+codeword.
+
+For a mutant in the new logic we ran review draws, one seed at a time::
+
+    signoff run signoff/bicm_eco2.toml --only mutants --seed N -j 8 \
+        --out build/signoff/eco2-mutants-seedN
+
+Draws 1 to 13 had none there, with 1 to 6 mutants in ``bicm_tables.v``
+and 1 to 4 in ``bicm_dispatch.v`` each. Draw 14 has one, and the
+``reset_values+pre_enable+engine_wait`` run catches it::
+
+  4,all,caught,test=reset_values+pre_enable+engine_wait,"...rtl/bicm_dispatch.v:126:
+    u_tables.engine_enable[3] inverted in 'engine_enable == 4'h0', in the logic of
+    u_dispatch.engine_wait (Yosys's $logic_not, pin A, bit 3 of 4)"
+  FAIL pre_enable at 76400.0 ns: read 8001 gave 00000000, expected 00000008 (mask ffffffff)
+
+Draw 14 passes both bars (28 of 30, 19 of 20).
 
 The engine wait test
 --------------------
@@ -89,18 +104,22 @@ word after the reset, so an unknown bit 3 fails it:
 tools/reset_x.sh`` passes on the patched RTL (``ERROR_STATUS`` 00000004)
 and fails on the copy without the reset (``ERROR_STATUS is 0000000X``).
 Revision 2's bench, built with the sign-off's Verilator options, still
-passes all twelve runs on ``rtl/`` and ``tb/``.
+passes all twelve runs on ``rtl/`` and ``tb/``. The patched bench also
+passes all twelve runs in the project's own simulator, in four states
+(``tools/README.rst`` names it).
 
 Open
 ----
 
-* No drawn mutant lies in the new logic. Review draws with ``--seed`` 1 to
-  8 (``--only mutants``) had none there either, each with 1 to 6 mutants in
-  ``bicm_tables.v`` and 1 to 3 in ``bicm_dispatch.v``. The wrong copies
-  above stand in for them. Draws 4 and 7 caught 25 of 30 over all modules,
-  under the bar, with survivors in revision 2's logic that we have not
-  examined. Review draws 9 to 12 were stopped before they ended and give
-  nothing.
+* The sign-off's own draw has no mutant in the new logic, and of 14
+  review draws only draw 14 has one. The wrong copies above cover the rest
+  of the new logic.
+* Review draws 4, 7, 9 and 13 catch 25, 25, 23 and 25 of 30 over all
+  modules, under the 85% bar, with survivors in revision 2's logic that we
+  have not examined. One of them (draw 9, ``bicm_tables.v:496``) drops an
+  input error that meets a write of ``ERROR_STATUS`` in the same cycle,
+  which no run brings about, so the rule that the error wins is not
+  exercised for bits 2:0 either.
 * A clear that meets the last cycle of a wait is not seen at the ports.
   The bit would be set again in the next cycle while the codeword still
   waits, and a wait ends only at a write of ``ENGINE_ENABLE`` or a core

@@ -81,4 +81,4 @@ r45,2026-12-25,f6fb992,signoff,0.707,0.000,0.106,6,,,,trial 3 (working tree): en
 r45,2026-12-25,f6fb992,route,0.807,0.000,0.047,4,,,,trial 4 (working tree): trial 3 with inner gates split at an SRAM; flow only; latest register 3.188 ns and 7 schedule groups out (not kept)
 r45,2026-12-25,f6fb992,route,0.764,0.000,0.115,10,,,,trial 5 (working tree): trial 3 with such a gate moved to its nearest register; flow only; latest register 3.126 ns and 8 schedule groups out and 2.08% hold buffers (not kept)
 r45,2026-12-25,f6fb992,signoff,0.784,0.000,0.115,15,0,3360135,76.6,release 1.4 from a clean clone: SIGNOFF PASS with 29 checks; shift setup 2.105; power 86.0 mW; IR 0.11%; latest register 2.991 ring 2.947 scan 2.995 ns; 22 of 22 groups; hold buffers 1.72%; 60 spare groups 0.79%
-r46,2026-12-25,0db3a79,function,,,,,,,,revision 3 ECO copy (eco/rev3_*): lock design bench coverage and mutants pass at -j 8; bench 17 of 17 and 452.6 Mcells/s; lines 99.81% branches 99.75%; mutants 27 of 30 and 16 of 20 as r42; no drawn mutant in the new logic (review seeds 1 to 8 neither); eleven wrong copies each fail the engine wait checks
+r46,2026-12-25,0db3a79,function,,,,,,,,revision 3 ECO copy (eco/rev3_*): lock design bench coverage and mutants pass at -j 8; bench 17 of 17 and 452.6 Mcells/s; lines 99.81% branches 99.75%; mutants 27 of 30 and 16 of 20 as r42; no drawn mutant in the new logic; review seed 14 draws bicm_dispatch.v:126 (engine_wait) and the engine wait run catches it; seeds 4 7 9 13 under the all bar in revision 2 logic; eleven wrong copies each fail the engine wait checks
