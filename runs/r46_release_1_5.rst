@@ -223,9 +223,10 @@ database.
 What failed or went unchecked
 -----------------------------
 
-* None of the sign-off's 50 drawn mutants lies in the new logic, in this
-  run's draw or in review draws 1 to 8 (run r47). Eleven wrong copies of
-  the patched RTL, each failing the bench, stand in for them.
+* None of the sign-off's 50 drawn mutants lies in the new logic. Of 14
+  review draws (run r47) only draw 14 has one (bit 3 of ``ENGINE_ENABLE``
+  inverted in ``engine_wait``), and the bench catches it. Eleven wrong
+  copies of the patched RTL, each failing the bench, cover the rest.
 * The two repeaters stand by their loads (review E1).
 * The scan test cannot reach about 110 stuck-at faults of the logic that
   feeds the new register (specification, section Metal-only ECO).
