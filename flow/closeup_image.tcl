@@ -1,6 +1,6 @@
 # Close-up of the cells that match CLOSEUP_CELLS, highlighted, with
-# CLOSEUP_MARGIN um round them, or round those of CLOSEUP_AREA_CELLS. Selection needs the GUI, so this runs in
-# openroad -gui.
+# CLOSEUP_MARGIN um round them, or round those of CLOSEUP_AREA_CELLS.
+# Selection needs the GUI, so this runs in openroad -gui.
 
 source [file join [file dirname [info script]] read_layout.tcl]
 set block [ord::get_db_block]
