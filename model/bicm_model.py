@@ -7,11 +7,11 @@ TABLE_WORDS = 5120
 DIRECTORY_WORDS = 144
 RING_NODE = 1
 
-# Revision of the block: 2 from release 1.3 on, 1 for releases 1.0 to 1.2.
-# Revision 3 is made as an ECO of release 1.4. Functions that take a
-# revision use REVISION when given none.
-REVISION = 2
-REVISIONS = (1, 2, 3)
+# Revision of the block whose registers and boot load are modelled: 4, the
+# block as the sources build it. Revisions 1 to 3 are the released ones before
+# it. Functions that take a revision use REVISION when given none.
+REVISION = 4
+REVISIONS = (1, 2, 3, 4)
 POINT_ENTRIES = (1, 4, 16, 64, 8, 16)
 
 WORD_MASK = (1 << 64) - 1
@@ -589,10 +589,10 @@ RING_CYCLES_PER_WRITE = 14
 
 # name, bits written or read, reset value (ID: the value read) by revision
 REGISTERS = {
-    ENGINE_ENABLE: ("ENGINE_ENABLE", 0xF, {1: 0xF, 2: 0x0, 3: 0x0}),
-    ERROR_STATUS: ("ERROR_STATUS", {1: 0x7, 2: 0x7, 3: 0xF}, {1: 0, 2: 0, 3: 0}),
-    ERROR_COUNT: ("ERROR_COUNT", 0xFFFF, {1: 0, 2: 0, 3: 0}),
-    ID: ("ID", 0xFFFFFFFF, {1: 0x42490001, 2: 0x42490002, 3: 0x42490003}),
+    ENGINE_ENABLE: ("ENGINE_ENABLE", 0xF, {1: 0xF, 2: 0x0, 3: 0x0, 4: 0x0}),
+    ERROR_STATUS: ("ERROR_STATUS", {1: 0x7, 2: 0x7, 3: 0xF, 4: 0xF}, {1: 0, 2: 0, 3: 0, 4: 0}),
+    ERROR_COUNT: ("ERROR_COUNT", 0xFFFF, {1: 0, 2: 0, 3: 0, 4: 0}),
+    ID: ("ID", 0xFFFFFFFF, {1: 0x42490001, 2: 0x42490002, 3: 0x42490003, 4: 0x42490004}),
 }
 
 
