@@ -70,8 +70,9 @@ at 64,800 bits, 254 at 16,200 bits), and its last beat carries 32 or 8 bits in
 its low bits. The other bits of the last beat are ignored.
 
 ``enc_tready`` can go low at any beat, for example while no enabled engine is
-free, while the count backstop holds a codeword (see below), or for up to the
-"words over beats" figure of ``modes.rst`` in pass 1 of a 16,200-bit codeword.
+free, while the count backstop holds a codeword (see below), or for up to 22
+cycles in pass 1 of a 16,200-bit codeword (the mode's words over beats plus
+one cycle for each band that ends inside a beat).
 A codeword that fails a check is taken in full and dropped, as described under
 errors.
 
@@ -181,13 +182,15 @@ Registers and tables
 ================  =============  ========  ======================  ===========  ======================================
 address           name           bits      access                  reset        function
 ================  =============  ========  ======================  ===========  ======================================
-0x0000 to 0x008F  directory      31, 25:0  read, write             bit 31 is 0  entry of mode m at address m
+0x0000 to 0x008F  directory      31:0      read, write             bit 31 is 0  entry of mode m at address m
 0x0090 to 0x13FF  table words    31:0      read, write             not reset    group orders and points
-0x8000            ENGINE_ENABLE  3:0       read, write             0x0          bit N lets engine N take new codewords
+0x8000            ENGINE_ENABLE  3:0       read, write             0x0          bit N lets engine N take new codewords.
+                                                                                Bits of engines that a build lacks are
+                                                                                stored but enable nothing.
 0x8001            ERROR_STATUS   3:0       read, write 1 to clear  0            sticky error bits 2:0, engine wait
                                                                                 bit 3
 0x8002            ERROR_COUNT    15:0      read, any write clears  0            dropped codewords, saturating
-0x8003            ID             31:0      read only               0x42490003   block identifier, tells the revisions
+0x8003            ID             31:0      read only               0x42490004   block identifier, tells the revisions
                                                                                 apart
 other                                      read 0, writes ignored
 ================  =============  ========  ======================  ===========  ======================================
@@ -195,7 +198,7 @@ other                                      read 0, writes ignored
 The table words are 5120 words of 32 bits. Words 0 to 143 are the directory,
 word m for mode m (72 len16k + 6 rate + cons). A directory word holds the
 order base in bits 12:0, the points base in bits 25:13 and the valid bit in
-bit 31. Bits 30:26 are stored but not used. Writing a directory word also sets
+bit 31. Bits 30:26 are stored and read back but not used. Writing a directory word also sets
 the mode's valid flop from bit 31, and reading one returns bit 31 from that
 flop, so a read after a core reset shows the entry not valid. The bases are
 word addresses between 144 and 5119, and a table must end by word 5119. The

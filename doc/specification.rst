@@ -430,7 +430,9 @@ before the other buffer is read out, and the frame-start copy costs about 30
 cycles of output a frame. The cycle model gives 447 to 456 Mcells/s over the
 standard's modes with a saturated stream. The workload run (encoder stream
 always valid, cell streams always ready) must give ``mcells_per_s`` of at
-least 440, from total cells over the window at the 8.772 ns clock.
+least 440, from total cells over the window at the 8.772 ns clock. With two
+engines (the 32-channel part) the workload of the standard's modes must give
+at least 220.8 Mcells/s.
 
 Clocks and modes
 ----------------
@@ -484,8 +486,12 @@ The CDC is built so that a reset of either side can at most replay the last
 command with its payload intact:
 
 - The command, address, data and read data are held in flops without reset.
-  The ring half loads the command in one cycle and only then flips
-  ``req_toggle``.
+  The ring half loads the command and flips ``req_toggle`` at the same ring
+  edge. The core half reads the held command no earlier than the fifth core
+  edge after the toggle (two synchronizer stages, the change detector, the
+  request register, then the table sequencer's load), at least 35 ns later,
+  and both paths are bounded to 8.0 ns, so the command has settled when it is
+  read.
 - The request passes one flop more into the core than the ring reset does, and
   the acknowledge one flop more into the ring than the core reset does. A
   reset therefore clears the far half before the toggle change that it causes

@@ -83,7 +83,7 @@ reason = "The request and acknowledge toggles of the ring crossing each pass a t
 [[crossing]]
 scheme = "qualified"
 from = ["u_ring_cdc.held_write", "u_ring_cdc.held_addr", "u_ring_cdc.held_wdata"]
-reason = "The ring command is held in ring flops from the flip of req_toggle until the acknowledge returns. The tables take it only on ring_start, which follows acc_req from the request synchronizer."
+reason = "The ring command is loaded into ring flops at the edge that flips req_toggle and held until the acknowledge returns. The core half reads it no earlier than the fifth core edge after the toggle (two synchronizer stages, the change detector, the request register, the table sequencer's load), at least 35 ns later, and both paths are bounded to 8.0 ns."
 
 [[crossing]]
 scheme = "qualified"
