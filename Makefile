@@ -19,6 +19,9 @@ bench:
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench
 
 # ECO on the base layout
+# The build, CI and the sign-off don't use these targets: the patch sets in
+# eco/ and tests/eco are revisions 3 and 1 of the block before revision 4,
+# and apply to the sources of the commit that the README names for them.
 # Every patch in ECO_PATCH_DIR is applied, in name order, with -p1 and no
 # fuzz to a copy of rtl/ and tb/ under build/eco/src, which is made again
 # whenever a patch or a source changes. A patch that does not apply stops
@@ -71,15 +74,9 @@ $(ECO_BUILD)/stamps/sources.sha256: FORCE
 	    mv $@.$$$$ $@ && echo "$(ECO_SRC): patched with $(ECO_PATCHES)"; fi
 
 # Continuous integration: the sources' checks, the model, the flow as far as
-# it goes, the constraints on the placed design and the project's own checks,
-# then the ECO stage on the database CI routed
+# it goes, the constraints on the placed design and the project's own checks
 
 CI_OUT := build/ci
-
-# Besides revision 3 from eco/, CI makes the netlist ECO of a test patch set
-# (revision 1's register values) in a build folder of its own, to keep that
-# stage in use
-CI_ECO_TEST = ECO_PATCH_DIR=tests/eco ECO_BUILD=build/eco-test ECO_METHOD=netlist ECO_CHECK_PREFIX=eco_test
 
 # A project check whose output is held to signoff/pending: $(1) names the
 # check, $(2) is the command that prints its PASS and FAIL items
@@ -157,7 +154,6 @@ CI_FUNCTION_JOBS ?= 8
 .PHONY: ci-function ci-flow
 ci:
 	@mkdir -p $(CI_OUT)
-	$(MAKE) --no-print-directory eco-sources
 	$(MAKE) --no-print-directory ci-function > $(CI_OUT)/function.log 2>&1 & function_pid=$$!; \
 	    $(MAKE) --no-print-directory ci-flow; flow_rc=$$?; \
 	    wait $$function_pid; function_rc=$$?; \
@@ -167,7 +163,6 @@ ci:
 
 ci-function:
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants -j $(CI_FUNCTION_JOBS) --out build/signoff/ci-function
-	signoff run $(SIGNOFF_ECO_CONFIG) --only design,bench -j $(CI_FUNCTION_JOBS) --out build/signoff/ci-function-eco2
 
 ci-flow:
 	@mkdir -p $(CI_OUT)
@@ -186,19 +181,13 @@ ci-flow:
 	$(routed_checks)
 	$(MAKE) gds
 	$(call gated_check,spares,$(SPARE_CHECK))
-	$(MAKE) eco-routed-checks
-	$(MAKE) eco-routed-checks $(CI_ECO_TEST)
 
 # Everything from the sources to GDS and the hand-off views, the whole
-# sign-off, and the project's own checks on the same layout (outside CI);
-# then revision 3, the metal-only ECO on that layout, the same way
+# sign-off, and the project's own checks on the same layout (outside CI)
 SIGNOFF_OUT := build/signoff/bicm
-SIGNOFF_ECO_CONFIG := signoff/bicm_eco2.toml
-SIGNOFF_ECO_OUT := build/signoff/bicm_eco2
 
 # The project's checks run after a failed sign-off too, and the target then
-# fails if either sign-off failed. SIGNOFF_FLAGS passes --record or
-# --release to both sign-offs.
+# fails if the sign-off failed. SIGNOFF_FLAGS passes --record or --release.
 SIGNOFF_FLAGS ?=
 signoff:
 	@mkdir -p $(CI_OUT)
@@ -208,11 +197,8 @@ signoff:
 	$(call gated_check,spares,$(SPARE_CHECK))
 	$(routed_checks)
 	$(call gated_check,model,$(MAKE) --no-print-directory model-check)
-	$(MAKE) eco-synth eco-handoff
-	signoff run $(SIGNOFF_ECO_CONFIG) --out $(SIGNOFF_ECO_OUT) $(SIGNOFF_FLAGS); echo $$? > $(CI_OUT)/signoff_eco.rc
-	$(MAKE) eco-checks
-	@echo "sign-off exit: bicm $$(cat $(CI_OUT)/signoff.rc), bicm_eco2 $$(cat $(CI_OUT)/signoff_eco.rc)"
-	@test $$(cat $(CI_OUT)/signoff.rc) -eq 0 -a $$(cat $(CI_OUT)/signoff_eco.rc) -eq 0
+	@echo "sign-off exit: bicm $$(cat $(CI_OUT)/signoff.rc)"
+	@test $$(cat $(CI_OUT)/signoff.rc) -eq 0
 
 # Pictures of the ECO: the whole block, and the cells that it took or
 # added highlighted, which needs the GUI's selection
@@ -261,17 +247,6 @@ include tools/eco.mk
 # Spare cells for the chip team's metal-only changes, beside the views
 STDCELL_LEF := $(PLATFORM_DIR)/lef/sg13g2_stdcell.lef
 handoff: $(HANDOFF_DIR)/spare_cells.csv
-
-# The release is revision 3, so make handoff also writes its views and
-# spare list from the ECO database, into build/eco/handoff
-ifeq ($(HANDOFF_DIR),build/handoff)
-ifneq ($(ECO_PATCHES),)
-.PHONY: release-views
-handoff: release-views
-release-views:
-	$(MAKE) --no-print-directory eco-handoff
-endif
-endif
 
 HANDOFF_DEF ?= $(FINAL_DEF)
 $(HANDOFF_DIR)/spare_cells.csv: $(HANDOFF_GDS) flow/spare_cells.py
