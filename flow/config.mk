@@ -40,9 +40,10 @@ export LIB_FILES = $(PLATFORM_DIR)/lib/sg13g2_stdcell_typ_1p20V_25C.lib \
 # The platform bars sg13g2_slgcp_1, the clock gate of the RTL, and appends to
 # this list, so the list is fixed here.
 override export DONT_USE_CELLS = sg13g2_lgcp_1 sg13g2_sighold sg13g2_dfrbp_2
-# Gaps of four sites or more take decap cells, so the rows add decoupling
-# beside the logic; only the narrower gaps get plain fill
-export FILL_CELLS = sg13g2_decap_8 sg13g2_decap_4 sg13g2_fill_2 sg13g2_fill_1
+# Decap cells go in before detailed routing (flow/decap.tcl); what the
+# routed repair leaves free, and stretches too narrow for a decap, get
+# plain fill
+export FILL_CELLS = sg13g2_fill_1 sg13g2_fill_2 sg13g2_fill_4 sg13g2_fill_8
 
 # Floorplan
 export PRE_FLOORPLAN_TCL = $(BICM_FLOW)/floorplan.tcl
@@ -135,6 +136,7 @@ export BICM_GATE_SPAN = 600
 export MIN_ROUTING_LAYER = Metal2
 export MAX_ROUTING_LAYER = Metal5
 export PRE_GLOBAL_ROUTE_TCL = $(BICM_FLOW)/global_route.tcl
+export PRE_DETAIL_ROUTE_TCL = $(BICM_FLOW)/decap.tcl
 
 # Timing ECO after detailed routing
 # Sign-off reads the slow corner with RC 11% over the rules that the ECO
