@@ -153,25 +153,27 @@ def level(points, index):
 
 
 def map_cell(y, p, points):
+    """Cell (I, Q) of the bits y_0 .. y_(eta-1): y_0 negates Q, y_1 negates I."""
     eta = p["eta"]
     if eta <= 8:
         index = 0
-        for bit in y[:eta - 2]:
+        for bit in y[2:]:
             index = (index << 1) | bit
         entry = points[index]
         a = to_signed12(entry >> 12)
         b = to_signed12(entry)
-        i_value = negate12(a) if y[eta - 2] else a
-        q_value = negate12(b) if y[eta - 1] else b
+        i_value = negate12(a) if y[1] else a
+        q_value = negate12(b) if y[0] else b
         return i_value, q_value
 
+    # I from y_1, y_3, ... and Q from y_0, y_2, ..., the sign first
     axes = []
-    for axis in (y[0::2], y[1::2]):
+    for axis in (y[1::2], y[0::2]):
         index = 0
-        for bit in axis[:-1]:
+        for bit in axis[1:]:
             index = (index << 1) | bit
         magnitude = to_signed12(level(points, index))
-        axes.append(negate12(magnitude) if axis[-1] else magnitude)
+        axes.append(negate12(magnitude) if axis[0] else magnitude)
     return axes[0], axes[1]
 
 
@@ -186,20 +188,20 @@ def map_columns(columns, p, points):
             lookup.append(((a, b), (a, negate12(b)),
                            (negate12(a), b), (negate12(a), negate12(b))))
         index = [0] * p["ncells"]
-        for column in columns[:eta - 2]:
+        for column in columns[2:]:
             index = [(x << 1) | bit for x, bit in zip(index, column)]
-        signs = [(si << 1) | sq for si, sq in zip(columns[eta - 2], columns[eta - 1])]
+        signs = [(si << 1) | sq for si, sq in zip(columns[1], columns[0])]
         return [lookup[x][s] for x, s in zip(index, signs)]
 
     levels = [to_signed12(level(points, i)) for i in range(1 << (eta // 2 - 1))]
     signed = [(v, negate12(v)) for v in levels]
     axes = []
-    for first in (0, 1):
+    for first in (1, 0):
         axis_columns = columns[first::2]
         index = [0] * p["ncells"]
-        for column in axis_columns[:-1]:
+        for column in axis_columns[1:]:
             index = [(x << 1) | bit for x, bit in zip(index, column)]
-        axes.append([signed[x][s] for x, s in zip(index, axis_columns[-1])])
+        axes.append([signed[x][s] for x, s in zip(index, axis_columns[0])])
     return list(zip(axes[0], axes[1]))
 
 

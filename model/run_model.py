@@ -72,6 +72,23 @@ def check_packing():
         raise AssertionError("points packing")
 
 
+def check_labels():
+    """A few cells worked out by hand from the standard's labelling."""
+    cases = (
+        (0, [0x2D42D4], [1, 0], (0x2D4, -0x2D4)),
+        (0, [0x2D42D4], [0, 1], (-0x2D4, 0x2D4)),
+        (1, [0x100200, 0x200100, 0x300400, 0x400300], [1, 0, 0, 0], (0x100, -0x200)),
+        (1, [0x100200, 0x200100, 0x300400, 0x400300], [0, 0, 1, 0], (0x300, 0x400)),
+        (3, [(0x100 + k) << 12 | (0x200 + k) for k in range(64)], [0, 1, 0, 1, 0, 0, 1, 0], (-0x112, 0x212)),
+        (5, [(0x100 + 0x20 * e) << 12 | (0x110 + 0x20 * e) for e in range(16)],
+         [0, 1, 1, 0, 0, 1, 0, 0, 0, 0, 0, 1], (-0x190, 0x200)),
+    )
+    for cons, points, y, expect in cases:
+        got = bm.map_cell(y, bm.params(0, 0, cons), points)
+        if got != expect:
+            raise AssertionError("labels: %d points, y %s maps to %s, not %s" % (4 << 2 * cons, y, got, expect))
+
+
 def check_ring():
     for addr, data in ((0x0000, 0x80001234), (0x13FF, 0xFFFFFFFF), (0x8001, 0x5A)):
         if bm.ring_fields(bm.ring_write_packet(addr, data)) != (1, 1, addr, data):
@@ -180,6 +197,7 @@ def reference(seed):
         if used != fit:
             raise AssertionError("%d words loaded, %d expected" % (used, fit))
         check_packing()
+        check_labels()
         check_ring()
     except (AssertionError, ValueError) as error:
         failures.append("tables: %s" % error)
