@@ -362,17 +362,22 @@ Mapper
 The mapper reads the point bank that the copy filled. Entries hold a
 first-quadrant point as {I[11:0], Q[11:0]}, non-negative two's complement.
 
-- QPSK to 256 points (2D). The bits y_0 to y_(eta-3), y_0 the MSB, index the
-  point (index 0 for QPSK). y_(eta-2) negates I and y_(eta-1) negates Q.
-- 1024 and 4096 points (one table for each axis). I takes y_0, y_2, ... and Q
-  takes y_1, y_3, ... For each axis the first eta/2 - 1 bits, MSB first, are
-  the level index L and the last bit is the sign. The levels are stored two to
-  an entry, level L in bits 23:12 of entry L/2 when L is even and in bits 11:0
-  when odd. Both axes use the same levels.
+- QPSK to 256 points (2D). The bits y_2 to y_(eta-1), y_2 the MSB, index the
+  point (index 0 for QPSK). y_0 negates Q and y_1 negates I, so (y_0, y_1) =
+  (0, 0) gives the point w, (0, 1) gives -conj(w), (1, 0) gives conj(w) and
+  (1, 1) gives -w.
+- 1024 and 4096 points (1D). I takes the odd bits y_1, y_3, ... and Q the even
+  bits y_0, y_2, ... For each axis the first bit is the sign and the other
+  eta/2 - 1 bits, MSB first, are the level label L. The levels are stored two
+  to an entry, level L in bits 23:12 of entry L/2 when L is even and in bits
+  11:0 when odd. Both axes use the same levels, and the host orders them by
+  label as the constellation needs.
 
-For example, a 16-point cell y = (1, 0, 0, 1) uses entry 2 and negates Q. The
-tables hold 1, 4, 16 and 64 entries for QPSK to 256 points and 8 and 16
-entries for 1024 and 4096 points.
+For example, a 16-point cell y = (1, 0, 0, 1) uses entry 1 and negates Q. With
+entry 1 = (0x200, 0x100) it leaves as I = 0x200, Q = 0xF00 (``0x200F00``). A
+4096-point cell with only y_1 and y_3 set takes I from level 16, negated, and
+Q from level 0. The tables hold 1, 4, 16 and 64 entries for QPSK to 256 points
+and 8 and 16 entries for 1024 and 4096 points.
 
 Dispatcher and codeword counts
 ------------------------------
