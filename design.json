@@ -77,7 +77,7 @@
       "+test=review+wide_tail",
       "+test=counts",
       "+test=sweep",
-      "+test=reset_values+pre_enable+engine_wait"
+      "+test=reset_values+pre_enable+engine_wait+input_checks"
     ]
   },
   "spec": "doc/specification.rst",

@@ -72,8 +72,7 @@ its low bits. The other bits of the last beat are ignored.
 ``enc_tready`` can go low at any beat, for example while no enabled engine is
 free, while the count backstop holds a codeword (see below), or for up to the
 "words over beats" figure of ``modes.rst`` in pass 1 of a 16,200-bit codeword.
-A codeword that fails a check is taken in full and dropped, as described under
-errors.
+A codeword that fails a check is dropped, as described under errors.
 
 Cell streams
 ------------
@@ -218,34 +217,50 @@ writes it. The host does that last in the boot load, after the tables and the
 directory. A write applies to codewords whose first beat reaches the
 dispatcher after it, and a codeword already on an engine finishes there.
 
-The sideband and directory checks are made at the input, before the
-dispatcher, whatever ``ENGINE_ENABLE`` holds. With all four bits 0 a codeword
-that fails them is still taken in full and dropped. The first codeword that
-passes them waits for an engine. The input takes its first 3 beats (one in
-the register in front of the dispatcher and two in the skid buffer), then
-holds ``enc_tready`` low until an engine is enabled. The wait sets bit 3 of
-``ERROR_STATUS``, as described under Engine wait.
+The checks are made as the encoder port takes each beat, ahead of the skid
+buffer and the dispatcher, whatever ``ENGINE_ENABLE`` holds. With all four
+bits 0 a codeword that fails them is taken in full and dropped, and the first
+codeword that passes them waits for an engine. The input takes its first 3
+beats (one in the register in front of the dispatcher and two in the skid
+buffer), then holds ``enc_tready`` low until an engine is enabled. The wait
+sets bit 3 of ``ERROR_STATUS``, as described under Engine wait.
+
+A codeword behind the waiting one is taken only as far as the input has room.
+Behind a waiting codeword of one beat, a codeword that fails the sideband or
+directory check is still taken in full, because its beats leave the skid
+buffer without reaching the register. Behind one of two beats only its first
+beat is taken, and the rest waits with the stream. Behind a longer one none of
+it is taken. In every case the error of each beat that was taken is recorded
+at once, as described under Errors.
 
 Errors
 ------
 
-A codeword that fails a check is taken in full at the encoder stream, does not
-reach an engine's output, adds 1 to ``ERROR_COUNT`` and sets one of bits 2:0
-of ``ERROR_STATUS``. The checks are made in the order of the table, and the
-first that fails is recorded.
+A codeword that fails a check does not reach an engine's output, adds 1 to
+``ERROR_COUNT`` and sets one of bits 2:0 of ``ERROR_STATUS``. The checks are
+made on each beat as the encoder port takes it, in the order of the table,
+and the first that fails is recorded.
 
 ===  =========  ===============================================
 bit  check      failing codeword
 ===  =========  ===============================================
 0    sideband   channel above 47, rate above 11 or cons above 5
-2    directory  valid bit of the mode is 0 at the first beat
+2    directory  valid bit of the mode is 0 as the first beat is taken
 1    length     tlast on a beat other than beat nbeats
 ===  =========  ===============================================
 
-A codeword that is too long is taken up to its ``enc_tlast`` beat. The error
-is recorded a few core cycles after the codeword's last beat is taken, long
-before a ring read sent after that beat reaches the register. The count stops
-at 0xFFFF. An error in the same cycle as a write that clears its status bit
+A codeword that is too long is taken up to its ``enc_tlast`` beat. A sideband
+or directory error is recorded at the first rising edge of ``core_clk`` after
+the one that takes the first beat, and a length error at the first rising
+edge after the one that takes the ``enc_tlast`` beat. This holds whatever
+waits in front of the codeword, so a ring read sent after that beat always
+sees the error. The count stops at 0xFFFF.
+
+The directory check uses the valid bit as it stands when the first beat is
+taken. A later write of the directory word does not change what happens to
+that codeword, even while it waits in the input. For example, a codeword
+taken while its mode is valid is sent although the host clears the valid
+bit before an engine is enabled. An error in the same cycle as a write that clears its status bit
 leaves the bit set, and a drop in the same cycle as a write to ``ERROR_COUNT``
 leaves the count at 1.
 
@@ -265,9 +280,9 @@ any cycle in which the head of the dispatcher holds a first beat and
 first beat from the second cycle after the encoder port takes it, at the
 earliest, until the dispatcher starts to send the codeword. With every engine
 disabled and the input empty before it, the bit is therefore set at the second
-rising edge after the one that takes the beat. That is the edge at which a
-failing first beat would set its error bit, long before a ring read sent
-after the beat reaches the register.
+rising edge after the one that takes the beat. A failing first beat sets its
+error bit one edge earlier. Both come long before a ring read sent after the
+beat reaches the register.
 
 A write to ``ENGINE_ENABLE`` takes effect at the end of its own cycle. A first
 beat that reaches the head in that cycle still sees 0 and sets the bit, and

@@ -340,7 +340,8 @@ points             four 24-bit entries in three words. Entry p is at bits
 
 The valid bits are also kept in 144 flops, which ``core_rst_n`` clears because
 the SRAMs are never reset. A ring write of directory word m sets flop m from
-data bit 31, and ``bicm_enc_rx`` checks the flop when a codeword arrives.
+data bit 31, and ``bicm_enc_rx`` reads the flop as the encoder port takes a
+codeword's first beat.
 
 Equal tables may share words. The constellation points depend on code rate and
 constellation only, so both frame lengths use one point table. The standard's
@@ -399,7 +400,7 @@ Units
 unit                clock        contents
 ==================  ===========  ================================================
 ``bicm``            all          instances only, ``ENGINES`` (2 to 4, set to 4)
-``bicm_enc_rx``     core         input skid buffer, sideband decode and checks
+``bicm_enc_rx``     core         checks at the port, skid buffer, sideband decode
 ``bicm_dispatch``   core         engine choice, channel counts, beat fan-out
 ``bicm_engine``     core         one frame engine (``g_eng[N].u_eng``)
 ``eng_write``       core         pass 1 combining registers and write queue,
