@@ -217,8 +217,8 @@ writes it. The host does that last in the boot load, after the tables and the
 directory. A write applies to codewords whose first beat reaches the
 dispatcher after it, and a codeword already on an engine finishes there.
 
-The checks are made as the encoder port takes each beat, ahead of the skid
-buffer and the dispatcher, whatever ``ENGINE_ENABLE`` holds. With all four
+The checks are made on each beat in the cycle after the encoder port takes
+it, ahead of the dispatcher, whatever ``ENGINE_ENABLE`` holds. With all four
 bits 0 a codeword that fails them is taken in full and dropped, and the first
 codeword that passes them waits for an engine. The input takes its first 3
 beats (one in the register in front of the dispatcher and two in the skid
@@ -238,31 +238,31 @@ Errors
 
 A codeword that fails a check does not reach an engine's output, adds 1 to
 ``ERROR_COUNT`` and sets one of bits 2:0 of ``ERROR_STATUS``. The checks are
-made on each beat as the encoder port takes it, in the order of the table,
-and the first that fails is recorded.
+made on each beat in the cycle after the encoder port takes it, in the order
+of the table, and the first that fails is recorded.
 
 ===  =========  ===============================================
 bit  check      failing codeword
 ===  =========  ===============================================
 0    sideband   channel above 47, rate above 11 or cons above 5
-2    directory  valid bit of the mode is 0 as the first beat is taken
+2    directory  valid bit of the mode is 0 after the first beat is taken
 1    length     tlast on a beat other than beat nbeats
 ===  =========  ===============================================
 
 A codeword that is too long is taken up to its ``enc_tlast`` beat. A sideband
-or directory error is recorded at the first rising edge of ``core_clk`` after
-the one that takes the first beat, and a length error at the first rising
+or directory error is recorded at the second rising edge of ``core_clk`` after
+the one that takes the first beat, and a length error at the second rising
 edge after the one that takes the ``enc_tlast`` beat. This holds whatever
 waits in front of the codeword, so a ring read sent after that beat always
-sees the error. The count stops at 0xFFFF.
+sees the error. The count stops at 0xFFFF. An error in the same cycle as a
+write that clears its status bit leaves the bit set, and a drop in the same
+cycle as a write to ``ERROR_COUNT`` leaves the count at 1.
 
-The directory check uses the valid bit as it stands when the first beat is
-taken. A later write of the directory word does not change what happens to
-that codeword, even while it waits in the input. For example, a codeword
-taken while its mode is valid is sent although the host clears the valid
-bit before an engine is enabled. An error in the same cycle as a write that clears its status bit
-leaves the bit set, and a drop in the same cycle as a write to ``ERROR_COUNT``
-leaves the count at 1.
+The directory check reads the valid bit in the cycle that follows the edge
+that takes the first beat. A later write of the directory word does not change
+what happens to that codeword, even while it waits in the input. For example,
+a codeword taken while its mode is valid is sent although the host clears the
+valid bit before an engine is enabled.
 
 After a core reset all directory entries are invalid, so each codeword is
 dropped with bit 2 until the host writes its mode's directory word again.
@@ -280,8 +280,8 @@ any cycle in which the head of the dispatcher holds a first beat and
 first beat from the second cycle after the encoder port takes it, at the
 earliest, until the dispatcher starts to send the codeword. With every engine
 disabled and the input empty before it, the bit is therefore set at the second
-rising edge after the one that takes the beat. A failing first beat sets its
-error bit one edge earlier. Both come long before a ring read sent after the
+rising edge after the one that takes the beat. That is the edge at which a
+failing first beat sets its error bit, long before a ring read sent after the
 beat reaches the register.
 
 A write to ``ENGINE_ENABLE`` takes effect at the end of its own cycle. A first

@@ -340,8 +340,8 @@ points             four 24-bit entries in three words. Entry p is at bits
 
 The valid bits are also kept in 144 flops, which ``core_rst_n`` clears because
 the SRAMs are never reset. A ring write of directory word m sets flop m from
-data bit 31, and ``bicm_enc_rx`` reads the flop as the encoder port takes a
-codeword's first beat.
+data bit 31, and ``bicm_enc_rx`` reads the flop in the cycle after the encoder
+port takes a codeword's first beat.
 
 Equal tables may share words. The constellation points depend on code rate and
 constellation only, so both frame lengths use one point table. The standard's
