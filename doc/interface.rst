@@ -230,8 +230,8 @@ Behind a waiting codeword of one beat, a codeword that fails the sideband or
 directory check is still taken in full, because its beats leave the skid
 buffer without reaching the register. Behind one of two beats only its first
 beat is taken, and the rest waits with the stream. Behind a longer one none of
-it is taken. In every case the error of each beat that was taken is recorded
-at once, as described under Errors.
+it is taken. In every case a codeword is recorded as soon as the beat that
+fails its check has been taken, as described under Errors.
 
 Errors
 ------
