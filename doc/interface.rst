@@ -222,19 +222,19 @@ dispatcher after it, and a codeword already on an engine finishes there.
 
 The checks are made on each beat in the cycle after the encoder port takes
 it, ahead of the dispatcher, whatever ``ENGINE_ENABLE`` holds. With all four
-bits 0 a codeword that fails them is taken in full and dropped, and the first
-codeword that passes them waits for an engine. The input takes its first 3
+bits 0 a codeword that fails them is dropped, and the first codeword that
+passes them waits for an engine. The input takes its first 3
 beats (one in the register in front of the dispatcher and two in the skid
 buffer), then holds ``enc_tready`` low until an engine is enabled. The wait
 sets bit 3 of ``ERROR_STATUS``, as described under Engine wait.
 
-A codeword behind the waiting one is taken only as far as the input has room.
-Behind a waiting codeword of one beat, a codeword that fails the sideband or
-directory check is still taken in full, because its beats leave the skid
-buffer without reaching the register. Behind one of two beats only its first
-beat is taken, and the rest waits with the stream. Behind a longer one none of
-it is taken. In every case a codeword is recorded as soon as the beat that
-fails its check has been taken, as described under Errors.
+A codeword behind one that waits for an engine waits with it, whether or not
+it fails a check. The one exception is a failing codeword behind a waiting
+codeword of a single beat, which is still taken in full, because its beats
+leave the skid buffer without reaching the register. Behind a waiting
+codeword of two beats only the first beat of the next is taken. Either way a
+failing codeword is recorded as soon as the beat that fails its check has
+been taken, as described under Errors.
 
 Errors
 ------
