@@ -6,7 +6,7 @@ module tb_ring;
 
     localparam int ENGINES = 4;
     localparam int WORDS = 5120;
-    localparam logic [31:0] ID_VALUE = 32'h4249_0002;
+    localparam logic [31:0] ID_VALUE = 32'h4249_0004;
     localparam logic [31:0] ENABLE_RESET = 32'h0000_0000;
 
     logic core_clk = 1'b0;
