@@ -3,10 +3,11 @@ BICM block interface
 
 This is what the block shows at its ports and registers. The design behind it
 is in the *BICM block specification*, and the figures of each mode are in
-*Modes*. The block described here is revision 3, which starts with every
-engine disabled and records in ``ERROR_STATUS`` that a codeword had to wait
-for the host to enable one. The few points where the earlier revisions 1
-and 2 differ are listed at the end, under Revisions.
+*Modes*. The block described here is revision 4, which starts with every
+engine disabled, records in ``ERROR_STATUS`` that a codeword had to wait for
+the host to enable one, and sends the cells of ATSC A/322 in every standard
+mode. The points where the earlier revisions 1 to 3 differ are listed at the
+end, under Revisions.
 
 Ports
 -----
@@ -406,29 +407,47 @@ show this rule, so the sign-off configuration lists the reset crossings of
 Revisions
 ---------
 
-Release 1.5 delivers revision 3 as a metal-only ECO of the release 1.4
-layout. Releases 1.3 and 1.4 are revision 2, which release 1.3 delivered as
-an ECO of the release 1.2 layout, and releases 1.0 to 1.2 are revision 1.
-Revision 1 starts with every engine enabled, and revision 2 has no engine
-wait bit. The revisions differ only in these points:
+Release 1.6 is revision 4, laid out anew. Release 1.5 delivers revision 3
+as a metal-only ECO of the release 1.4 layout. Releases 1.3 and 1.4 are
+revision 2, which release 1.3 delivered as an ECO of the release 1.2 layout,
+and releases 1.0 to 1.2 are revision 1. Revision 1 starts with every engine
+enabled, and revision 2 has no engine wait bit. Revisions 1 to 3 choose the
+block interleaver by a rule that differs from the standard's table in 36 of
+its 120 modes, send a Type A tail in the wrong order and label the cells
+differently, so they send the standard's cells only in the modes where none
+of this matters. The revisions differ only in these points:
 
-==========================  =================  =======================  =====================
-item                        revision 1         revision 2               revision 3
-==========================  =================  =======================  =====================
-``ENGINE_ENABLE`` after a   0xF                0x0                      0x0
+==========================  ===============  ===================  ===================  ====================
+item                        revision 1       revision 2           revision 3           revision 4
+==========================  ===============  ===================  ===================  ====================
+``ENGINE_ENABLE`` after a   0xF              0x0                  0x0                  0x0
 core reset, alone or with
 the ring reset
-``ID``                      0x42490001         0x42490002               0x42490003
-boot load                   tables, then       tables, directory, then  as revision 2
-                            directory          ``ENGINE_ENABLE`` (one
-                                               word, 14 ring cycles
-                                               more)
-codeword that passes the    an engine takes    it waits with 3 beats    as revision 2
-directory check before      it                 taken until an engine
-``ENGINE_ENABLE`` is                           is enabled
-written
-``ERROR_STATUS`` bit 3      reads 0            reads 0                  set by an engine wait
-==========================  =================  =======================  =====================
+``ID``                      0x42490001       0x42490002           0x42490003           0x42490004
+boot load                   tables, then     tables, directory,   as revision 2        as revision 2
+                            directory        then
+                                             ``ENGINE_ENABLE``
+                                             (one word, 14 ring
+                                             cycles more)
+codeword that passes the    an engine takes  it waits with 3      as revision 2        as revision 2
+directory check before      it               beats taken until
+``ENGINE_ENABLE`` is                         an engine is
+written                                      enabled
+``ERROR_STATUS`` bit 3      reads 0          reads 0              set by an engine     as revision 3
+                                                                  wait
+block interleaver type      Type B for a     as revision 1        as revision 1        the standard's table
+                            Type B code                                                (*Modes*)
+                            with a tail
+Type A tail                 in order, eta    as revision 1        as revision 1        column-wise, as
+                            bits a cell                                                part 1
+cell labelling              index from       as revision 1        as revision 1        (y_0, y_1) give the
+                            y_0, signs                                                 signs of Q and I,
+                            from the last                                              index from y_2
+                            two bits
+error of a codeword         recorded when    as revision 1        as revision 1        recorded as the
+behind one that waits       its beat leaves                                            port takes the beat
+                            the skid buffer
+==========================  ===============  ===================  ===================  ====================
 
 The drop of a codeword that arrives after a core reset before its directory
-word is written is the same in all three.
+word is written is the same in all four.
