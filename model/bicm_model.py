@@ -61,11 +61,29 @@ def params(len16k, rate, cons):
         "whalf": 8 * qa + ceil_div(qb, 8),
         "g1": g1,
         "rtail": rtail,
-        "bil_b": type_b and rtail != 0,
+        "bil_b": block_type_b(len16k, rate, cons),
+        "nr2": 360 * rtail // eta,
         "mode": len16k * 72 + rate * 6 + cons,
         # The standard defines 1024 and 4096 points at 64,800 bits only.
         "legal": not (len16k and cons >= 4),
     }
+
+
+# Block interleaver type by mode, as ATSC A/322, Physical Layer Protocol,
+# tabulates it in its block interleaver section: one letter a constellation
+# (QPSK to 4096 points) for each code rate. The standard has no 1024 or 4096
+# points at 16,200 bits, and those modes keep the older rule, Type B for a
+# Type B code. Type B for every code there underruns the read side (mode 89).
+BLOCK_TYPES = {
+    0: ("AAAAAA", "AAAAAA", "AAAAAA", "ABABBA", "AAABAA", "AABBBB",
+        "ABABAA", "ABBABA", "AABBBA", "AAABBA", "AAAAAA", "AABBAA"),
+    1: ("AAAAAA", "AAAAAA", "AAAAAA", "AAAAAA", "BBBBBB", "BBBABB",
+        "AAAABB", "BBBABB", "AAAABB", "ABABBB", "AAAABB", "ABAABB"),
+}
+
+
+def block_type_b(len16k, rate, cons):
+    return BLOCK_TYPES[int(len16k)][rate][cons] == "B"
 
 
 def all_modes():
@@ -118,6 +136,13 @@ def tail_groups(p):
     return list(range(p["eta"] * p["g1"], p["ngroup"]))
 
 
+def column_tail(tail, p, c):
+    """Tail bits of column c: in order for Type B, column-wise for Type A."""
+    if p["bil_b"]:
+        return tail[c::p["eta"]]
+    return tail[c * p["nr2"]:(c + 1) * p["nr2"]]
+
+
 def cell_bits(bits, p, order):
     y = group_interleave(parity_interleave(bits, p), p, order)
     eta = p["eta"]
@@ -127,7 +152,7 @@ def cell_bits(bits, p, order):
         column = []
         for g in column_groups(p, c):
             column.extend(y[360 * g:360 * g + 360])
-        column.extend(tail[c::eta])
+        column.extend(column_tail(tail, p, c))
         columns.append(column)
     return columns
 
@@ -373,7 +398,24 @@ def pass2_apply(words, p):
 
 # Read chunks
 
-def group_chunks(p, j):
+def group_chunks(p, j, first_bit=0, end_bit=360):
+    """Chunks of stored group j that hold bits first_bit to end_bit - 1.
+
+    A piece that starts in the upper half of a 16-bit chunk is read as that
+    half alone, 8 bits long."""
+    chunks = []
+    start = 0
+    for word, offset, length in whole_group_chunks(p, j):
+        if start < end_bit and start + length > first_bit:
+            if first_bit >= start + 8:
+                chunks.append((word, offset + 8, 8))
+            else:
+                chunks.append((word, offset, length))
+        start += length
+    return chunks
+
+
+def whole_group_chunks(p, j):
     if not p["type_b"] or j < p["ginfo"]:
         first = 360 * j
         chunk = first // 16
@@ -403,10 +445,38 @@ def column_chunks(p, order, c):
 
 
 def tail_chunks(p, order):
+    """Chunks of the in-order tail of Type B, which columns 0 and 1 share."""
+    if not p["bil_b"]:
+        return []
     chunks = []
     for g in tail_groups(p):
         chunks.extend(group_chunks(p, order[g]))
     return chunks
+
+
+def tail_segments(p, c):
+    """Type A tail of column c as (tail group, first bit, end bit), at most two."""
+    segments = []
+    first = c * p["nr2"]
+    end = first + p["nr2"]
+    while first < end:
+        group = first // 360
+        stop = min(end, 360 * group + 360)
+        segments.append((group, first - 360 * group, stop - 360 * group))
+        first = stop
+    return segments
+
+
+def column_tail_chunks(p, order, c):
+    """Chunks of the Type A tail of column c, and the bits of the first
+    chunk that lie before it."""
+    if p["bil_b"] or not p["rtail"]:
+        return [], 0
+    base = p["eta"] * p["g1"]
+    chunks = []
+    for group, first, end in tail_segments(p, c):
+        chunks.extend(group_chunks(p, order[base + group], first, end))
+    return chunks, (c * p["nr2"]) % 8
 
 
 def gather(words, masks, chunks):
@@ -434,6 +504,12 @@ def check_chunks(bits, p, order, words=None, masks=None):
         got = gather(words, masks, column_chunks(p, order, c))
         if got != bit_text(columns[c][:part1]):
             raise AssertionError("column %d differs from the cell bits" % c)
+        chunks, skip = column_tail_chunks(p, order, c)
+        got = gather(words, masks, chunks)[skip:skip + p["nr2"]]
+        if not p["bil_b"] and got != bit_text(columns[c][part1:]):
+            raise AssertionError("column %d tail differs from the cell bits" % c)
+    if not p["bil_b"]:
+        return columns
     stream = gather(words, masks, tail_chunks(p, order))
     expect = []
     for m in range(p["ncells"] - part1):

@@ -309,17 +309,36 @@ def simulate_pass2(p, queue_depth=QUEUE_DEPTH):
 TAIL_COLUMNS = 2
 
 
+def tail_bits_used(p, order, c):
+    """Bits that column c takes from each chunk of its Type A tail.
+
+    The first chunk can start before the column's first tail bit and the last
+    one run past its end. The read side never pops such a last chunk, which
+    the frame start clears."""
+    chunks, skip = bm.column_tail_chunks(p, order, c)
+    used = [length for _, _, length in chunks]
+    if used:
+        used[0] -= skip
+        used[-1] -= sum(used) - p["nr2"]
+    return used
+
+
 def simulate_read(p, order, staging=3, latency=READ_LATENCY):
     """One chunk read a cycle into the column stagings.
 
-    A part 1 column holds at most `staging` chunks, staged or in flight. Tail
-    chunk m goes to column m mod 2, and those two columns hold one chunk more.
-    A tail read goes out in a cycle with no part 1 read, once column 0 and the
-    tail chunk's own column have issued all their part 1 chunks."""
+    A part 1 column holds at most `staging` chunks, staged or in flight. A
+    Type A tail goes on down the same columns. A Type B tail chunk m goes to
+    column m mod 2, and those two columns hold one chunk more. Such a tail
+    read goes out in a cycle with no part 1 read, once column 0 and the tail
+    chunk's own column have issued all their part 1 chunks."""
     eta = p["eta"]
     columns = [[length for _, _, length in bm.column_chunks(p, order, c)] for c in range(eta)]
     tail = [length for _, _, length in bm.tail_chunks(p, order)]
     part1_cells = 360 * p["g1"]
+    if not p["bil_b"]:
+        for c in range(eta):
+            columns[c].extend(tail_bits_used(p, order, c))
+        part1_cells = p["ncells"]
     ncells = p["ncells"]
 
     issued = [0] * eta
