@@ -82,12 +82,24 @@ def every_mode():
     return result
 
 
+def type_a_tails():
+    # Every mode whose Type A block interleaver has a tail, twice
+    result = []
+    for len16k, rate, cons in model.all_modes():
+        p = model.params(len16k, rate, cons)
+        if p["rtail"] and not p["bil_b"]:
+            name = "%d_%d-15_%s" % (16200 if len16k else 64800, rate + 2, POINTS[cons])
+            result.extend([(name, len16k, rate, cons)] * 2)
+    return result
+
+
 RUNS = {
     "modes": MODES,
     "pressure": PRESSURE,
     "every": every_mode(),
     "tails": random_modes(40, 12, True),
     "wide": wide_modes(2),
+    "type_a_tails": type_a_tails(),
 }
 
 

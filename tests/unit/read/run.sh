@@ -30,6 +30,8 @@ run every +dir="$build/every" +frames="$(wc -l < "$build/every/names.txt")"
 run tails +dir="$build/tails" +frames="$(wc -l < "$build/tails/names.txt")"
 run wide +dir="$build/wide" +frames="$(wc -l < "$build/wide/names.txt")"
 run wide_pressure +dir="$build/wide" +frames="$(wc -l < "$build/wide/names.txt")" +ready=60 +jitter=1 +seed=11
+run type_a_tails +dir="$build/type_a_tails" +frames="$(wc -l < "$build/type_a_tails/names.txt")"
+run type_a_pressure +dir="$build/type_a_tails" +frames="$(wc -l < "$build/type_a_tails/names.txt")" +ready=60 +jitter=1 +seed=5
 run pressure +dir="$build/pressure" +frames="$(wc -l < "$build/pressure/names.txt")" +ready=60 +jitter=1 +seed=7
 run pressure_slow +dir="$build/pressure" +frames="$(wc -l < "$build/pressure/names.txt")" +ready=15 +jitter=1 +seed=99
 exit $status
