@@ -74,7 +74,7 @@
       "+test=ring_reset",
       "+test=min_reset +verilator+rand+reset+2 +verilator+seed+5",
       "+test=burst",
-      "+test=review+wide_tail",
+      "+test=review+wide_tail+block_interleaver",
       "+test=counts",
       "+test=sweep",
       "+test=reset_values+pre_enable+engine_wait"

@@ -105,9 +105,10 @@ class Pool:
         self.cells = []
         self.entries = []
 
-    def add(self, len16k, rate, cons, order=None, points=None):
+    def add(self, len16k, rate, cons, order=None, points=None, bits=None):
         p = model.params(len16k, rate, cons)
-        bits = model.random_codeword(p, self.rng)
+        if bits is None:
+            bits = model.random_codeword(p, self.rng)
         if order is None:
             order = self.tables.order[int(len16k)]
         if points is None:
@@ -486,6 +487,22 @@ def main(argv=None):
         wide_tail.frame(sweep_pool.add(*mode), 44 + i)
     wide_tail.table_writes = tables.writes(modes_of(wide_tail))
     new_lists.append(wide_tail)
+
+    # Block interleaver: identity orders and codewords of zeros with one bit
+    # set, in tail group Y_44 of mode 72 (bit 15841) and in information group
+    # Y_1 of mode 45 (bit 360). The bench also checks the cells these give.
+    block_tables = {
+        mode_of(1, 0, 0): (list(range(45)), [(0x2D4 << 12) | 0x2D4]),
+        mode_of(0, 7, 3): (list(range(180)), [((0x100 + k) << 12) | (0x200 + k) for k in range(64)]),
+    }
+    block = List("block_interleaver", sweep_pool)
+    for channel, (mode, one) in enumerate(((mode_of(1, 0, 0), 15841), (mode_of(0, 7, 3), 360))):
+        len16k, rate, cons = model.mode_fields(mode)
+        bits = [0] * model.params(len16k, rate, cons)["N"]
+        bits[one] = 1
+        block.frame(sweep_pool.add(len16k, rate, cons, *block_tables[mode], bits=bits), 45 + channel)
+    block.table_writes = own_table_writes(block_tables)
+    new_lists.append(block)
 
     # table writes
     all_modes = set()
