@@ -44,10 +44,10 @@ mode  rate   points  code  Q    block  columns  groups per column  tail groups  
 16    4/15   1024    A          A      10       18                 0            6480   1013          0                 yes
 17    4/15   4096    A          A      12       15                 0            5400   1013          0                 yes
 18    5/15   QPSK    A          A      2        90                 0            32400  1013          0                 yes
-19    5/15   16      A          A      4        45                 0            16200  1013          0                 yes
+19    5/15   16      A          B      4        45                 0            16200  1013          0                 yes
 20    5/15   64      A          A      6        30                 0            10800  1013          0                 yes
-21    5/15   256     A          A      8        22                 4            8100   1013          0                 yes
-22    5/15   1024    A          A      10       18                 0            6480   1013          0                 yes
+21    5/15   256     A          B      8        22                 4            8100   1013          0                 yes
+22    5/15   1024    A          B      10       18                 0            6480   1013          0                 yes
 23    5/15   4096    A          A      12       15                 0            5400   1013          0                 yes
 24    6/15   QPSK    B     108  A      2        90                 0            32400  1013          0                 yes
 25    6/15   16      B     108  A      4        45                 0            16200  1013          0                 yes
@@ -57,43 +57,43 @@ mode  rate   points  code  Q    block  columns  groups per column  tail groups  
 29    6/15   4096    B     108  A      12       15                 0            5400   1013          0                 yes
 30    7/15   QPSK    A          A      2        90                 0            32400  1013          0                 yes
 31    7/15   16      A          A      4        45                 0            16200  1013          0                 yes
-32    7/15   64      A          A      6        30                 0            10800  1013          0                 yes
-33    7/15   256     A          A      8        22                 4            8100   1013          0                 yes
-34    7/15   1024    A          A      10       18                 0            6480   1013          0                 yes
-35    7/15   4096    A          A      12       15                 0            5400   1013          0                 yes
+32    7/15   64      A          B      6        30                 0            10800  1013          0                 yes
+33    7/15   256     A          B      8        22                 4            8100   1013          0                 yes
+34    7/15   1024    A          B      10       18                 0            6480   1013          0                 yes
+35    7/15   4096    A          B      12       15                 0            5400   1013          0                 yes
 36    8/15   QPSK    B     84   A      2        90                 0            32400  1013          0                 yes
-37    8/15   16      B     84   A      4        45                 0            16200  1013          0                 yes
+37    8/15   16      B     84   B      4        45                 0            16200  1013          0                 yes
 38    8/15   64      B     84   A      6        30                 0            10800  1013          0                 yes
 39    8/15   256     B     84   B      8        22                 4            8100   1013          0                 yes
 40    8/15   1024    B     84   A      10       18                 0            6480   1013          0                 yes
 41    8/15   4096    B     84   A      12       15                 0            5400   1013          0                 yes
 42    9/15   QPSK    B     72   A      2        90                 0            32400  1013          0                 yes
-43    9/15   16      B     72   A      4        45                 0            16200  1013          0                 yes
-44    9/15   64      B     72   A      6        30                 0            10800  1013          0                 yes
-45    9/15   256     B     72   B      8        22                 4            8100   1013          0                 yes
-46    9/15   1024    B     72   A      10       18                 0            6480   1013          0                 yes
+43    9/15   16      B     72   B      4        45                 0            16200  1013          0                 yes
+44    9/15   64      B     72   B      6        30                 0            10800  1013          0                 yes
+45    9/15   256     B     72   A      8        22                 4            8100   1013          0                 yes
+46    9/15   1024    B     72   B      10       18                 0            6480   1013          0                 yes
 47    9/15   4096    B     72   A      12       15                 0            5400   1013          0                 yes
 48    10/15  QPSK    B     60   A      2        90                 0            32400  1013          0                 yes
 49    10/15  16      B     60   A      4        45                 0            16200  1013          0                 yes
-50    10/15  64      B     60   A      6        30                 0            10800  1013          0                 yes
+50    10/15  64      B     60   B      6        30                 0            10800  1013          0                 yes
 51    10/15  256     B     60   B      8        22                 4            8100   1013          0                 yes
-52    10/15  1024    B     60   A      10       18                 0            6480   1013          0                 yes
+52    10/15  1024    B     60   B      10       18                 0            6480   1013          0                 yes
 53    10/15  4096    B     60   A      12       15                 0            5400   1013          0                 yes
 54    11/15  QPSK    B     48   A      2        90                 0            32400  1013          0                 yes
 55    11/15  16      B     48   A      4        45                 0            16200  1013          0                 yes
 56    11/15  64      B     48   A      6        30                 0            10800  1013          0                 yes
 57    11/15  256     B     48   B      8        22                 4            8100   1013          0                 yes
-58    11/15  1024    B     48   A      10       18                 0            6480   1013          0                 yes
+58    11/15  1024    B     48   B      10       18                 0            6480   1013          0                 yes
 59    11/15  4096    B     48   A      12       15                 0            5400   1013          0                 yes
 60    12/15  QPSK    B     36   A      2        90                 0            32400  1013          0                 yes
 61    12/15  16      B     36   A      4        45                 0            16200  1013          0                 yes
 62    12/15  64      B     36   A      6        30                 0            10800  1013          0                 yes
-63    12/15  256     B     36   B      8        22                 4            8100   1013          0                 yes
+63    12/15  256     B     36   A      8        22                 4            8100   1013          0                 yes
 64    12/15  1024    B     36   A      10       18                 0            6480   1013          0                 yes
 65    12/15  4096    B     36   A      12       15                 0            5400   1013          0                 yes
 66    13/15  QPSK    B     24   A      2        90                 0            32400  1013          0                 yes
 67    13/15  16      B     24   A      4        45                 0            16200  1013          0                 yes
-68    13/15  64      B     24   A      6        30                 0            10800  1013          0                 yes
+68    13/15  64      B     24   B      6        30                 0            10800  1013          0                 yes
 69    13/15  256     B     24   B      8        22                 4            8100   1013          0                 yes
 70    13/15  1024    B     24   A      10       18                 0            6480   1013          0                 yes
 71    13/15  4096    B     24   A      12       15                 0            5400   1013          0                 yes
@@ -138,43 +138,43 @@ mode  rate   points  code  Q   block  columns  groups per column  tail groups  c
 102   7/15   QPSK    B     24  B      2        22                 1            8100   254           0                 yes
 103   7/15   16      B     24  B      4        11                 1            4050   254           0                 yes
 104   7/15   64      B     24  B      6        7                  3            2700   254           0                 yes
-105   7/15   256     B     24  B      8        5                  5            2025   254           0                 yes
+105   7/15   256     B     24  A      8        5                  5            2025   254           0                 yes
 106   7/15   1024    B     24  B      10       4                  5            1620   254           0                 no
 107   7/15   4096    B     24  B      12       3                  9            1350   254           0                 no
-108   8/15   QPSK    B     21  B      2        22                 1            8100   270           16                yes
-109   8/15   16      B     21  B      4        11                 1            4050   270           16                yes
-110   8/15   64      B     21  B      6        7                  3            2700   270           16                yes
-111   8/15   256     B     21  B      8        5                  5            2025   270           16                yes
+108   8/15   QPSK    B     21  A      2        22                 1            8100   270           16                yes
+109   8/15   16      B     21  A      4        11                 1            4050   270           16                yes
+110   8/15   64      B     21  A      6        7                  3            2700   270           16                yes
+111   8/15   256     B     21  A      8        5                  5            2025   270           16                yes
 112   8/15   1024    B     21  B      10       4                  5            1620   270           16                no
 113   8/15   4096    B     21  B      12       3                  9            1350   270           16                no
 114   9/15   QPSK    B     18  B      2        22                 1            8100   265           11                yes
 115   9/15   16      B     18  B      4        11                 1            4050   265           11                yes
 116   9/15   64      B     18  B      6        7                  3            2700   265           11                yes
-117   9/15   256     B     18  B      8        5                  5            2025   265           11                yes
+117   9/15   256     B     18  A      8        5                  5            2025   265           11                yes
 118   9/15   1024    B     18  B      10       4                  5            1620   265           11                no
 119   9/15   4096    B     18  B      12       3                  9            1350   265           11                no
-120   10/15  QPSK    B     15  B      2        22                 1            8100   259           5                 yes
-121   10/15  16      B     15  B      4        11                 1            4050   259           5                 yes
-122   10/15  64      B     15  B      6        7                  3            2700   259           5                 yes
-123   10/15  256     B     15  B      8        5                  5            2025   259           5                 yes
+120   10/15  QPSK    B     15  A      2        22                 1            8100   259           5                 yes
+121   10/15  16      B     15  A      4        11                 1            4050   259           5                 yes
+122   10/15  64      B     15  A      6        7                  3            2700   259           5                 yes
+123   10/15  256     B     15  A      8        5                  5            2025   259           5                 yes
 124   10/15  1024    B     15  B      10       4                  5            1620   259           5                 no
 125   10/15  4096    B     15  B      12       3                  9            1350   259           5                 no
-126   11/15  QPSK    B     12  B      2        22                 1            8100   254           0                 yes
+126   11/15  QPSK    B     12  A      2        22                 1            8100   254           0                 yes
 127   11/15  16      B     12  B      4        11                 1            4050   254           0                 yes
-128   11/15  64      B     12  B      6        7                  3            2700   254           0                 yes
+128   11/15  64      B     12  A      6        7                  3            2700   254           0                 yes
 129   11/15  256     B     12  B      8        5                  5            2025   254           0                 yes
 130   11/15  1024    B     12  B      10       4                  5            1620   254           0                 no
 131   11/15  4096    B     12  B      12       3                  9            1350   254           0                 no
-132   12/15  QPSK    B     9   B      2        22                 1            8100   271           17                yes
-133   12/15  16      B     9   B      4        11                 1            4050   271           17                yes
-134   12/15  64      B     9   B      6        7                  3            2700   271           17                yes
-135   12/15  256     B     9   B      8        5                  5            2025   271           17                yes
+132   12/15  QPSK    B     9   A      2        22                 1            8100   271           17                yes
+133   12/15  16      B     9   A      4        11                 1            4050   271           17                yes
+134   12/15  64      B     9   A      6        7                  3            2700   271           17                yes
+135   12/15  256     B     9   A      8        5                  5            2025   271           17                yes
 136   12/15  1024    B     9   B      10       4                  5            1620   271           17                no
 137   12/15  4096    B     9   B      12       3                  9            1350   271           17                no
-138   13/15  QPSK    B     6   B      2        22                 1            8100   265           11                yes
+138   13/15  QPSK    B     6   A      2        22                 1            8100   265           11                yes
 139   13/15  16      B     6   B      4        11                 1            4050   265           11                yes
-140   13/15  64      B     6   B      6        7                  3            2700   265           11                yes
-141   13/15  256     B     6   B      8        5                  5            2025   265           11                yes
+140   13/15  64      B     6   A      6        7                  3            2700   265           11                yes
+141   13/15  256     B     6   A      8        5                  5            2025   265           11                yes
 142   13/15  1024    B     6   B      10       4                  5            1620   265           11                no
 143   13/15  4096    B     6   B      12       3                  9            1350   265           11                no
 ====  =====  ======  ====  ==  =====  =======  =================  ===========  =====  ============  ================  ========

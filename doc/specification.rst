@@ -77,16 +77,26 @@ Q                              12 (13 - rate) at 64,800 bits (108 to 24) and
                                parity has 360 Q bits. Used by Type B only.
 g1, rtail                      floor(ngroup/eta) groups a column in part 1,
                                ngroup - eta g1 groups in the tail
-block interleaver type         Type B for a Type B code with a tail
-                               (rtail not 0), otherwise Type A
+Nr2                            360 rtail/eta rows of a Type A tail (90, 180,
+                               225 or 270)
+block interleaver type         fixed for each mode, the block column of the
+                               mode table (Modes)
 mode                           72 len16k + 6 rate + cons, the directory index
 =============================  ===============================================
 
-At 64,800 bits only 256 points leaves a tail (4 groups), so the Type B block
-interleaver serves Type B codes with 256 points. At 16,200 bits each
-constellation leaves a tail, and all Type B codes use it. The standard defines
-1024 and 4096 points at 64,800 bits only. The hardware accepts them at 16,200
-bits as well, and the directory decides whether such a mode runs.
+The block interleaver type is the one that ATSC A/322, Physical Layer
+Protocol, tabulates mode by mode in its block interleaver section, and it
+does not follow from the code type. At 64,800 bits, for example, 5/15 with 16
+points (a Type A code) is Type B, and 9/15 with 256 points (a Type B code) is
+Type A. At 64,800 bits only 256 points leaves a tail (4 groups). At 16,200
+bits each constellation leaves a tail.
+
+The standard defines 1024 and 4096 points at 64,800 bits only. The hardware
+accepts them at 16,200 bits as well, and the directory decides whether such a
+mode runs. The standard gives these modes no block interleaver type, so we
+keep the rule of revision 3 for them, Type B for a Type B code and Type A
+otherwise. Type B for the Type A codes there would leave the read side one
+cycle short in the cycle model (mode 89).
 
 Bit interleaver
 ---------------
@@ -107,13 +117,19 @@ of cell i is bit i of column c:
 - Type A, column c is Y_(c g1), Y_(c g1 + 1), ... Y_(c g1 + g1 - 1).
 - Type B, column c is Y_c, Y_(c + eta), Y_(c + 2 eta), ... (g1 groups).
 
-The tail groups Y_(eta g1) to Y_(ngroup - 1) are taken as one stream T, and
-cell 360 g1 + m has bit c equal to T[m eta + c]. These cells therefore take
-consecutive bits.
+The tail groups Y_(eta g1) to Y_(ngroup - 1) are taken as one stream T of
+360 rtail bits, which gives the last Nr2 cells. Bit c of cell 360 g1 + m
+(0 <= m < Nr2) is
+
+- Type A, T[c Nr2 + m], so that column c goes on with its own Nr2 bits of T,
+- Type B, T[m eta + c], so that these cells take consecutive bits.
 
 For example, at 64,800 bits, 8/15 and 256 points (Type B code, Type B block
 interleaver) cell 0 is built from bit 0 of Y_0 to Y_7, and the last 180 cells
-take Y_176 to Y_179 eight bits at a time.
+take Y_176 to Y_179 eight bits at a time. At 64,800 bits, 9/15 and 256 points
+(Type A block interleaver) Y_1 is the second group of column 0, so bit 0 of
+Y_1 is bit 0 of cell 360. At 16,200 bits, 2/15 and QPSK (Type A, Nr2 = 180)
+the tail is Y_44 alone, and cell 7920 + m takes bits m and 180 + m of it.
 
 Frame buffer
 ------------
@@ -295,7 +311,8 @@ bits are used LSB first.
 
 The read scheduler keeps a staging of three chunks for each column (the
 current one and two spare) and fetches for the column whose staging will run
-out first. Columns 0 and 1 hold a fourth chunk, which only the tail uses. A
+out first. Columns 0 and 1 hold a fourth chunk, which only a Type B tail
+uses. A
 chunk can be used five cycles after its read address is chosen: address
 register, SRAM, capture register at the SRAM pins, repeater register, staging.
 At 4096 points the port carries 12 columns at one 16-bit chunk per 16 cycles,
@@ -304,12 +321,23 @@ In the cycle model the read side keeps one cell a cycle with up to seven
 cycles of latency, so there is room for one more register stage, and a
 staging of two chunks leaves gaps of up to 79 cycles in a frame.
 
-In part 1 each column gives one bit a cycle. In the tail a cell takes eta
-consecutive bits of the stream T, and the bit pointer advances by eta a cycle,
-wrapping from one chunk into the next. Tail chunks go to the staging of
-columns 0 and 1 in turn (chunk m to column m mod 2), so a cell takes its bits
-from the two heads. Every group starts on a cell boundary, so a cell never
-spans more than two chunks. At 10 and 12 bits a cell can end exactly where an
+In part 1 each column gives one bit a cycle, and so it does in a Type A
+tail. There the fetcher gives each column its piece of the tail groups in two
+passes over the columns. The first pass gives the piece of the group that
+holds the column's first tail bit (bit c Nr2 of T), and the second the start
+of the next group, where the column runs on into it. A generator walks a
+piece from the chunk of its first bit to the chunk of its last, and a piece
+that starts in the upper half of a 16-bit chunk reads that half alone as an
+8-bit chunk. Column c then reads its head (c Nr2) mod 8 bits ahead of the
+low bits of the cell count. Because the level of a column counts the byte of
+its first tail bit in full, even where that byte holds one bit of the piece,
+the scheduler also weighs whether a column is past the middle of its byte.
+
+In a Type B tail a cell takes eta consecutive bits of the stream T, and the
+bit pointer advances by eta a cycle, wrapping from one chunk into the next.
+Tail chunks go to the staging of columns 0 and 1 in turn (chunk m to column
+m mod 2), so a cell takes its bits from the two heads. Every group starts on
+a cell boundary, so a cell never spans more than two chunks. At 10 and 12 bits a cell can end exactly where an
 8-bit chunk ends, and both heads then advance in the same cycle. At 12 bits a
 cell three chunks a column would leave gaps over the five-cycle latency, which
 the fourth chunk of columns 0 and 1 closes. The read side gives one cell a
