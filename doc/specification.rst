@@ -331,7 +331,8 @@ that starts in the upper half of a 16-bit chunk reads that half alone as an
 8-bit chunk. Column c then reads its head (c Nr2) mod 8 bits ahead of the
 low bits of the cell count. Because the level of a column counts the byte of
 its first tail bit in full, even where that byte holds one bit of the piece,
-the scheduler also weighs whether a column is past the middle of its byte.
+the scheduler weighs a column whose tail bits start past the middle of a
+byte half a byte less.
 
 In a Type B tail a cell takes eta consecutive bits of the stream T, and the
 bit pointer advances by eta a cycle, wrapping from one chunk into the next.
