@@ -86,3 +86,4 @@ r46,2026-12-25,d5fe27d,eco,,,,,0,,,try 2: ring_table in the read term; equivalen
 r46,2026-12-25,a90399f,eco,0.784,0.000,0.115,,0,,,try 3 (sign-off figures): fanout buffers; partial sign-off frozen equiv rtl electrical slack clocks routing pass; 0 cells added removed moved resized; 84 nets rerouted
 r46,2026-12-25,cc2b47e,signoff,0.784,0.000,0.115,15,0,3360135,76.6,release 1.5: revision 3 from 37 spare cells on release 1.4 in one make signoff; SIGNOFF PASS bicm_eco2 30 checks and bicm 29 checks; 84 nets rerouted; 1643 spares left; shift setup 2.098; power 86.0 mW; IR 0.11%
 r47,2026-12-25,0db3a79,function,,,,,,,,revision 3 ECO copy (eco/rev3_*): lock design bench coverage and mutants pass at -j 8; bench 17 of 17 and 452.6 Mcells/s; lines 99.81% branches 99.75%; mutants 27 of 30 and 16 of 20 as r42; no drawn mutant in the new logic; review seed 14 draws bicm_dispatch.v:126 (engine_wait) and the engine wait run catches it; seeds 4 7 9 13 under the all bar in revision 2 logic; eleven wrong copies each fail the engine wait checks
+r48,2026-12-26,e8b8419,function,,,,,,,,revision 4 block interleaver: type from the standard's table of modes (36 of 120 change) and Type A tail column-wise; block_interleaver test fails on 7e5d0ae (cell 7920 2d4d2c and cell 0 110210) and passes; lock design bench coverage mutants pass at -j 4; 452.6 Mcells/s; lines 99.82% branches 99.76%; mutants 28 of 30 and 17 of 20; eng_read 9341 cells 1833 flops (8310 and 1696)
