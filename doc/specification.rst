@@ -312,9 +312,9 @@ bits are used LSB first.
 The read scheduler keeps a staging of three chunks for each column (the
 current one and two spare) and fetches for the column whose staging will run
 out first. Columns 0 and 1 hold a fourth chunk, which only a Type B tail
-uses. A
-chunk can be used five cycles after its read address is chosen: address
-register, SRAM, capture register at the SRAM pins, repeater register, staging.
+uses. A chunk can be used five cycles after its read address is chosen:
+address register, SRAM, capture register at the SRAM pins, repeater register,
+staging.
 At 4096 points the port carries 12 columns at one 16-bit chunk per 16 cycles,
 75% of cycles, and up to 90% where a group's 8-bit chunk meets the next group.
 In the cycle model the read side keeps one cell a cycle with up to seven
@@ -338,8 +338,9 @@ In a Type B tail a cell takes eta consecutive bits of the stream T, and the
 bit pointer advances by eta a cycle, wrapping from one chunk into the next.
 Tail chunks go to the staging of columns 0 and 1 in turn (chunk m to column
 m mod 2), so a cell takes its bits from the two heads. Every group starts on
-a cell boundary, so a cell never spans more than two chunks. At 10 and 12 bits a cell can end exactly where an
-8-bit chunk ends, and both heads then advance in the same cycle. At 12 bits a
+a cell boundary, so a cell never spans more than two chunks. At 10 and 12
+bits a cell can end exactly where an 8-bit chunk ends, and both heads then
+advance in the same cycle. At 12 bits a
 cell three chunks a column would leave gaps over the five-cycle latency, which
 the fourth chunk of columns 0 and 1 closes. The read side gives one cell a
 cycle in both parts.
