@@ -745,6 +745,15 @@ corners. With these and a Metal3 reserve of 0.30, global routing still ends
 with one or two tracks over on about ten gcell edges at SRAM corners (run
 r43), which is listed as open.
 
+Decap cells (``sg13g2_decap_8`` and ``sg13g2_decap_4``) fill the free rows
+before detailed routing, so that the router keeps its Metal1 clear of theirs.
+Placed after routing, as fill, they would break the Metal1 spacing rule. The
+placement blockages get plain fill instead, and so do gaps of fewer than four
+sites. The routed repair and the schedule trim take decap cells away where
+they need room for a cell, and the fill stage fills what they leave. Run r51
+placed 18,567 decap cells and kept 14,551 of them (0.153 mm2) in the routed
+layout.
+
 The grid uses Metal5 stripes and TopMetal1 straps about 75 um apart, with
 Metal5 crossing the Metal4 supply pins of each SRAM. The block's supply pins
 are its TopMetal1 straps, and IR drop (3% a rail) is judged with feed points

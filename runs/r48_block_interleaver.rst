@@ -21,7 +21,12 @@ and no section number was confirmed, so the documents name the section by
 its subject. The table is that of the open gr-atsc3 transmitter. The version
 of its interleaver source that we could read was an early one without the
 table, so its transcription is unchecked too. Both rules therefore stand
-unchecked against the standard's own text.
+unchecked against the standard's own text. Two other open implementations
+that we read write part 2 of a Type A block interleaver column-wise as
+well: the ATSC bit interleaver of sigcom (``bititlv_long.py``, 64,800 bits
+at 256 points, Nr1 = 7920 and Nr2 = 180) and InterleaverATSC
+(``atsc_interleaver.cpp``, with 180 part 2 rows at 16,200 bits and QPSK).
+Neither carries the table of types.
 
 The 16,200-bit modes with 1024 and 4096 points lie outside the standard. We
 kept revision 3's rule for them, Type B for a Type B code and Type A
