@@ -25,8 +25,14 @@ unchecked against the standard's own text. Two other open implementations
 that we read write part 2 of a Type A block interleaver column-wise as
 well: the ATSC bit interleaver of sigcom (``bititlv_long.py``, 64,800 bits
 at 256 points, Nr1 = 7920 and Nr2 = 180) and InterleaverATSC
-(``atsc_interleaver.cpp``, with 180 part 2 rows at 16,200 bits and QPSK).
-Neither carries the table of types.
+(``atsc_interleaver.cpp``, whose Type A write puts tail bit c Nr2 + m in
+row m of column c). InterleaverATSC also sets the block interleaver type
+by mode. Where we read it (64,800 bits at 64 and 256 points, 16,200 bits at
+QPSK, 16 and 256 points) it agrees with the table used here in every mode.
+At 16,200 bits and 64 points it sets Type B at the head of the case for
+every rate, while its lines for the rates mark Type B at 6/15, 7/15 and 9/15
+alone, as the table here does. Its 64,800-bit QPSK and 16-point entries
+were not read.
 
 The 16,200-bit modes with 1024 and 4096 points lie outside the standard. We
 kept revision 3's rule for them, Type B for a Type B code and Type A
