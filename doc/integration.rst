@@ -8,16 +8,14 @@ Metal5, its supply pins are TopMetal1 straps, and TopMetal2 is left to the
 chip over the whole block. The outline and the pins have been fixed since RTL
 freeze.
 
-The block is revision 3, delivered in release 1.5 as a metal-only ECO on
-the release 1.4 layout. Its base layers are release 1.4's, cell for cell,
-and only the wires of 84 nets changed, so the chip can take it with new
-metal masks alone. Its views are in ``views/rev3``. Release 1.4 is
-revision 2, and release 1.3 delivered revision 2 as an ECO on the release
-1.2 layout. All have the same outline, pins and port budgets. Unless a
-figure says otherwise it comes from run r45, the routed layout of commit
-f6fb992 and of release 1.4, which revision 3 keeps within a few ps (run
-r46). The points in which revisions 1 and 3 differ from revision 2 are
-listed in the *BICM block interface*, section Revisions.
+The block is revision 4, laid out anew in release 1.6 with the same
+outline, pins and port budgets as the releases before it. Revision 4 sends
+the cells of ATSC A/322 in every standard mode, and its rows carry decap
+cells. Unless a figure says otherwise it comes from run r52, the sign-off
+of release 1.6. Release 1.5 is revision 3, a metal-only ECO on the
+release 1.4 layout, and its views stand at its commit, cc2b47e. The points
+in which revisions 1 to 3 differ from revision 4 are listed in the *BICM
+block interface*, section Revisions.
 
 Signal pins
 -----------
@@ -301,9 +299,7 @@ cell, with every input tied low (the flops' reset high) through the group's
 own tie cells. Their names start with ``spare_g`` and the group number
 (``spare_g07_nand2_1_0``), and ``spare_cells.csv`` lists them. A spare flop
 is not on a scan chain. The specification's Floorplan section gives where
-the groups stand and why. Revision 3 took 37 spare cells from seven groups
-(section Metal-only ECO there), and the list in ``views/rev3`` leaves them
-out. 1,643 logic spares are left.
+the groups stand and why. All of them are free in release 1.6.
 
 ==========  ==================  ==================
 corner      standard cells      SRAMs
