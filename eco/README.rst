@@ -16,8 +16,12 @@ there. A ``*.json`` file here maps each such run of ``design.json`` to the
 run that replaces it in the copy's design file (``build/eco/design.json``),
 and the build stops if the run is not there.
 
-The set here is revision 3, which release 1.5 makes on the layout of
-release 1.4: ``ERROR_STATUS`` bit 3 records a codeword that waited with
+The build, CI and ``make signoff`` no longer make an ECO. Revision 4 is
+a new base layout, and its ``rtl/`` and ``tb/`` already hold the change
+below, so the set applies only to the sources of commit 0b69f32, where
+``make signoff`` still builds release 1.5 from it. It stays here for that
+commit's record. The set is revision 3, which release 1.5 makes on the
+layout of release 1.4: ``ERROR_STATUS`` bit 3 records a codeword that waited with
 every engine disabled, and ``ID`` reads 0x42490003. ``rev3_bench.json``
 adds the engine wait test to the run of the reset values and the
 pre-enable test.
