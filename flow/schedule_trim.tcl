@@ -10,6 +10,7 @@ if {[info exists ::env(BICM_SKEW_SCHEDULE)]} {
 }
 source $schedule_file
 source [file join $flow clock_procs.tcl]
+source [file join $flow room.tcl]
 set trim_window 0.150
 set trim_guard 0.030
 set trim_rounds 3
@@ -349,74 +350,9 @@ for {set round 1} {$round <= $trim_rounds} {incr round} {
         }
     }
 
-    # Decap cells nearest to each new or resized cell give it room, twelve
-    # first and twice as many on each try that finds none. Next to an SRAM
-    # clock pin the rows can be full of logic, and the placer would then take
-    # the nearest free site, which may be far away. Decap cells inside a
-    # fence (the capture strips) give no room to a cell of another group.
-    set fenced {}
-    foreach region [$block getRegions] {
-        foreach box [$region getBoundaries] {
-            lappend fenced [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
-        }
-    }
-    set placed 0
-    set decaps_removed 0
-    for {set batch 12} {!$placed && $batch <= 384} {set batch [expr {2 * $batch}]} {
-        set decaps {}
-        foreach inst [$block getInsts] {
-            if {![string match sg13g2_decap_* [[$inst getMaster] getName]]} {
-                continue
-            }
-            lassign [$inst getLocation] x y
-            set inside 0
-            foreach area $fenced {
-                lassign $area x_min y_min x_max y_max
-                if {$x >= $x_min && $x < $x_max && $y >= $y_min && $y < $y_max} {
-                    set inside 1
-                    break
-                }
-            }
-            if {!$inside} {
-                lappend decaps [list $inst $x $y]
-            }
-        }
-        set doomed {}
-        foreach inst $moved {
-            lassign [$inst getLocation] spot_x spot_y
-            set nearest [lsort -integer -index 1 [lmap decap $decaps {
-                lassign $decap decap_inst x y
-                list $decap_inst [expr {abs($x - $spot_x) + abs($y - $spot_y)}]
-            }]]
-            foreach entry [lrange $nearest 0 [expr {$batch - 1}]] {
-                set decap_inst [lindex $entry 0]
-                if {$decap_inst ni $doomed} {
-                    lappend doomed $decap_inst
-                }
-            }
-        }
-        foreach inst $doomed {
-            odb::dbInst_destroy $inst
-        }
-        incr decaps_removed [llength $doomed]
-
-        # Only the new and resized cells may move
-        set locked {}
-        foreach inst [$block getInsts] {
-            if {[$inst getPlacementStatus] eq "PLACED" && $inst ni $moved} {
-                $inst setPlacementStatus LOCKED
-                lappend locked $inst
-            }
-        }
-        set placed [expr {![catch {detailed_placement}]}]
-        foreach inst $locked {
-            $inst setPlacementStatus PLACED
-        }
-    }
+    # Only the new and resized cells may move, among the decap cells
+    set decaps_removed [place_among_decaps $moved]
     puts "schedule trim round $round: $decaps_removed decap cells removed to make room"
-    if {!$placed} {
-        utl::error FLW 968 "schedule trim: no room for [join [lmap inst $moved {$inst getName}] {, }] near their pins"
-    }
 
     foreach net [lsort -unique $touched] {
         if {[$net getWire] ne "NULL"} {
