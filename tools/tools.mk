@@ -50,7 +50,7 @@ PLACE_INPUTS = $(STAMPS)/floorplan.sha256 flow/place.tcl flow/capture_regions.tc
 CTS_INPUTS = $(STAMPS)/place.sha256 flow/clock_tree.tcl flow/clock_trunk.tcl flow/clock_procs.tcl flow/post_cts.tcl flow/reset_bound.tcl flow/skew_schedule.tcl
 ROUTE_INPUTS = $(STAMPS)/cts.sha256 flow/fastroute.tcl flow/global_route.tcl
 DETAIL_ROUTE_INPUTS = $(STAMPS)/route.sha256 tools/route_eco.tcl flow/eco_crossings.tcl flow/hold_margins.tcl flow/reset_bound.tcl \
-                      flow/schedule_trim.tcl flow/clock_procs.tcl flow/decap.tcl
+                      flow/schedule_trim.tcl flow/clock_procs.tcl flow/decap.tcl flow/room.tcl
 
 $(STAMPS)/synth.sha256: FORCE
 	$(call stamp,$(SYNTH_INPUTS))
