@@ -183,7 +183,8 @@ ci-flow:
 	$(call gated_check,spares,$(SPARE_CHECK))
 
 # Everything from the sources to GDS and the hand-off views, the whole
-# sign-off, and the project's own checks on the same layout (outside CI)
+# sign-off, and the project's own checks on the same layout (outside CI),
+# the last of them the sign-off's figures against release 1.5's
 SIGNOFF_OUT := build/signoff/bicm
 
 # The project's checks run after a failed sign-off too, and the target then
@@ -197,6 +198,7 @@ signoff:
 	$(call gated_check,spares,$(SPARE_CHECK))
 	$(routed_checks)
 	$(call gated_check,model,$(MAKE) --no-print-directory model-check)
+	$(call gated_check,release,$(PYTHON) flow/check_release.py $(SIGNOFF_OUT)/report.json)
 	@echo "sign-off exit: bicm $$(cat $(CI_OUT)/signoff.rc)"
 	@test $$(cat $(CI_OUT)/signoff.rc) -eq 0
 
