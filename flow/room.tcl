@@ -1,12 +1,12 @@
 # Room for new and resized cells on the routed design, among the decap cells
 
 # Decap cells nearest to each cell in moved give it room, twelve of its own
-# first and twice as many on each try that finds none. Next to an SRAM clock pin the
-# rows can be full of logic, and the placer would then take the nearest free
-# site, which may be far away. A cell in a region's group (a capture strip)
-# takes decap cells inside its region, any other cell those outside every
-# region. Only the cells in moved may move. Returns the number of decap
-# cells removed.
+# first and twice as many on each try that finds none. Next to an SRAM clock
+# pin the rows can be full of logic, and the placer would then take the
+# nearest free site, which may be far away. A cell in a region's group (a
+# capture strip) takes decap cells inside its region, any other cell those
+# outside every region. Only the cells in moved may move. Returns the number
+# of decap cells removed.
 proc place_among_decaps {moved} {
     set block [ord::get_db_block]
     set fenced {}
