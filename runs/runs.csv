@@ -89,3 +89,4 @@ r47,2026-12-25,0db3a79,function,,,,,,,,revision 3 ECO copy (eco/rev3_*): lock de
 r49,2026-12-26,f5112d2,function,,,,,,,,revision 4 constellation labelling (y_0 negates Q; y_1 negates I; y_2 the index MSB; I from the odd bits at 1024 and 4096 points): lock design bench coverage and mutants pass at -j 4; bench 17 of 17 and 452.6 Mcells/s; lines 99.81% (1551 of 1554) branches 99.75%; mutants 27 of 30 and 16 of 20 with the survivors of r42; test=labels (30 hand-worked cells) fails in all six frames on the revision 3 RTL
 r50,2026-12-26,8a938e3,function,,,,,,,,revision 4 input checks at the port (bicm_enc_rx): lock design bench coverage and mutants pass at -j 4; bench 17 of 17 and 452.6 Mcells/s; lines 99.81% branches 99.75%; mutants 27 of 30 and 16 of 20; new input_checks test fails 18 checks on the rtl of 7e5d0ae and passes; errors recorded at the second edge after the beat also behind a wait; synthesis worst slack +0.014 ns (-0.499 ns before)
 r48,2026-12-26,e8b8419,function,,,,,,,,revision 4 block interleaver: type from the standard's table of modes (36 of 120 change) and Type A tail column-wise; block_interleaver test fails on 7e5d0ae (cell 7920 2d4d2c and cell 0 110210) and passes; lock design bench coverage mutants pass at -j 4; 452.6 Mcells/s; lines 99.82% branches 99.76%; mutants 28 of 30 and 17 of 20; eng_read 9341 cells 1833 flops (8310 and 1696)
+r51,2026-12-26,6f75d9b,slack,0.794,0.000,0.067,16,,,78.4,revision 4 layout with decap cells before detailed routing (trial 9 of 14): sign-off slack clocks electrical pass; 22 of 22 schedule groups; 14551 decap cells; hold 0.067 ns at fast on u_tables.tbl_data into engine 0's order slices against release 1.5's 0.115 ns; trials 11 13 14 to add hold margin there missed and were taken back
