@@ -107,6 +107,12 @@ ECO_CLOCK_CHECKS := insertion_final_slow insertion_final_fast skew_final_slow sk
 # cell beside an SRAM's edge may be a few um farther, hence 260.
 SPARE_CHECK = $(PYTHON) flow/spare_cells.py --def $(FINAL_DEF) --lef $(STDCELL_LEF) --reach 260 --check
 
+# Decap cells in the final layout: at least 90% of the fill of four sites or
+# wider outside the placement blockages. The routed repair and the schedule
+# trim take some away for their cells, and the fill stage then fills those
+# gaps with plain fill.
+DECAP_CHECK = $(PYTHON) flow/check_decap.py --def $(FINAL_DEF) --lef $(STDCELL_LEF) --share 0.90
+
 define floorplan_check
 	$(call gated_check,floorplan,$(PYTHON) flow/check_floorplan.py --config flow/config.mk --floorplan $(FLOORPLAN_DEF) --placed $(PLACE_DEF))
 endef
@@ -181,6 +187,7 @@ ci-flow:
 	$(routed_checks)
 	$(MAKE) gds
 	$(call gated_check,spares,$(SPARE_CHECK))
+	$(call gated_check,decap,$(DECAP_CHECK))
 
 # Everything from the sources to GDS and the hand-off views, the whole
 # sign-off, and the project's own checks on the same layout (outside CI),
@@ -196,6 +203,7 @@ signoff:
 	signoff run $(SIGNOFF_CONFIG) --out $(SIGNOFF_OUT) $(SIGNOFF_FLAGS); echo $$? > $(CI_OUT)/signoff.rc
 	$(floorplan_check)
 	$(call gated_check,spares,$(SPARE_CHECK))
+	$(call gated_check,decap,$(DECAP_CHECK))
 	$(routed_checks)
 	$(call gated_check,model,$(MAKE) --no-print-directory model-check)
 	$(call gated_check,release,$(PYTHON) flow/check_release.py $(SIGNOFF_OUT)/report.json)
