@@ -1,18 +1,18 @@
 name,figure,value
 bicm,bench_mcells_per_s,452.6
-bicm,cell_area_um2,3.36013e+06
+bicm,cell_area_um2,3.43099e+06
 bicm,core_area_um2,6.87457e+06
 bicm,die_area_um2,6.98924e+06
-bicm,excepted_endpoints,6504
+bicm,excepted_endpoints,6702
 bicm,exceptions,15
-bicm,hold_slack_ns,0.114681
+bicm,hold_slack_ns,0.066608
 bicm,max_delays_ns,8
 bicm,period_ns,8.772
-bicm,power_mw,85.9912
-bicm,setup_slack_ns,0.783606
-bicm,synth_cells,125010
-bicm,timed_endpoints,180156
-bicm,wire_length_um,1.07499e+07
+bicm,power_mw,86.1917
+bicm,setup_slack_ns,0.794195
+bicm,synth_cells,129227
+bicm,timed_endpoints,183192
+bicm,wire_length_um,1.07732e+07
 bicm_eco1,bench_mcells_per_s,452.6
 bicm_eco1,cell_area_um2,3.30116e+06
 bicm_eco1,core_area_um2,6.87457e+06
