@@ -11,8 +11,10 @@ freeze.
 The block is revision 4, laid out anew in release 1.6 with the same
 outline, pins and port budgets as the releases before it. Revision 4 sends
 the cells of ATSC A/322 in every standard mode, and its rows carry decap
-cells. Unless a figure says otherwise it comes from run r52, the sign-off
-of release 1.6. Release 1.5 is revision 3, a metal-only ECO on the
+cells. Each figure below names its run. Those of run r45 come from
+release 1.4's layout, which has the same outline, pins, port budgets and
+clock plan, and run r52, the sign-off of release 1.6, gives the new
+layout's figures. Release 1.5 is revision 3, a metal-only ECO on the
 release 1.4 layout, and its views stand at its commit, cc2b47e. The points
 in which revisions 1 to 3 differ from revision 4 are listed in the *BICM
 block interface*, section Revisions.

@@ -5,7 +5,8 @@ A release of ``bicm`` is a layout signed off from a clean checkout of one
 commit. The repository carries no tags, so a release is named by its
 commit, here and in the run records. Releases 1.0 to 1.2 are revision 1 of
 the block, releases 1.3 and 1.4 are revision 2, which differs in two registers,
-and release 1.5 is revision 3, which adds a status bit and a new ID
+release 1.5 is revision 3, which adds a status bit and a new ID, and
+release 1.6 is revision 4, which sends the standard's cells in every mode
 (*BICM block interface*, section Revisions).
 
 To build a release again, clone the repository, check out its commit and
@@ -14,6 +15,48 @@ section). The run must give the figures of the release's run record. Note
 that for releases 1.1 to 1.3 the README at the release's commit still
 describes the release before it, because each release section was written
 after its commit.
+
+Release 1.6
+-----------
+
+Release 1.6 is commit bce9a09, signed off in run r52. It is revision 4 on a
+new base layout, and one ``make signoff`` builds and signs it off.
+
+* Block interleaver. The type of each mode is the standard's table, no
+  longer Type B for a Type B code with a tail, which differed in 36 of the
+  120 modes. A Type A tail is written column-wise as part 1 (bit c of tail
+  cell m is T[c Nr2 + m]), and the read side reads it one bit a column a
+  cycle (run r48). ``eng_read`` grows by 12%.
+* Labelling. (y0, y1) give the signs of Q and I and y2 onward the point,
+  y2 first. At 1024 and 4096 points I takes the odd bits and Q the even
+  ones, each with its first bit as the sign (run r49).
+* Input checks. Each beat is checked in the cycle after the port takes it,
+  and an error is recorded whatever waits in front of the codeword, with
+  the directory valid bit read when the first beat is taken (run r50).
+* ID reads 0x42490004. Revision 3's engine wait bit is in ``rtl/``.
+* Layout. Decap cells fill the free rows before detailed routing, and the
+  schedule trim takes them away where it needs room (run r51). The ECO
+  stages and revision 3's patch set stay in the tree for release 1.5's
+  line and are no longer built.
+* Tests. ``block_interleaver``, ``labels`` and ``input_checks`` each fail on
+  revision 3's RTL and pass on revision 4's (runs r48 to r50), and the bench
+  cases follow the model's new rules.
+
+In a clean clone at bce9a09, ``make signoff SIGNOFF_FLAGS="--record -j
+12"`` built the layout and ended in **SIGNOFF PASS** with 29 checks (lock,
+frozen, levels, faults and record not applicable there): setup at slow
++0.794 ns, hold at fast +0.067 ns, power 86.2 mW, IR drop 0.132%, DRC 0,
+LVS clean, bench 452.6 Mcells/s, lines 99.8% and branches 99.8%, mutants
+28 of 30 and 17 of 20. The project's checks passed or stood in their rows:
+latest register 2.900 ns, skew 0.270 and 0.141 ns, 22 of 22 schedule
+groups at both corners, hold buffers 1.62%, the routed netlist proved
+equal to the RTL, the four-state reset and all 32 chains. The new check
+that holds the figures to release 1.5's failed on hold (+0.067 against
++0.115 ns) and on IR drop (0.132% against 0.106%), so the target ended
+with exit 2. Both stand in ``signoff/pending`` since, hold after three
+attempts (run r51) and IR drop without one. The decap check, added after
+the release commit, passes on the release's layout: 14,515 decap cells
+outside the placement blockages, 99.6% of the fill of four sites or wider.
 
 Release 1.5
 -----------

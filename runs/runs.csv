@@ -90,3 +90,4 @@ r49,2026-12-26,f5112d2,function,,,,,,,,revision 4 constellation labelling (y_0 n
 r50,2026-12-26,8a938e3,function,,,,,,,,revision 4 input checks at the port (bicm_enc_rx): lock design bench coverage and mutants pass at -j 4; bench 17 of 17 and 452.6 Mcells/s; lines 99.81% branches 99.75%; mutants 27 of 30 and 16 of 20; new input_checks test fails 18 checks on the rtl of 7e5d0ae and passes; errors recorded at the second edge after the beat also behind a wait; synthesis worst slack +0.014 ns (-0.499 ns before)
 r48,2026-12-26,e8b8419,function,,,,,,,,revision 4 block interleaver: type from the standard's table of modes (36 of 120 change) and Type A tail column-wise; block_interleaver test fails on 7e5d0ae (cell 7920 2d4d2c and cell 0 110210) and passes; lock design bench coverage mutants pass at -j 4; 452.6 Mcells/s; lines 99.82% branches 99.76%; mutants 28 of 30 and 17 of 20; eng_read 9341 cells 1833 flops (8310 and 1696)
 r51,2026-12-26,6f75d9b,slack,0.794,0.000,0.067,16,,,78.4,revision 4 layout with decap cells before detailed routing (trial 9 of 14): sign-off slack clocks electrical pass; 22 of 22 schedule groups; 14551 decap cells; hold 0.067 ns at fast on u_tables.tbl_data into engine 0's order slices against release 1.5's 0.115 ns; trials 11 13 14 to add hold margin there missed and were taken back
+r52,2026-12-26,bce9a09,signoff,0.794,0.000,0.067,16,0,3430989,78.4,release 1.6: revision 4 on a new base with decap cells in one make signoff from a clean clone; SIGNOFF PASS bicm 29 checks; shift setup 2.869; power 86.2 mW; IR 0.132%; 22 of 22 schedule groups; hold buffers 1.62%; own release check fails on hold (pending) and IR (row added after)
