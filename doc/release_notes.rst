@@ -57,6 +57,8 @@ with exit 2. Both stand in ``signoff/pending`` since, hold after three
 attempts (run r51) and IR drop without one. The decap check, added after
 the release commit, passes on the release's layout: 14,515 decap cells
 outside the placement blockages, 99.6% of the fill of four sites or wider.
+CI (``.ci/run`` from a clean clone with an empty ``HOME``) passed at
+7610d0a in 16 minutes, without the ECO stages it ran before.
 
 Release 1.5
 -----------
