@@ -5,17 +5,7 @@ import argparse
 import re
 import sys
 
-
-def read_sizes(lef):
-    sizes = {}
-    master = None
-    for line in open(lef):
-        words = line.split()
-        if len(words) >= 2 and words[0] == "MACRO":
-            master = words[1]
-        elif master and len(words) >= 4 and words[0] == "SIZE":
-            sizes[master] = (float(words[1]), float(words[3]))
-    return sizes
+from spare_cells import read_lef_pins
 
 
 def read_def(path):
@@ -52,7 +42,7 @@ def main():
                         help="least share of decap cells in the fill of four sites or wider (default %(default)s)")
     args = parser.parse_args()
 
-    sizes = read_sizes(args.lef)
+    _, sizes = read_lef_pins([args.lef])
     units, fillers, blockages = read_def(args.def_file)
     if units is None:
         print("FAIL decap/read: the DEF gives no units")
